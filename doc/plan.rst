@@ -1,0 +1,357 @@
+.. ===========================================================================
+.. plan.rst
+.. Jonesboro-MIM specification, floorplan and clocking
+.. ===========================================================================
+
+=====================================
+Jonesboro-MIM monitor specification
+=====================================
+
+1. Design
+=========
+
+Jonesboro-MIM (``mim_top``) is the mutual-information and bit-error-rate
+monitor of one line channel of a dual-channel 800G coherent DSP. It is
+hardened once as an ASAP7 macro and placed twice on the chip. It taps one
+sub-stream of log-likelihood ratios (LLRs) and the decoder's corrected bits,
+forms a bit metric for generalized mutual information (GMI) per bit, counts
+bit errors and error bursts, and never stalls, because it cannot
+back-pressure the line.
+
+The size follows the parameter ``LANES``, the number of DP-16QAM symbols per
+cycle. ``LANES`` is 16. Each lane carries one symbol of 8 bits, bits 0 to 3
+on the X polarization and bits 4 to 7 on the Y polarization. Bit ``j`` of a
+symbol is called bit level ``j``.
+
+The derived sizes are given in the following table.
+
+=============================  ==========================  ===============
+Item                           Rule                        Value
+=============================  ==========================  ===============
+LLR bus                        8 LLRs of 8 bits per lane   1024 bits
+Corrected-bit bus              8 bits per lane             128 bits
+Line-buffer SRAMs (64x256)     one per two lanes           8
+Histogram copies (128x64)      one per four lanes per pol  8
+Bit-metric units               one per bit                 128
+Level accumulators (48 bits)   metric and errors per level 16
+=============================  ==========================  ===============
+
+2. Ports
+========
+
+The ports are listed in the following table. Widths are given for 16 lanes.
+
+======================  ====  =====  ========  ================================
+Port                    Dir   Width  Clock     Description
+======================  ====  =====  ========  ================================
+``core_clk``            in    1      --        Core clock, 1.41 GHz
+``core_rst_n``          in    1      async     Core reset, active low
+``pclk``                in    1      --        APB clock, 250 MHz
+``presetn``             in    1      async     APB reset, active low
+``llr_valid``           in    1      core_clk  LLR beat valid
+``llr_data``            in    1024   core_clk  LLRs, lane ``i`` bit ``j`` at
+                                               ``[64i+8j+7 : 64i+8j]``
+``cb_valid``            in    1      core_clk  Corrected-bit beat valid
+``cb_frame``            in    1      core_clk  First beat of a frame
+``cb_data``             in    128    core_clk  Corrected bits, lane ``i`` bit
+                                               ``j`` at ``[8i+j]``
+``mon_alarm``           out   1      core_clk  Alarm, registered
+``mon_interval_done``   out   1      core_clk  One-cycle pulse per interval end
+``apb_psel`` ...        in    --     pclk      APB4 requester signals
+``apb_paddr``           in    12     pclk      Byte address
+``apb_prdata``          out   32     pclk      Read data
+``apb_pready``          out   1      pclk      Transfer done
+``apb_pslverr``         out   1      pclk      Transfer error
+``scan_en``             in    1      --        Scan shift enable
+``scan_in``             in    17     --        Chains 0 to 15 on core_clk,
+                                               16 on pclk
+``scan_out``            out   17     --        Chain outputs
+======================  ====  =====  ========  ================================
+
+An LLR is 8-bit two's complement with 3 fraction bits (range -16.0 to
++15.875). A positive or zero LLR means a 0 bit, so the hard decision is the
+sign bit ``L[7]``. Both buses are valid-only and carry one beat per cycle at
+most.
+
+3. Data path
+============
+
+3.1 Pairing of the two streams
+------------------------------
+
+The LLR beat of port cycle ``t`` is paired with the corrected-bit beat of
+port cycle ``t + D``, where ``D`` is the programmed delay (register
+``DELAY``). Every ``D`` from 2 to 128, odd and even, is legal. A written
+value is clamped to that range.
+
+A paired beat is valid when the delayed LLR valid and the corrected-bit
+valid are both 1. Only valid beats are counted. An LLR beat whose partner is
+not valid, and a corrected-bit beat whose partner is not valid, are dropped.
+
+The line buffer writes one 2048-bit word every second cycle (two LLR beats)
+and reads one in the other cycles, so its delay is always an odd number of
+cycles plus a fixed part. The corrected-bit path has two pipeline stages
+after the north input register, and the second is used only when ``D`` is
+even. The latencies from the port to the bit-metric inputs are:
+
+=======================  ===================  ===================
+Path                     ``D`` even            ``D`` odd
+=======================  ===================  ===================
+LLR                      ``D + 3`` cycles     ``D + 2`` cycles
+Corrected bits           3 cycles             2 cycles
+Line-buffer words ``W``  ``D / 2``            ``(D - 1) / 2``
+=======================  ===================  ===================
+
+The bit-metric units take 2 cycles, and the level sums 2 more. The paired
+beat of corrected-bit port cycle ``u`` therefore reaches the accumulators in
+the accumulator cycle ``u + 7`` for even ``D`` and ``u + 6`` for odd ``D``.
+Interval lengths in cycles are counted in accumulator cycles.
+
+After ``DELAY`` is written, or after a core reset, the line buffer refills.
+For the next 136 cycles every paired beat is forced invalid, so no beat
+with a stale or duplicated LLR is counted.
+
+3.2 Bit metric
+--------------
+
+For each bit, with LLR code ``L`` (integer, -128 to 127, in units of 1/8)
+and corrected bit ``b``, the unit forms ``x = L`` when ``b = 0`` and
+``x = -L`` when ``b = 1``, so ``x`` lies in -127 to 128 (units of 1/8).
+The metric approximates ``log2(1 + exp(-x/8))`` by 16 chords.
+
+With ``u = x + 128`` (0 to 256), the segment is ``k = min(u >> 4, 15)`` and
+the offset is ``dx = u - 16k`` (0 to 15, and 16 for ``x = 128``). The result
+is::
+
+    v      = C[k] + S[k] * dx                (signed, units of 2^-14)
+    metric = clamp((v + 4) >> 3, 0, 65535)   (unsigned, units of 2^-11)
+
+The shift is arithmetic, so the result is rounded to nearest with ties
+upward. The coefficients are given in the following table. Each ``C[k]`` is
+the chord's value at the segment start, lowered by half of the chord's
+largest gap to the curve, and ``S[k]`` is the chord's slope, both rounded to
+the nearest unit of 2^-14. The generator is ``model/pwl_table.py``.
+
+====  =========  =======  =====
+k     start x    C[k]     S[k]
+====  =========  =======  =====
+0     -128       378194   -2955
+1     -112       330920   -2955
+2     -96        283645   -2955
+3     -80        236371   -2954
+4     -64        189099   -2951
+5     -48        141838   -2931
+6     -32        94688    -2794
+7     -16        49128    -2118
+8     0          15238    -836
+9     16         2711     -161
+10    32         385      -23
+11    48         53       -3
+12    64         7        0
+13    80         1        0
+14    96         0        0
+15    112        0        0
+====  =========  =======  =====
+
+The bit error is ``L[7] XOR b``.
+
+3.3 Level sums and accumulators
+-------------------------------
+
+Per bit level, the 16 metrics are summed into a 20-bit term and the 16 bit
+errors into a 5-bit term. A 17th accumulator takes the total error count of
+the beat (0 to 128). Every accumulator is 48 bits wide and adds its term
+once per valid beat while ``CTRL.ACC_EN`` is 1.
+
+3.4 Intervals
+-------------
+
+An interval is counted in accumulator cycles (``CTRL.FRAME_MODE = 0``) or in
+frames (``CTRL.FRAME_MODE = 1``). A frame starts at a valid beat whose
+corrected-bit beat had ``cb_frame`` high. ``INTERVAL`` holds the length
+(0 counts as 1), sampled at the start of each interval.
+
+- Cycle mode: an interval ends after ``INTERVAL`` accumulator cycles.
+- Frame mode: an interval ends just before the beat that carries the
+  ``INTERVAL``-th frame start counted since the interval began (the frame
+  start that opens an interval is not counted).
+- Both modes: an interval also ends after ``CYCLE_LIMIT`` accumulator cycles
+  (reset value 2^28), and ``STATUS.SNAP_BY_LIMIT`` then marks the snapshot.
+  This bounds the largest accumulator value to 2^28 x 16 x 65535, below
+  2^48.
+
+When ``CTRL.ACC_EN`` rises, the accumulators and all interval counters
+start from zero in the next accumulator cycle, and the first interval
+starts there. In frame mode the first interval starts at the first frame
+start after that. When ``ACC_EN`` falls, counting stops and the partial
+interval is discarded.
+
+At an interval end, every accumulator restarts with the current beat's term,
+so no beat is lost and the beat belongs to the new interval.
+``mon_interval_done`` is high for the one cycle after the accumulator cycle
+of that beat. ``INTERVAL_COUNT`` increments.
+
+3.5 Snapshot bank
+-----------------
+
+At an interval end the completed interval's 17 accumulators, its beat count,
+and its six short-run counts are loaded into the snapshot bank, provided the
+bank is free. ``STATUS.SNAP_VALID`` is then set, and the bank holds until
+software writes ``SNAP_RELEASE``. An interval end that finds the bank held
+is skipped and increments ``OVERRUN`` (saturating at 2^32 - 1). A multi-word
+read of the bank therefore never mixes two intervals. A release written in
+the same cycle as an interval end frees the bank first, so that end loads.
+
+3.6 Bursts
+----------
+
+A symbol of one polarization is errored when any of its four bit errors is
+1. Symbols of valid beats are ordered by lane, then by beat. Invalid beats
+are skipped and neither extend nor end a run. A run of errored symbols is
+ended by the next correct symbol, and is attributed to the interval of that
+symbol's beat. Runs are tracked while ``CTRL.ACC_EN`` or ``CTRL.HIST_EN`` is
+1, and the open run is discarded when both are 0.
+
+- Runs of 1, 2 and 3 symbols are counted in six 32-bit short-run counters
+  per interval (per polarization and length). Each counter adds the number
+  of such runs that end in the beat, up to 8, 6 and 4.
+- A run of 4 or more symbols goes to histogram bin ``min(length, 255)``
+  while ``CTRL.HIST_EN`` is 1. The run length counter saturates at 255.
+  Bins 0 to 3 are never used.
+- The run goes to the copy of its polarization whose four-lane group holds
+  the correct symbol that ends it (copy ``4p + lane / 4``). Two long runs
+  that end in one beat are at least five symbols apart, so each copy gets at
+  most one update per cycle.
+- A long run whose bin exceeds ``BURST_THRESH`` raises the burst alarm while
+  ``CTRL.BURST_ALARM_EN`` is 1.
+
+3.7 Histogram copies
+--------------------
+
+Each copy holds 256 bins of 32 bits, two bins per 64-bit word: bin ``n``
+lies in word ``n >> 1``, bits ``[31:0]`` for even ``n``. An update is a
+read-modify-write over four cycles: address register, SRAM read, read-data
+register, increment into the write register, then the masked write. Counts
+saturate at 2^32 - 1.
+
+A read returns stale data for any update to the same word whose write has
+not yet reached the SRAM, which covers updates one, two and three cycles
+apart. The copy keeps the whole word of the write register and of the last
+two written updates, compares word addresses one cycle ahead, youngest
+first, and selects that word in place of the SRAM data. Repeat hits on one
+bin, or on the two bins of one word, count exactly at any spacing, and
+nothing stalls.
+
+A read and a write of the same word on one clock edge return undefined data
+from the SRAM. The forwarding never uses such a read.
+
+3.8 Readout and clear
+---------------------
+
+The histogram is read at ``HIST`` addresses. A read of bin ``n`` of
+polarization ``p`` returns the sum of the four copies of ``p``, formed in 34
+bits and saturated at 2^32 - 1. ``HIST_CLEAR`` writes zero to every word of
+every copy in 128 cycles. Readout and clear are accepted only while
+``STATUS.HIST_IDLE`` is 1, which needs ``CTRL.HIST_EN = 0``, no update in
+flight and no clear running. A readout or clear at another time ends with
+``apb_pslverr`` and changes nothing.
+
+3.9 Alarm
+---------
+
+``mon_alarm`` is the OR of two sticky bits in ``ALARM``, cleared by writing
+1 to them.
+
+- Error alarm: set at an interval end when the completed interval's total
+  error count exceeds the 48-bit ``ERR_THRESH`` and ``CTRL.ERR_ALARM_EN``
+  is 1.
+- Burst alarm: set when a long run's bin exceeds ``BURST_THRESH`` and
+  ``CTRL.BURST_ALARM_EN`` is 1.
+
+4. Registers
+============
+
+The registers are 32 bits wide at the byte addresses below. Reserved bits
+read 0. A write honours ``apb_pstrb``. An access to an unlisted address ends
+with ``apb_pslverr``. ``apb_pprot`` is ignored.
+
+==========  =================  ====  ===========  ==============================
+Address     Name               Type  Reset        Fields
+==========  =================  ====  ===========  ==============================
+0x000       ID                 RO    0x4D494D10   Identification
+0x004       CTRL               RW    0            [0] ACC_EN, [1] FRAME_MODE,
+                                                  [2] HIST_EN, [3] ERR_ALARM_EN,
+                                                  [4] BURST_ALARM_EN
+0x008       DELAY              RW    128          [7:0] D, clamped to 2..128
+0x00C       INTERVAL           RW    0x00100000   [31:0] length, cycles or frames
+0x010       CYCLE_LIMIT        RW    0x10000000   [28:0], clamped to 1..2^28
+0x014       STATUS             RO    0x4          [0] SNAP_VALID,
+                                                  [1] SNAP_BY_LIMIT,
+                                                  [2] HIST_IDLE, [3] CLEAR_BUSY
+0x018       SNAP_RELEASE       WO    --           Any write releases the bank
+0x01C       OVERRUN            RW    0            [31:0] skipped ends; a write
+                                                  clears
+0x020       ALARM              W1C   0            [0] error, [1] burst
+0x024       ERR_THRESH_LO      RW    0xFFFFFFFF   Threshold [31:0]
+0x028       ERR_THRESH_HI      RW    0xFFFF       [15:0] threshold [47:32]
+0x02C       BURST_THRESH       RW    0xFF         [7:0] bin threshold
+0x030       HIST_CLEAR         WO    --           Any write starts a clear
+0x034       INTERVAL_COUNT     RO    0            [31:0] interval ends
+0x100+8j    SNAP_METRIC[j]     RO    0            j = 0..7, low word then
+                                                  high word [15:0]
+0x140+8j    SNAP_ERRORS[j]     RO    0            j = 0..7, as above
+0x180       SNAP_BEATS         RO    0            low, then high at 0x184
+0x188       SNAP_TOTAL_ERRORS  RO    0            low, then high at 0x18C
+0x190+4i    SNAP_SHORT[i]      RO    0            i = 3p + (length - 1)
+0x800+4n    HIST_X[n]          RO    --           n = 0..255, X polarization
+0xC00+4n    HIST_Y[n]          RO    --           n = 0..255, Y polarization
+==========  =================  ====  ===========  ==============================
+
+A write to ``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT`` in the cycle of an
+interval end takes effect from the next interval. The snapshot registers
+read 0 until the first load.
+
+5. Clocks and resets
+====================
+
+The two clocks are asynchronous. Every flip-flop resets synchronously.
+Each reset input drives only its own two-stage synchronizer, and its clock
+must run while it is asserted.
+
+=============  ==========================  ====================================
+Reset          Minimum length              Effect
+=============  ==========================  ====================================
+core_rst_n     32 core_clk and 4 pclk      Core registers, counters, snapshot
+               cycles, whichever is longer  bank, alarm and pipelines to their
+                                           reset values. SRAM contents are
+                                           kept. Transfers in progress end
+                                           with apb_pslverr.
+presetn        4 pclk and 8 core_clk        APB side to idle, apb_pready low.
+               cycles, whichever is longer  Core registers keep their values.
+=============  ==========================  ====================================
+
+While the APB side is in reset, ``apb_pready`` is 0 and no transfer is
+accepted. A transfer that starts in the first cycles after ``presetn``
+rises is held with ``apb_pready`` low until the APB side leaves reset, and
+then completes normally.
+
+While the core domain is in reset, and for 4 pclk cycles after
+``core_rst_n`` rises, every APB transfer ends with ``apb_pslverr``. A
+transfer whose acknowledge had reached the APB side before the core reset
+was seen there completes normally, and a read returns the value it read,
+because the core-side read-data register is not cleared by the core reset.
+Every other transfer that meets a core reset ends with ``apb_pslverr``, and
+a write in it may or may not have taken effect. The core side accepts a new
+transfer only after it has seen the APB request low, and the APB side
+starts one only after it has seen the acknowledge low, so neither side
+starts from a state that the other's reset cleared.
+
+6. Scan
+=======
+
+Scan is full, with 16 chains on ``core_clk`` (``scan_in[15:0]``) and one on
+``pclk`` (``scan_in[16]``), each at most 1,000 flip-flops long, stitched by
+location. No chain crosses a clock domain or ends on a synchronizer's first
+stage. ASAP7's scan flip-flop has only an inverted output, so a chain may
+invert. While ``scan_en`` is 1 the SRAMs' enables are held off and every
+clock gate is open. Shift runs at 200 MHz on both clocks.
