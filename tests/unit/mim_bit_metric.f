@@ -1,0 +1,2 @@
+rtl/mim_bit_metric.v
+tests/unit/mim_bit_metric_tb.sv
