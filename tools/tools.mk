@@ -1,0 +1,66 @@
+# =============================================================================
+# tools.mk
+# Tool commands, content stamps and synthesis
+# =============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR    := $(BLOCK)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC     := constraints/$(TOP).func.sdc
+SHIFT_SDC    := constraints/$(TOP).shift.sdc
+LANES        ?= 16
+SIM_THREADS  ?= 4
+
+export FLOW_HOME PLATFORM_DIR SYNTH_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC LANES
+
+# -----------------------------------------------------------------------------
+# Tool commands
+# -----------------------------------------------------------------------------
+
+SYNTH   = gatesyn
+PNR     = laypnr -exit -no_splash -threads $(THREADS)
+SIM     = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+EQCHECK = eqcheck
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the
+# sha256 of FILES or the SETTINGS text changes. A target that depends on the
+# stamp is then rebuilt on a change of content, never on a new date alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+.PHONY: content-check
+content-check:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+endif
+
+SYNTH_INPUTS   = $(RTL_FILES) tools/synth.tcl $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc))
+SYNTH_SETTINGS = top=$(TOP) lanes=$(LANES) platform=$(PLATFORM_DIR)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST).sha256: content-check
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
+	@mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	$(SYNTH) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/vt_share.txt
