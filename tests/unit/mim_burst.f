@@ -1,0 +1,2 @@
+rtl/mim_burst.v
+tests/unit/mim_burst_tb.sv
