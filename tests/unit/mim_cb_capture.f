@@ -1,0 +1,2 @@
+rtl/mim_cb_capture.v
+tests/unit/mim_cb_capture_tb.sv
