@@ -103,16 +103,16 @@ module mim_line_buffer #(
   // Valid bits beside the SRAMs
   // --------------------------------------------------------------------------
 
-  reg [1:0] valid_array [0:DEPTH-1];
-  reg [1:0] sram_valid;
-  integer   entry;
+  reg [2*DEPTH-1:0] valid_array;
+  reg [1:0]         sram_valid;
+  integer           entry;
 
   always @(posedge clk) begin
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin
       if (rst)
-        valid_array[entry] <= 2'b00;
+        valid_array[2*entry +: 2] <= 2'b00;
       else if (!phase && write_addr == entry[5:0])
-        valid_array[entry] <= wr_valid;
+        valid_array[2*entry +: 2] <= wr_valid;
     end
   end
 
@@ -122,7 +122,7 @@ module mim_line_buffer #(
     if (rst)
       sram_valid <= 2'b00;
     else if (phase)
-      sram_valid <= valid_array[sram_addr];
+      sram_valid <= valid_array[2*sram_addr +: 2];
   end
 
   // --------------------------------------------------------------------------
