@@ -31,9 +31,16 @@ def table():
 
 def main():
     form = sys.argv[1] if len(sys.argv) > 1 else "rst"
-    for k, start, intercept, slope in table():
+    rows = table()
+
+    # Signed literals need a sign bit above the largest magnitude
+    intercept_bits = max(abs(row[2]) for row in rows).bit_length() + 1
+    slope_bits = max(abs(row[3]) for row in rows).bit_length() + 1
+
+    for k, start, intercept, slope in rows:
         if form == "verilog":
-            print(f"      4'd{k:<2}: begin intercept = 19'sd{intercept}; slope = -13'sd{-slope}; end")
+            print(f"      4'd{k:<2}: begin intercept = {intercept_bits}'sd{intercept}; "
+                  f"slope = -{slope_bits}'sd{-slope}; end")
         else:
             print(f"{k:<5} {start:<10} {intercept:<8} {slope}")
 
