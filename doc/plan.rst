@@ -254,7 +254,9 @@ bits and saturated at 2^32 - 1. ``HIST_CLEAR`` writes zero to every word of
 every copy in 128 cycles. Readout and clear are accepted only while
 ``STATUS.HIST_IDLE`` is 1, which needs ``CTRL.HIST_EN = 0``, no update in
 flight and no clear running. A readout or clear at another time ends with
-``apb_pslverr`` and changes nothing.
+``apb_pslverr`` and changes nothing. While a clear runs, the copies take no
+update, so a long run that ends then is not counted even if ``HIST_EN`` has
+been set again.
 
 3.9 Alarm
 ---------

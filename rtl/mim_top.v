@@ -360,10 +360,10 @@ module mim_top #(
   wire [47:0] acc_value [0:16];
   wire [8:0]  total_errors_term;
 
-  assign total_errors_term = level_errors[0 +: 5]  + level_errors[5 +: 5]
-                           + level_errors[10 +: 5] + level_errors[15 +: 5]
-                           + level_errors[20 +: 5] + level_errors[25 +: 5]
-                           + level_errors[30 +: 5] + level_errors[35 +: 5];
+  assign total_errors_term = {4'd0, level_errors[0 +: 5]}  + {4'd0, level_errors[5 +: 5]}
+                           + {4'd0, level_errors[10 +: 5]} + {4'd0, level_errors[15 +: 5]}
+                           + {4'd0, level_errors[20 +: 5]} + {4'd0, level_errors[25 +: 5]}
+                           + {4'd0, level_errors[30 +: 5]} + {4'd0, level_errors[35 +: 5]};
 
   // The synchronized reset opens the gate, so gated registers see it
   mim_clock_gate u_acc_cg (
@@ -422,6 +422,9 @@ module mim_top #(
   wire [8*COPIES-1:0]    hist_bin;
   wire [1:0]             long_burst_over;
 
+  // No update reaches the copies while a clear owns their write ports
+  wire hist_count_en = hist_en & ~clear_busy;
+
   genvar pol;
 
   generate
@@ -434,7 +437,7 @@ module mim_top #(
         .clk             (core_clk),
         .rst             (core_rst),
         .acc_en          (acc_en),
-        .hist_en         (hist_en),
+        .hist_en         (hist_count_en),
         .beat_valid      (metric_valid),
         .symbol_error    (symbol_error[pol]),
         .restart         (restart),
