@@ -30,6 +30,7 @@ DELAY_MIN = 2
 DELAY_MAX = 128
 LIMIT_MAX = 1 << 28
 REFILL_CYCLES = 136
+CLEAR_CYCLES = 128
 
 # Bit metric and level sums, between the pairing point and the accumulators
 METRIC_STAGES = 4
@@ -293,6 +294,7 @@ class MimModel:
         alarm_sets = []
         updates = []
         slverr = []
+        clear_end = 0
         valid_beats = 0
         previous_acc_en = 0
 
@@ -315,11 +317,14 @@ class MimModel:
                 overrun = 0
             if cycle in sw.alarm_clears:
                 alarm &= ~sw.alarm_clears[cycle] & 0x3
+            clearing = cycle < clear_end
             if cycle in sw.hist_clears:
-                if regs.hist_en:
+                if regs.hist_en or clearing:
                     slverr.append(cycle)
                 else:
                     self.bins = [[0] * BINS for _ in range(COPIES)]
+                    clear_end = cycle + CLEAR_CYCLES
+                    clearing = True
 
             # Runs of errored symbols
 
@@ -340,7 +345,8 @@ class MimModel:
                             beat_shorts[3 * pol + ended - 1] += 1
                             continue
                         bin_index = min(ended, BINS - 1)
-                        if regs.hist_en:
+                        # A clear owns the copies, so runs ending during it are lost
+                        if regs.hist_en and not clearing:
                             copy = 4 * pol + lane // 4
                             self.bins[copy][bin_index] = min(self.bins[copy][bin_index] + 1, COUNT_MAX)
                             updates.append((cycle, copy, bin_index))

@@ -75,6 +75,19 @@ class ClearTest(unittest.TestCase):
         self.assertEqual(sum(map(sum, result.bins)), 0)
         self.assertEqual(result.slverr_cycles, [])
 
+    def test_no_update_while_clearing(self):
+        # The clear at 141 runs to 268. Runs of 15 end at lane 4 in cycles 144
+        # to 282 with HIST_EN set again at 142, so only 269 to 282 count
+        errored = [lane for lane in range(16) if lane != 4]
+        llr, cb = paired([llr_beat(errored)] * 140)
+        software = Software(hist_clears={141}, writes={142: {"hist_en": 1}, 290: {"hist_en": 0}})
+        result = MimModel(llr, cb, Settings(delay=2), software, bins=preloaded({(1, 15): 7})).run()
+        self.assertEqual(result.bins[1], [0] * 15 + [14] + [0] * 240)
+
+    def test_clear_while_clearing(self):
+        result = idle_run(preloaded({}), software=Software(hist_clears={3, 130, 131}))
+        self.assertEqual(result.slverr_cycles, [130])
+
     def test_clear_refused_while_counting(self):
         cycle = first_cycle(2)
         result = idle_run(preloaded({(0, 7): 5}), software=Software(hist_clears={cycle}), hist_en=1)
