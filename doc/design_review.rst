@@ -1,0 +1,193 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings on the plan and their cover
+.. ===========================================================================
+
+==============================
+Jonesboro-MIM design review
+==============================
+
+The plan was checked by working concrete cases through it: ordinary traffic,
+limits, errors and mode changes, the floorplan areas and pin counts, and the
+timing, clock and power budgets. Every finding below comes with a case that
+fails on the plan as it stood.
+
+1. Findings
+===========
+
+Severity is high where the block would fail a requirement or give wrong
+results, and medium where a target is put at clear risk. Functional fixes are
+written into the Jonesboro-MIM monitor specification, and physical ones into
+the Jonesboro-MIM architecture plan, sections 5 to 7. The fix of C4 is not
+yet written into either, because neither has it in its clock-tree text. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Copy 1 gets bin 15 in cycle 0, bin 40 in cycle 1 and bin 15 again in
+       cycle 2. The second bin 15 read is taken before the first write
+       reaches the SRAM, and by its increment the write register holds bin
+       40, so bin 15 goes from 7 to 8 instead of 9.
+     - high
+     - Forward from the write register and the last two written updates,
+       compare one cycle ahead, youngest first. Only a 4:1 select and the
+       saturating increment stay in the loop (specification 3.7).
+     - ``hist_repeat`` (spacings 1 to 4, other bins between, every copy).
+       Loop timing report.
+   * - R2
+     - Words are read only in odd cycles, so the LLR path always has an odd
+       latency. With a fixed three-stage corrected-bit path, D = 127 meets
+       the LLRs of port cycle 0 with the corrected bits of cycle 126, and
+       random traffic reads a BER of about 0.5.
+     - high
+     - One extra corrected-bit stage, used when the least significant bit of
+       D is 0 (specification 3.1).
+     - ``delay`` (D = 2, 3, 127 and 128, and a change of D).
+   * - R3
+     - With errors on every odd lane, each beat ends 8 single-symbol runs per
+       polarization. A counter that adds 1 per cycle keeps 1 of them, so
+       SNAP_SHORT[0] reads one eighth of the true count.
+     - high
+     - Each counter adds the number of runs of its length that end in the
+       beat, up to 8, 6 and 4 (specification 3.6).
+     - ``short_runs``. Model tests.
+   * - R4
+     - SNAP_METRIC[0] holds 0x3_FFFF_FFF8 and its low word is read. An
+       interval end then loads 0x4_0000_0010, and the high word reads 0x4.
+       Software assembles 0x4_FFFF_FFF8, which is 2^32 too high.
+     - high
+     - The bank loads only after SNAP_RELEASE, and an end that finds it held
+       is skipped and counted in OVERRUN (specification 3.5).
+     - ``snapshot`` (end between the two reads of one word, overruns).
+       Model tests.
+   * - R5
+     - Bin 7 of copy 0 holds 3,000,000,000 and of copy 1 1,400,000,000. A
+       32-bit sum returns 105,032,704.
+     - high
+     - Sum the four copies in 34 bits and saturate at 0xFFFFFFFF
+       (specification 3.8).
+     - ``saturation``. Model tests.
+   * - R6
+     - The accumulator gate opens only on a valid beat. With ``llr_valid``
+       low for the 32 reset cycles, the 17 accumulators get no edge and keep
+       their power-up X. An interval end without a valid beat leaves the old
+       sum in place, and a histogram stage-valid flop that powers up at 1
+       writes a random bin.
+     - high
+     - The synchronized reset is ORed into every gate enable and the interval
+       end into the accumulator enable. Pipeline valid and write-enable flops
+       are not gated (architecture plan, section 5).
+     - ``reset_both`` from a random start state. Four-state reset
+       simulation.
+   * - R7
+     - The core acknowledges a read of ID (0x4D494D10), and a core reset one
+       cycle later clears the acknowledge and the read data. If the pclk
+       synchronizer catches the acknowledge before the reset flag, the read
+       ends with OKAY and 0x00000000.
+     - high
+     - The core-side read-data register is loaded only by a completed access
+       and is not reset. Every unacknowledged transfer that meets a core
+       reset ends with ``apb_pslverr`` (specification 5).
+     - ``reset_core`` (core reset at its minimum length in each cycle of an
+       APB read and write).
+   * - R8
+     - Frame mode with INTERVAL = 1,000, and ``cb_frame`` stops while beats
+       stay valid. With every LLR at -16.0 against a 0 bit, a level sum is
+       16 x 47,274 = 756,384 per beat, so a metric accumulator wraps after
+       3.72 x 10^8 beats (0.26 s) and no snapshot or alarm ever follows.
+     - high
+     - The interval also ends after CYCLE_LIMIT cycles (2^28 at reset), and
+       STATUS.SNAP_BY_LIMIT marks it (specification 3.4).
+     - ``frames`` (lost marker, reduced CYCLE_LIMIT). Model tests.
+   * - R9
+     - Four groups of a 33.25 um SRAM stack and a 28 um channel fill the
+       245 um core width. A channel beside the 93.6 um stack is 2,621 um2, so
+       about 7,800 um2 of lane-group logic fills 10,483 um2 to 74%, before
+       8 to 24% placement growth and the escape of 1,042 SRAM signal pins
+       per group.
+     - high
+     - A logic row of about 20 um between the two SRAMs of each stack raises
+       each group to about 3,850 um2 (51%). Each group is sized for at most
+       60% before growth, halos included (architecture plan, section 6).
+     - Placement run with per-region utilization and congestion map.
+   * - R10
+     - About 90 mW at TT over 245 x 175 um is 2.1 W/mm2, and 2.3 W/mm2 over
+       the SRAM band. Each 50 um bump of a rail then carries about 8 mA, and
+       with one feed point per bump the static drop is estimated at 3.4%,
+       against the 3% limit.
+     - medium
+     - Feed each bump over its pad footprint on the M9 straps, size the M8
+       and M9 straps for 2.3 W/mm2, and check the drop before routing
+       (architecture plan, section 7).
+     - Early IR-drop analysis on the placed grid. Sign-off ir check.
+   * - R11
+     - The early SRAM clock branch was counted at 16 pins, but each
+       fakeregfile_128x64 has ``rclk`` and ``wclk``, which makes 24. Left on
+       the register tree, the 1,088 write-port inputs see a DFFHQNx1
+       clock-to-output of 30 to 38 ps at FF against a 50 ps hold plus 8 ps
+       of uncertainty, and miss by 20 to 28 ps.
+     - medium
+     - All 24 SRAM clock pins are placed on the early branch (architecture
+       plan, section 7).
+     - Clock-tree report of the SRAM clock pins. Hold at FF.
+   * - C1
+     - Four long runs end in one beat only with correct symbols at lanes 0,
+       5, 10 and 15. Lane 15 is then correct, so the next beat ends at most
+       three. Under allocation in completion order, copy 3 of a polarization
+       therefore never gets hits in consecutive cycles, and the required
+       back-to-back test of every copy cannot be run.
+     - high
+     - A long run goes to the copy of the four-lane group that holds the
+       correct symbol ending it, copy 4p + lane / 4 (specification 3.6).
+     - ``hist_repeat`` (a run of 15 ending in one group every beat, for
+       every copy). Model tests.
+   * - C2
+     - Bin 14 is hit in cycle 0 and bin 15, in the same word 7, in cycle 3.
+       The bin 15 read meets the bin 14 write to word 7 on one edge, the SRAM
+       model returns an undefined word, and forwarding by bin finds no match,
+       so bin 15 becomes X + 1.
+     - high
+     - Forward whole 64-bit words by word address, so no read from a
+       same-word collision is used. The masked write changes only the bin's
+       half (specification 3.7).
+     - ``hist_repeat`` (both bins of one word at spacings 1 to 4).
+   * - C3
+     - In cycle mode with INTERVAL = 0xFFFFFFFF and a limit only in frame
+       mode, a metric accumulator at 756,384 per beat wraps after
+       3.72 x 10^8 cycles, long before the 4.29 x 10^9-cycle interval ends.
+     - high
+     - CYCLE_LIMIT applies in both modes (specification 3.4).
+     - ``saturation`` (cycle mode with INTERVAL above a reduced
+       CYCLE_LIMIT). Model tests.
+   * - C4
+     - A BUFx12f_ASAP7_75t_L stage loaded for 60 ps at TT (about 78 fF, 40 ps
+       input slew) gives about 87 ps at SS in the kit's Liberty, 45% over
+       the 60 ps limit. A tree built to the TT figure misses at SS at every
+       stage.
+     - medium
+     - Build the tree to 60 ps at SS, and check the slew at every clock-tree
+       pin at SS after the tree. Still to be written into the plan.
+     - Clock slew check at SS after the tree.
+   * - C5
+     - The plan sends a long run to its bin without a rule. With an 8-bit
+       run-length counter that wraps, a run of 272 symbols lands in bin 16
+       and one of 256 in bin 0, which is never read as a burst.
+     - medium
+     - Bin = length, lengths of 255 and more in bin 255, and a run-length
+       counter that saturates at 255 (specification 3.6).
+     - ``saturation`` (runs of 254, 255, 256 and 272). Model tests.
+
+2. Status of the cover
+======================
+
+The model tests (``python3 tests/model/run_tests.py``) cover the model cases
+named above and pass. The testbench runs and flow reports in the table had
+not been run when the table was written, so no finding is closed by them yet.
