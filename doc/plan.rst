@@ -25,16 +25,16 @@ symbol is called bit level ``j``.
 
 The derived sizes are given in the following table.
 
-=============================  ==========================  ===============
-Item                           Rule                        Value
-=============================  ==========================  ===============
-LLR bus                        8 LLRs of 8 bits per lane   1024 bits
-Corrected-bit bus              8 bits per lane             128 bits
-Line-buffer SRAMs (64x256)     one per two lanes           8
-Histogram copies (128x64)      one per four lanes per pol  8
-Bit-metric units               one per bit                 128
-Level accumulators (48 bits)   metric and errors per level 16
-=============================  ==========================  ===============
+=============================  ============================  ===============
+Item                           Rule                          Value
+=============================  ============================  ===============
+LLR bus                        8 LLRs of 8 bits per lane     1024 bits
+Corrected-bit bus              8 bits per lane               128 bits
+Line-buffer SRAMs (64x256)     one per two lanes             8
+Histogram copies (128x64)      one per four lanes per pol    8
+Bit-metric units               one per bit                   128
+Level accumulators (48 bits)   metric and errors per level   16
+=============================  ============================  ===============
 
 2. Ports
 ========
@@ -107,16 +107,19 @@ beat of corrected-bit port cycle ``u`` therefore reaches the accumulators in
 the accumulator cycle ``u + 7`` for even ``D`` and ``u + 6`` for odd ``D``.
 Interval lengths in cycles are counted in accumulator cycles.
 
-After ``DELAY`` is written, or after a core reset, the line buffer refills.
-For the next 136 cycles every paired beat is forced invalid, so no beat
-with a stale or duplicated LLR is counted.
+After a core reset, or when ``DELAY`` takes a new value, the line buffer
+refills. Cycle 0 is the first core_clk cycle with the synchronized core
+reset low. Every beat at the bit-metric inputs in cycles 0 to 135, and in
+the 136 cycles from the cycle in which a new ``DELAY`` value reaches the
+line buffer, is forced invalid, so no beat with a stale or duplicated LLR is
+counted. A write of the current value has no effect.
 
 3.2 Bit metric
 --------------
 
 For each bit, with LLR code ``L`` (integer, -128 to 127, in units of 1/8)
 and corrected bit ``b``, the unit forms ``x = L`` when ``b = 0`` and
-``x = -L`` when ``b = 1``, so ``x`` lies in -127 to 128 (units of 1/8).
+``x = -L`` when ``b = 1``, so ``x`` lies in -128 to 128 (units of 1/8).
 The metric approximates ``log2(1 + exp(-x/8))`` by 16 chords.
 
 With ``u = x + 128`` (0 to 256), the segment is ``k = min(u >> 4, 15)`` and
@@ -153,6 +156,7 @@ k     start x    C[k]     S[k]
 15    112        0        0
 ====  =========  =======  =====
 
+With this table the metric lies in 0 to 47,274, so the clamp never acts.
 The bit error is ``L[7] XOR b``.
 
 3.3 Level sums and accumulators
@@ -169,7 +173,8 @@ once per valid beat while ``CTRL.ACC_EN`` is 1.
 An interval is counted in accumulator cycles (``CTRL.FRAME_MODE = 0``) or in
 frames (``CTRL.FRAME_MODE = 1``). A frame starts at a valid beat whose
 corrected-bit beat had ``cb_frame`` high. ``INTERVAL`` holds the length
-(0 counts as 1), sampled at the start of each interval.
+(0 counts as 1). ``INTERVAL``, ``CYCLE_LIMIT`` and ``FRAME_MODE`` are
+sampled at the start of each interval, and ``ACC_EN`` acts at once.
 
 - Cycle mode: an interval ends after ``INTERVAL`` accumulator cycles.
 - Frame mode: an interval ends just before the beat that carries the
@@ -177,19 +182,26 @@ corrected-bit beat had ``cb_frame`` high. ``INTERVAL`` holds the length
   start that opens an interval is not counted).
 - Both modes: an interval also ends after ``CYCLE_LIMIT`` accumulator cycles
   (reset value 2^28), and ``STATUS.SNAP_BY_LIMIT`` then marks the snapshot.
+  It is 1 only when the ordinary end was not reached in the same cycle.
   This bounds the largest accumulator value to 2^28 x 16 x 65535, below
   2^48.
+- A frame start on the first beat of an interval is never counted, whatever
+  ended the previous interval.
 
 When ``CTRL.ACC_EN`` rises, the accumulators and all interval counters
 start from zero in the next accumulator cycle, and the first interval
 starts there. In frame mode the first interval starts at the first frame
-start after that. When ``ACC_EN`` falls, counting stops and the partial
-interval is discarded.
+start after that. Before it, beats are not counted and the cycle limit does
+not apply, so with no frame marker no interval ever ends. When ``ACC_EN``
+falls, counting stops and the partial interval is discarded.
 
 At an interval end, every accumulator restarts with the current beat's term,
 so no beat is lost and the beat belongs to the new interval.
 ``mon_interval_done`` is high for the one cycle after the accumulator cycle
-of that beat. ``INTERVAL_COUNT`` increments.
+of that beat. ``INTERVAL_COUNT`` counts every end, loaded or skipped, wraps
+at 2^32 and is cleared only by the core reset. The beat counter is 29 bits
+wide, because the cycle limit keeps every count below 2^29, so bits
+[47:29] of ``SNAP_BEATS`` read 0.
 
 3.5 Snapshot bank
 -----------------
@@ -201,6 +213,7 @@ software writes ``SNAP_RELEASE``. An interval end that finds the bank held
 is skipped and increments ``OVERRUN`` (saturating at 2^32 - 1). A multi-word
 read of the bank therefore never mixes two intervals. A release written in
 the same cycle as an interval end frees the bank first, so that end loads.
+A write to ``OVERRUN`` in the cycle of a skipped end leaves 1.
 
 3.6 Bursts
 ----------
@@ -256,13 +269,21 @@ every copy in 128 cycles. Readout and clear are accepted only while
 flight and no clear running. A readout or clear at another time ends with
 ``apb_pslverr`` and changes nothing. While a clear runs, the copies take no
 update, so a long run that ends then is not counted even if ``HIST_EN`` has
-been set again.
+been set again. The burst units see ``HIST_EN`` as 0 during a clear, so
+with ``ACC_EN`` at 0 an open run is dropped. Histogram contents are
+undefined after power-up, and software writes ``HIST_CLEAR`` before first
+use.
 
 3.9 Alarm
 ---------
 
 ``mon_alarm`` is the OR of two sticky bits in ``ALARM``, cleared by writing
-1 to them.
+1 to them. An alarm set in the cycle of its clear wins. The error alarm is
+judged at every interval end, also one skipped by an overrun, and the
+``ALARM`` bit and ``mon_alarm`` rise two cycles after the accumulator cycle
+of the end. The burst alarm rises one cycle after the run is seen.
+``ERR_THRESH`` takes two writes, so ``ERR_ALARM_EN`` should be 0 while it is
+changed.
 
 - Error alarm: set at an interval end when the completed interval's total
   error count exceeds the 48-bit ``ERR_THRESH`` and ``CTRL.ERR_ALARM_EN``
@@ -274,8 +295,13 @@ been set again.
 ============
 
 The registers are 32 bits wide at the byte addresses below. Reserved bits
-read 0. A write honours ``apb_pstrb``. An access to an unlisted address ends
-with ``apb_pslverr``. ``apb_pprot`` is ignored.
+read 0. A write honours ``apb_pstrb``, and a clamp acts on the 32-bit value
+after the strobes (0x101 written to ``DELAY`` gives 128). An access to an
+unlisted or unaligned address ends with ``apb_pslverr``. Writes to
+read-only registers, ``HIST`` included, are ignored, and reads of
+``SNAP_RELEASE`` and ``HIST_CLEAR`` return 0; both end with OKAY.
+``SNAP_RELEASE``, ``OVERRUN`` and ``HIST_CLEAR`` act on any write whatever
+its strobes. ``apb_pprot`` is ignored.
 
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
@@ -309,8 +335,9 @@ Address     Name               Type  Reset        Fields
 0xC00+4n    HIST_Y[n]          RO    --           n = 0..255, Y polarization
 ==========  =================  ====  ===========  ==============================
 
-A write to ``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT`` in the cycle of an
-interval end takes effect from the next interval. The snapshot registers
+A register write that reaches the core in the cycle of an interval end is
+applied after that cycle, so a new ``INTERVAL``, ``CYCLE_LIMIT`` or
+``FRAME_MODE`` first governs the interval after the one that starts there. The snapshot registers
 read 0 until the first load.
 
 5. Clocks and resets
@@ -320,22 +347,28 @@ The two clocks are asynchronous. Every flip-flop resets synchronously.
 Each reset input drives only its own two-stage synchronizer, and its clock
 must run while it is asserted.
 
-=============  ==========================  ====================================
-Reset          Minimum length              Effect
-=============  ==========================  ====================================
-core_rst_n     32 core_clk and 4 pclk      Core registers, counters, snapshot
-               cycles, whichever is longer  bank, alarm and pipelines to their
-                                           reset values. SRAM contents are
-                                           kept. Transfers in progress end
-                                           with apb_pslverr.
-presetn        4 pclk and 8 core_clk        APB side to idle, apb_pready low.
-               cycles, whichever is longer  Core registers keep their values.
-=============  ==========================  ====================================
+The minimum length and the effect of each reset are given in the following
+table.
+
+=============  ==================================  ================================
+Reset          Minimum length                      Effect
+=============  ==================================  ================================
+core_rst_n     32 core_clk and 4 pclk cycles,      Core registers, counters,
+               whichever is longer                 snapshot bank, alarm and
+                                                   pipelines to their reset
+                                                   values. SRAM contents are
+                                                   kept. Transfers in progress
+                                                   end with apb_pslverr.
+presetn        4 pclk and 8 core_clk cycles,       APB side to idle, apb_pready
+               whichever is longer                 low. Core registers keep
+                                                   their values.
+=============  ==================================  ================================
 
 While the APB side is in reset, ``apb_pready`` is 0 and no transfer is
 accepted. A transfer that starts in the first cycles after ``presetn``
 rises is held with ``apb_pready`` low until the APB side leaves reset, and
-then completes normally.
+then completes normally. An APB reset abandons a transfer in progress, and
+a write in it may or may not have taken effect.
 
 While the core domain is in reset, and for 4 pclk cycles after
 ``core_rst_n`` rises, every APB transfer ends with ``apb_pslverr``. A
