@@ -71,6 +71,7 @@ unset_dont_use ICGx1_ASAP7_75t_L
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
+set_reset_inputs {core_rst_n presetn}
 
 read_rtl -top $top -parameter LANES=$lanes $rtl_files
 link_design $top
@@ -85,19 +86,25 @@ read_sdc -read_dir /opt/signoff $func_sdc
 # Mapping
 # -----------------------------------------------------------------------------
 
+# A leak price of 0.1 in place of 0.04 holds SLVT near a fifth of the cells,
+# under the 28% ceiling. The 5% derate on top of the constraints leaves room
+# for placement. Nets to eight or more data pins get their buffers here, so
+# the path report shows them as the layout will.
+set_layout_estimate -figures {leak_price 0.1 derate 0.05 pin_trees 8}
+
 synthesize -stages $out_dir/stages
 
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
-report_results                      > $out_dir/results.txt
-report_cell_usage -flat             > $out_dir/cells.txt
-report_checks -path_count 20        > $out_dir/paths.txt
+report_results                            > $out_dir/results.txt
+report_cell_usage -flat                   > $out_dir/cells.txt
+report_checks -path_count 20              > $out_dir/paths.txt
 report_checks -path_count 200 -format end > $out_dir/endpoints.txt
-report_estimate -path_count 4       > $out_dir/estimate.txt
-report_memories                     > $out_dir/memories.txt
-report_self_check                   > $out_dir/self_check.txt
+report_estimate -path_count 4             > $out_dir/estimate.txt
+report_memories                           > $out_dir/memories.txt
+report_self_check                         > $out_dir/self_check.txt
 write_register_record -flat $out_dir/registers.tsv
 
 # Vt share over the standard cells, macros left out
@@ -121,5 +128,11 @@ foreach vt {LVT SLVT other} {
 puts $report [format "%-8s %8d" total $total]
 puts $report [format "%-8s %8d" macros $macros]
 close $report
+
+# A netlist over the SLVT ceiling is not written
+set slvt_share [expr {100.0 * $count(SLVT) / max($total, 1)}]
+if {$slvt_share > 28.0} {
+  error [format "SLVT share %.1f%% is over the 28%% ceiling" $slvt_share]
+}
 
 write_netlist $out_dir/$top.v
