@@ -1,0 +1,96 @@
+# =============================================================================
+# flow.mk
+# Layout stages of mim_top
+# =============================================================================
+
+FLOW_DIR    := flow
+LAYOUT      := $(BLOCK)/layout
+FLOW_LOGS   := $(BLOCK)/logs
+FLOW_STAMPS := $(BLOCK)/stamps
+
+NETLIST    ?= $(BLOCK)/synth/$(TOP).v
+FLOW_SDC   ?= constraints/$(TOP).func.sdc
+FLOW_HOOKS ?= tools/hooks
+
+# CPU list for taskset, such as 0-7, to pin a run to its cores
+FLOW_CPUS  ?=
+FLOW_PIN   := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+
+export NETLIST FLOW_SDC FLOW_HOOKS
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the file's content changes, so a stage
+# reruns when an input's content changes, never for a new date alone
+$(FLOW_STAMPS)/%.sha: % flow-always
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: flow-always
+flow-always:
+
+stamps = $(patsubst %,$(FLOW_STAMPS)/%.sha,$(1))
+
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# $(1) script, $(2) stage database
+define run_stage
+	@mkdir -p $(LAYOUT) $(FLOW_LOGS)
+	@echo "layout: $(1) -> $(2)"
+	@$(FLOW_PIN) $(PNR) $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
+	  || { rm -f $(LAYOUT)/$(2).odb; tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+$(LAYOUT)/1_floorplan.odb: $(call stamps,$(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FLOW_SDC))
+	$(call run_stage,floorplan,1_floorplan)
+
+$(LAYOUT)/2_reserve.odb: $(call stamps,$(FLOW_DIR)/reserve.tcl $(FLOW_COMMON) $(LAYOUT)/1_floorplan.odb)
+	$(call run_stage,reserve,2_reserve)
+
+$(LAYOUT)/3_pdn.odb: $(call stamps,$(FLOW_DIR)/pdn.tcl $(FLOW_COMMON) $(LAYOUT)/2_reserve.odb)
+	$(call run_stage,pdn,3_pdn)
+
+$(LAYOUT)/4_pins.odb: $(call stamps,$(FLOW_DIR)/pins.tcl $(FLOW_COMMON) $(LAYOUT)/3_pdn.odb)
+	$(call run_stage,pins,4_pins)
+
+$(LAYOUT)/5_scan.odb: $(call stamps,$(FLOW_DIR)/scan.tcl $(FLOW_COMMON) $(LAYOUT)/4_pins.odb)
+	$(call run_stage,scan,5_scan)
+
+$(LAYOUT)/6_place.odb: $(call stamps,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON) \
+                         $(LAYOUT)/5_scan.odb $(FLOW_SDC) $(wildcard $(FLOW_HOOKS)/pnr_place_*.tcl))
+	$(call run_stage,place,6_place)
+
+.PHONY: floorplan reserve pdn pins scan place
+floorplan: $(LAYOUT)/1_floorplan.odb
+reserve:   $(LAYOUT)/2_reserve.odb
+pdn:       $(LAYOUT)/3_pdn.odb
+pins:      $(LAYOUT)/4_pins.odb
+scan:      $(LAYOUT)/5_scan.odb
+place:     $(LAYOUT)/6_place.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+$(BLOCK)/reports/place.png: $(call stamps,$(FLOW_DIR)/picture.tcl $(LAYOUT)/6_place.odb)
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(LAYOUT)/6_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+$(BLOCK)/reports/ir.rpt: $(call stamps,$(FLOW_DIR)/ir.tcl $(FLOW_COMMON) $(LAYOUT)/6_place.odb)
+	$(call run_stage,ir,ir)
+
+.PHONY: picture ir check-floorplan
+picture: $(BLOCK)/reports/place.png
+ir:      $(BLOCK)/reports/ir.rpt
+
+check-floorplan: $(LAYOUT)/6_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT)/6_place.def CHECK_CHAINS=$(BLOCK)/scan/chains.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl

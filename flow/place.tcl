@@ -1,0 +1,126 @@
+# =============================================================================
+# place.tcl
+# Placement and scan stitching of mim_top
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/stitch.tcl
+
+open_stage 5_scan
+read_constraints
+
+# With its case value, repair would leave scan_en without a buffer tree
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $grt_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+run_hook place_setup
+
+# -----------------------------------------------------------------------------
+# Global placement and scan stitching
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+file mkdir $block_dir/scan
+set chains [stitch_scan $block_dir/scan/chains.txt]
+puts "place: $chains scan chains stitched"
+
+global_placement -timing_driven -density $place_density -incremental
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 6_place
+
+# -----------------------------------------------------------------------------
+# Timing at the slow corner
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set timing [open $report_dir/place_timing.rpt w]
+puts $timing "worst slack [format %.1f [sta::worst_slack -max]]"
+puts $timing "total negative slack [format %.1f [sta::total_negative_slack -max]]"
+close $timing
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_dir/place_timing.rpt
+report_checks -path_delay min -group_path_count 2 -digits 1 >> $report_dir/place_timing.rpt
+
+# Worst path of each of the worst endpoints, with where its time goes. A path
+# that starts or ends at an SRAM is put down to the macro pin, one whose wires
+# take over a third of its delay to the wire, any other to its logic depth.
+proc path_causes {file_name count} {
+  set out [open $file_name w]
+  puts $out [join {slack_ps levels cell_ps wire_ps cause startpoint endpoint} \t]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    if {$slack >= 0} {
+      break
+    }
+    set levels 0
+    set cell 0.0
+    set wire 0.0
+    set previous ""
+    set macro 0
+    foreach point [get_property $path_end points] {
+      set pin     [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![get_property $pin is_port] && [string match $::macro_pattern [get_property [get_property $pin instance] ref_name]]} {
+        set macro 1
+      }
+      if {$previous ne ""} {
+        set step [expr {$arrival - $previous}]
+        if {[get_property $pin direction] eq "output"} {
+          set cell [expr {$cell + $step}]
+          incr levels
+        } else {
+          set wire [expr {$wire + $step}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$macro} {
+      set cause "macro pin"
+    } elseif {$wire > ($cell + $wire) / 3.0} {
+      set cause wire
+    } else {
+      set cause "logic depth"
+    }
+    puts $out [join [list [format %.1f $slack] $levels [format %.1f $cell] [format %.1f $wire] $cause \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]] \t]
+  }
+  close $out
+}
+path_causes $report_dir/place_paths.tsv 200
+
+run_hook place_report
+
+# -----------------------------------------------------------------------------
+# Utilization by region
+# -----------------------------------------------------------------------------
+
+set regions [floorplan_regions]
+set report [open $report_dir/place_regions.rpt w]
+puts $report [format "%-16s %10s %10s %8s" region cells_um2 free_um2 util_%]
+dict for {name box} $regions {
+  lassign [region_usage $box] cells free
+  puts $report [format "%-16s %10.1f %10.1f %8.1f" $name $cells $free [expr {100.0 * $cells / max($free, 1.0)}]]
+}
+close $report
+report_design_area
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose
