@@ -8,8 +8,8 @@ LAYOUT      := $(BLOCK)/layout
 FLOW_LOGS   := $(BLOCK)/logs
 FLOW_STAMPS := $(BLOCK)/stamps
 
-NETLIST    ?= $(BLOCK)/synth/$(TOP).v
-FLOW_SDC   ?= constraints/$(TOP).func.sdc
+NETLIST    ?= $(SYNTH_NETLIST)
+FLOW_SDC   ?= $(FUNC_SDC)
 FLOW_HOOKS ?= tools/hooks
 
 # CPU list for taskset, such as 0-7, to pin a run to its cores
@@ -92,5 +92,5 @@ picture: $(BLOCK)/reports/place.png
 ir:      $(BLOCK)/reports/ir.rpt
 
 check-floorplan: $(LAYOUT)/6_place.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT)/6_place.def CHECK_CHAINS=$(BLOCK)/scan/chains.txt \
-	  openroad -no_init -exit scripts/check_floorplan.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT)/6_place.def CHECK_NETLIST=$(NETLIST) \
+	  CHECK_CHAINS=$(BLOCK)/scan/chains.txt openroad -no_init -exit scripts/check_floorplan.tcl

@@ -9,9 +9,6 @@ source $flow_dir/stitch.tcl
 open_stage 5_scan
 read_constraints
 
-# With its case value, repair would leave scan_en without a buffer tree
-unset_case_analysis [get_ports scan_en]
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -35,8 +32,12 @@ global_placement -timing_driven -density $place_density -incremental
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
+# Without its functional case value for a moment, so that repair gives
+# scan_en a buffer tree
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -64,9 +65,6 @@ proc path_causes {file_name count} {
   puts $out [join {slack_ps levels cell_ps wire_ps cause startpoint endpoint} \t]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path_end slack]
-    if {$slack >= 0} {
-      break
-    }
     set levels 0
     set cell 0.0
     set wire 0.0
@@ -101,7 +99,7 @@ proc path_causes {file_name count} {
   }
   close $out
 }
-path_causes $report_dir/place_paths.tsv 200
+path_causes $report_dir/place_paths.tsv 100
 
 run_hook place_report
 

@@ -1,0 +1,537 @@
+# =============================================================================
+# check_floorplan.tcl
+# Floorplan and scan targets of the placed mim_top
+# =============================================================================
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set tech  [$db getTech]
+set unit  [$tech getDbUnitsPerMicron]
+
+set failures 0
+
+proc result {ok name detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-28s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-28s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::unit}]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# -----------------------------------------------------------------------------
+# Outline and starting utilization
+# -----------------------------------------------------------------------------
+
+set die_w  [um [$die dx]]
+set die_h  [um [$die dy]]
+set aspect [expr {$die_w / $die_h}]
+result [expr {abs($aspect - $die_aspect) <= 0.005 * $die_aspect}] outline \
+  [format "%.2f x %.2f um, %.4f:1, target %.1f:1 within 0.5%%" $die_w $die_h $aspect $die_aspect]
+result [expr {$die_w > $die_h}] "long edges" "north and south"
+
+# Cells of the synthesized netlist, each DFFHQN at the area of its SDFH twin
+set twins {}
+foreach {plain scan} $scan_swap {
+  dict set twins $plain $scan
+}
+set netlist [open $::env(CHECK_NETLIST)]
+set counts {}
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> master] && $master ne "module"} {
+    dict incr counts $master
+  }
+}
+close $netlist
+set start_area 0.0
+dict for {master count} $counts {
+  if {[regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} $master -> plain suffix]} {
+    set master [dict get $twins $plain]$suffix
+  }
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    continue
+  }
+  set start_area [expr {$start_area + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set start_util [expr {$start_area / $core_area}]
+result [expr {abs($start_util - $target_utilization) <= $utilization_tolerance}] "starting utilization" \
+  [format "%.2f %%, target %.0f %% within %.1f points" [expr {100.0 * $start_util}] \
+    [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_tolerance}]]
+
+# -----------------------------------------------------------------------------
+# Macros: halos, keep-outs and pins facing their channel
+# -----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+result [expr {[llength $macros] == 4 * $group_count}] "macro count" "[llength $macros] SRAMs"
+
+# Side of a macro that holds its signal pins, from their placed shapes
+proc pin_side {inst} {
+  set box  [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [centre [$iterm getBBox]] x
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  if {$west && !$east} {
+    return west
+  } elseif {$east && !$west} {
+    return east
+  }
+  return mixed
+}
+
+# Free width from a macro edge to the next macro or the core edge
+proc free_width {inst side} {
+  global macros core
+  set box [$inst getBBox]
+  if {$side eq "east"} {
+    set limit [$core xMax]
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {$other ne $inst && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin] && [$obox xMin] >= [$box xMax]} {
+        set limit [expr {min($limit, [$obox xMin])}]
+      }
+    }
+    return [um [expr {$limit - [$box xMax]}]]
+  }
+  set limit [$core xMin]
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {$other ne $inst && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin] && [$obox xMax] <= [$box xMin]} {
+      set limit [expr {max($limit, [$obox xMax])}]
+    }
+  }
+  return [um [expr {[$box xMin] - $limit}]]
+}
+
+set min_channel [expr {2.0 * $halo_x + $row_min_width}]
+set halo_x_dbu  [expr {round($halo_x * $unit)}]
+set halo_y_dbu  [expr {round($halo_y * $unit)}]
+set keepout_dbu [expr {round($pin_keepout * $unit)}]
+
+set facing   0
+set haloed   0
+set kept_out 0
+set misses   {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  set side [pin_side $inst]
+  if {$side ne "mixed" && [free_width $inst $side] >= $min_channel} {
+    incr facing
+  } else {
+    lappend misses "$name pins $side"
+  }
+
+  set clear 1
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < [$box xMax] + $halo_x_dbu && [$rbox xMax] > [$box xMin] - $halo_x_dbu
+        && [$rbox yMin] < [$box yMax] + $halo_y_dbu && [$rbox yMax] > [$box yMin] - $halo_y_dbu} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    incr haloed
+  } else {
+    lappend misses "$name halo"
+  }
+
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {$side eq "east"} {
+      set reach [expr {[$bbox xMin] <= [$box xMax] && [$bbox xMax] >= [$box xMax] + $keepout_dbu}]
+    } else {
+      set reach [expr {[$bbox xMax] >= [$box xMin] && [$bbox xMin] <= [$box xMin] - $keepout_dbu}]
+    }
+    if {$reach && [$bbox yMin] <= [$box yMin] && [$bbox yMax] >= [$box yMax]} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    incr kept_out
+  } else {
+    lappend misses "$name keep-out"
+  }
+}
+result [expr {$facing == [llength $macros]}] "macro pins face channel" \
+  "$facing of [llength $macros], channel at least [format %.2f $min_channel] um"
+result [expr {$haloed == [llength $macros]}] "macro halos" \
+  "$haloed of [llength $macros] free of rows within [format %.2f $halo_x] x [format %.2f $halo_y] um"
+result [expr {$kept_out == [llength $macros]}] "pin keep-outs" \
+  "$kept_out of [llength $macros] with a blockage [format %.2f $pin_keepout] um deep"
+foreach miss $misses {
+  puts "      $miss"
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc port_edge {bterm} {
+  global die
+  lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+  set distances [list \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}] \
+    west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}]]
+  set edge  ""
+  set least ""
+  foreach {name distance} $distances {
+    if {$least eq "" || $distance < $least} {
+      set edge  $name
+      set least $distance
+    }
+  }
+  return [list $edge $x $y]
+}
+
+set expected {
+  llr_*      south
+  cb_*       north
+  core_clk   north
+  core_rst_n north
+  apb_*      west
+  pclk       west
+  presetn    west
+  mon_*      west
+  scan_*     west
+}
+set placed 0
+set wrong  {}
+set lane_x {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  lassign [port_edge $bterm] edge x y
+  foreach {pattern side} $expected {
+    if {[string match $pattern $name]} {
+      if {$edge eq $side} {
+        incr placed
+      } else {
+        lappend wrong "$name on $edge"
+      }
+      break
+    }
+  }
+  if {[regexp {^llr_data\[(\d+)\]$} $name -> bit]} {
+    dict lappend lane_x llr:[expr {$bit / 64}] $x
+  } elseif {[regexp {^cb_data\[(\d+)\]$} $name -> bit]} {
+    dict lappend lane_x cb:[expr {$bit / 8}] $x
+  }
+  if {$name eq "core_clk" || $name eq "core_rst_n"} {
+    set offset [expr {abs($x - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
+    result [expr {$offset <= 0.05}] "$name position" [format "%.1f %% of the width from the centre" [expr {100.0 * $offset}]]
+  }
+}
+result [expr {[llength $wrong] == 0}] "pin sides" "$placed ports on their edge"
+foreach miss $wrong {
+  puts "      $miss"
+}
+
+# Lane order: every bit of lane i lies west of every bit of lane i+1
+foreach bus {llr cb} {
+  set ordered 1
+  set previous ""
+  for {set lane 0} {[dict exists $lane_x $bus:$lane]} {incr lane} {
+    set xs [dict get $lane_x $bus:$lane]
+    if {$previous ne "" && [tcl::mathfunc::min {*}$xs] <= $previous} {
+      set ordered 0
+    }
+    set previous [tcl::mathfunc::max {*}$xs]
+  }
+  result $ordered "$bus lane order" "$lane lanes, lane 0 at the west"
+}
+
+# -----------------------------------------------------------------------------
+# Reserved M7 tracks and routing layers
+# -----------------------------------------------------------------------------
+
+set layer  [$tech findLayer $reserved_layer]
+set half   [expr {[$layer getWidth] / 2}]
+set spans  {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $layer && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    dict set spans [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box xMin] [$box xMax]]
+  }
+}
+set needed  0
+set present 0
+set index   0
+set reserved_x {}
+foreach x [[$block findTrackGrid $layer] getGridX] {
+  if {$index % $reserved_period == $reserved_offset} {
+    incr needed
+    lappend reserved_x $x
+    if {[dict exists $spans $x]} {
+      lassign [dict get $spans $x] x0 x1
+      if {$x0 <= $x - $half && $x1 >= $x + $half} {
+        incr present
+      }
+    }
+  }
+  incr index
+}
+result [expr {$needed > 0 && $present == $needed}] "reserved $reserved_layer tracks" \
+  "$present of $needed obstructed over the whole die height"
+
+# No wire of any net may cross a reserved track
+set intruders 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      foreach x $reserved_x {
+        if {[$box xMin] < $x + $half && [$box xMax] > $x - $half} {
+          incr intruders
+          break
+        }
+      }
+    }
+  }
+}
+result [expr {$intruders == 0}] "reserved tracks clear" "$intruders supply shapes on them"
+
+# Sign-off holds the routed nets to M7; this holds the flow's own setting
+lassign [split $signal_layers -] low high
+set levels [list [[$tech findLayer $low] getRoutingLevel] [[$tech findLayer $high] getRoutingLevel]]
+result [expr {[lindex $levels 0] >= 1 && [lindex $levels 1] <= [[$tech findLayer M7] getRoutingLevel]}] \
+  "signal layers" "$signal_layers in the flow settings, within M1-M7"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst  [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan inputs and ports fed by a net, through buffers and inverters
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set queue [list $net]
+  for {set next 0} {$next < [llength $queue] && $next < 4096} {incr next} {
+    set net [lindex $queue $next]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+result [expr {$plain_flops == 0}] "scan swap" "$scan_flops scan flops, $plain_flops without a scan twin"
+
+set chain_count [expr {$core_chains + 1}]
+set traced      {}
+set in_chains   0
+set chain_fail  {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm scan_in\[$index\]]
+  set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set flops {}
+  set out ""
+  while {$net ne "NULL" && [llength $flops] <= $chain_limit} {
+    lassign [scan_loads $net] next ports
+    if {[llength $next] > 1} {
+      set out "a fork to [llength $next] flops"
+      break
+    }
+    if {[llength $next] == 0} {
+      set out [join $ports]
+      break
+    }
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  set clocks {}
+  foreach flop $flops {
+    dict set clocks [clock_root [$flop findITerm CLK]] 1
+  }
+  set want [expr {$index == $apb_chain ? "pclk" : "core_clk"}]
+  set last [lindex $flops end]
+  set problems {}
+  if {[llength $flops] == 0 || [llength $flops] > $chain_limit} {
+    lappend problems "length [llength $flops]"
+  }
+  if {$out ne "scan_out\[$index\]"} {
+    lappend problems "ends at '$out'"
+  }
+  if {[dict keys $clocks] ne [list $want]} {
+    lappend problems "clocks [dict keys $clocks]"
+  }
+  if {$last ne "" && [string match $sync_first_pattern [$last getName]]} {
+    lappend problems "ends on synchronizer [$last getName]"
+  }
+  if {[llength $problems]} {
+    lappend chain_fail "chain $index: [join $problems {, }]"
+  }
+  set in_chains [expr {$in_chains + [llength $flops]}]
+  lappend traced [list $index $want [llength $flops] $flops]
+}
+set lengths {}
+foreach chain $traced {
+  lappend lengths [lindex $chain 2]
+}
+result [expr {[llength $chain_fail] == 0}] "scan chains" \
+  "$chain_count chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] (limit $chain_limit), one clock each, none ending on a synchronizer"
+foreach miss $chain_fail {
+  puts "      $miss"
+}
+result [expr {$in_chains == $scan_flops}] "flops in chains" "$in_chains of $scan_flops"
+
+# Every SE reaches scan_en through buffers and an even number of inverters
+set enable [[$block findBTerm scan_en] getNet]
+set tied 0
+foreach inst [$block getInsts] {
+  set se [$inst findITerm SE]
+  if {$se eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$se getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne $enable} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq $enable && $inversions % 2 == 0} {
+    incr tied
+  }
+}
+result [expr {$tied == $scan_flops}] "scan enable" "$tied of $scan_flops SE pins on scan_en"
+
+# The chain file for the shift simulation matches the netlist
+set file  [open $::env(CHECK_CHAINS)]
+set lines [split [read $file] \n]
+close $file
+set listed {}
+foreach line $lines {
+  if {[regexp {^chain (\d+)} $line -> index]} {
+    set current $index
+    dict set listed $current {}
+  } elseif {$line ne "" && ![string match #* $line]} {
+    dict lappend listed $current $line
+  }
+}
+set same 1
+foreach chain $traced {
+  lassign $chain index clock length flops
+  set names {}
+  foreach flop $flops {
+    lappend names [string map {\\ ""} [$flop getName]]
+  }
+  if {![dict exists $listed $index] || [dict get $listed $index] ne $names} {
+    set same 0
+  }
+}
+result $same "chain file" "order of every chain as in the layout"
+
+# -----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
