@@ -25,6 +25,7 @@ global_placement -timing_driven -density $place_density
 file mkdir $block_dir/scan
 set chains [stitch_scan $block_dir/scan/chains.txt]
 puts "place: $chains scan chains stitched"
+global_connect
 
 global_placement -timing_driven -density $place_density -incremental
 

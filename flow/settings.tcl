@@ -97,9 +97,9 @@ set m5_pitch           5.4
 set m6_width           0.288
 set m6_pitch           5.4
 set m8_width           1.6
-set m8_pitch           16.2
+set m8_pitch           5.4
 set m9_width           1.6
-set m9_pitch           16.0
+set m9_pitch           8.0
 set stack_every        10
 
 set power_density      2.3
