@@ -30,3 +30,13 @@ set_case_analysis 1 [get_ports scan_en]
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] mim_top.common.sdc]
+
+# -----------------------------------------------------------------------------
+# Functional ports
+# -----------------------------------------------------------------------------
+
+# Functional inputs hold no data while the chains shift. Their budgets are
+# timed in the functional mode.
+set_false_path -from [get_ports -filter "direction == input" {llr_* cb_* apb_*}]
+# Functional outputs are not sampled while the chains shift
+set_false_path -to [get_ports -filter "direction == output" {mon_* apb_*}]
