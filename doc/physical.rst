@@ -1,0 +1,268 @@
+.. ===========================================================================
+.. physical.rst
+.. Floorplan, clocking and power grid of mim_top
+.. ===========================================================================
+
+========================================
+Jonesboro-MIM physical design datasheet
+========================================
+
+``mim_top`` is one flat ASAP7 macro with 16 SRAMs: eight fakeram7_64x256 in
+the line buffer and eight fakeregfile_128x64 in the histogram copies. Data
+flows from the LLR pins on the south edge through the line buffer and the
+bit-metric units in four lane groups to the sums, accumulators and histograms
+in an upper band, with the corrected bits entering at the north edge. The
+floorplan follows that flow. The layout scripts (``flow/``) derive every size
+below from the synthesized netlist, so the figures quoted here are those of
+the current netlist (80,544 cells, 14,257 flip-flops) and move with it.
+
+1. Outline
+==========
+
+The die is a rectangle of 1.4:1 with its long edges north and south. The core
+is sized for 62% starting utilization, counted as the standard cells after
+synthesis and the scan swap plus the macros, over the core area. The inputs
+and the resulting outline are given in the following table.
+
+==================================  ======================================
+Item                                Value
+==================================  ======================================
+Standard cells, DFFHQN as SDFH      11,932 um2
+Line-buffer SRAMs                   8 x 33.25 x 46.80 = 12,449 um2
+Histogram SRAMs                     8 x 8.36 x 33.60 = 2,247 um2
+Core area for 62%                   42,948 um2
+Core margin                         1.08 um (four rows) on every side
+Core                                245.81 x 174.96 um
+Die                                 247.97 x 177.12 um, 1.400:1
+Starting utilization                61.92%
+==================================  ======================================
+
+With a margin ``m`` and a die aspect ``a``, the core height ``h`` solves
+``a h^2 + 2(a - 1) m h = A``, where ``A`` is the core area. The height is
+rounded to the 0.27 um row and the width to the 0.054 um site, with the width
+taken from the aspect of the die. The check holds the aspect to 0.5% and the
+starting utilization to 0.5 points.
+
+2. Floorplan
+============
+
+2.1 Placement grid
+------------------
+
+Every macro origin lies on a 2.16 um grid from the die corner, the least
+common multiple of the 0.27 um row and the 0.048 um M4 track pitch. Macro
+edges then fall on row boundaries and every SRAM pin lies on an M4 track. The
+SRAMs are found by name: ``u_sram`` under ``u_line_buffer`` for the
+fakeram7_64x256, indexed by the last generate index of the name, and
+``u_sram`` under ``g_copy[c]`` for the fakeregfile_128x64.
+
+2.2 Bands
+---------
+
+The core is divided from south to north into the bands of the following
+table. Heights run from the core edge or the halo of the macros.
+
+==================  ===================  ===================================
+Band                y (um)               Contents
+==================  ===================  ===================================
+Capture             1.08 to 17.28        LLR input and pairing registers
+Lane groups         19.44 to 133.20      Line buffer, bit metrics, partial
+                                         level sums
+Upper               135.36 to 176.04     Level sums, accumulators, interval,
+                                         bursts, histograms, APB, corrected
+                                         bits
+==================  ===================  ===================================
+
+The capture band must be at least 15 um. The lane groups start at the first
+grid point above 15 um plus the 2.16 um halo, which gives a band of 16.2 um.
+
+2.3 Lane groups
+---------------
+
+The lane groups are four columns of 61.45 um, lanes 0 to 3 at the west. Each
+group holds the two SRAMs of its lanes (SRAM ``s`` serves lanes ``2s`` and
+``2s + 1``) stacked at its west side, mirrored so that their pins face the
+logic channel to the east. The group sizes are given in the following table.
+
+================================  =========================================
+Item                              Value
+================================  =========================================
+Group width                       245.81 / 4 = 61.45 um
+SRAM column                       2.16 + 33.25 + 2.16 um (halos)
+Logic channel                     61.45 - 37.57 = 23.88 um of rows
+Lower SRAM                        y 19.44 to 66.24
+Upper SRAM                        y 86.40 to 133.20
+SRAM spacing (logic row)          20.16 um, 15.84 um of rows
+Group logic before growth         1,572 to 1,593 um2
+Free row area of a group          3,407 um2
+Local utilization                 46.6% at most (limit 60%)
+================================  =========================================
+
+The group logic is the bit-metric flip-flops of the group's lanes, the read
+registers of its SRAMs and the fan-in cones of both, counted at their scan
+areas. The floorplan widens the logic row while a group is over 60%, as long
+as the histogram row still fits. Here the row is held at 20.16 um by the
+histogram row: the upper SRAM must end two halos below it.
+
+2.4 Upper band
+--------------
+
+The eight histogram SRAMs stand at the east end of the upper band, 4.2 um
+below the core top, in four pairs. In each pair copy ``2k`` is mirrored and
+copy ``2k + 1`` is not, so both face one channel of 20.52 um, which leaves
+16.2 um of rows between the halos. Rows narrower than 14 um beside a macro get
+no tap and are dropped, so the channel cannot be narrower than 18.32 um. A
+pair is 37.24 um wide and the pairs stand 2.16 um apart, so the row spans
+x 89.26 to 244.72. The west 88 um of the band holds the APB slave, bridge and
+registers next to their pins and, east of them, the final level sums and the
+accumulators. The corrected-bit registers are placed along the north edge by
+their pins.
+
+2.5 Halos and keep-outs
+-----------------------
+
+Every SRAM has a halo of 2.16 um on all sides in which no row is made. Along
+its pin edge a soft placement blockage 4.32 um deep also keeps the global
+placer off the pin escapes. The blockage is soft because it covers the end
+caps of the rows beside the halo.
+
+2.6 Ports
+---------
+
+Ports are placed by edge and lane from their names, as given in the
+following table. The north and south buses take the middle 60% of each lane's
+sixteenth of the edge.
+
+==========================================  =====  ======================
+Ports                                       Edge   Layer and order
+==========================================  =====  ======================
+``llr_data``                                south  M5, lane 0 at the west
+``llr_valid``                               south  M5, centre
+``cb_data``                                 north  M5, lane 0 at the west
+``core_clk``, ``core_rst_n``                north  M5, centre
+``cb_valid``, ``cb_frame``                  north  M5, east of the centre
+``scan_in[k]``, ``scan_out[k]``, k < 16     west   M4, at chain k's stripe
+``scan_in[16]``, ``scan_out[16]``,          west   M4, upper band
+``scan_en``, ``mon_*``, ``pclk``,
+``presetn``, ``apb_*``
+==========================================  =====  ======================
+
+2.7 Reserved M7 tracks and routing layers
+-----------------------------------------
+
+Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry power
+only. One M7 track in three is kept free over the whole die for the chip's
+buses: the tracks at x = 0.016 + 0.064 k um with k a multiple of 3 carry an
+obstruction one wire wide (32 nm) over the full die height, 1,292 of the
+3,875 tracks. No power shape touches them.
+
+The global router counts each obstruction as a blocked track. With them it
+sees 788,795 M7 resources, against 1,188,023 without, so two thirds of the
+layer. The layer adjustments therefore add only the margin for detailed
+routing, as given in the following table.
+
+=========  ==========  =========================================
+Layer      Adjustment  Reason
+=========  ==========  =========================================
+M2 to M4   0.25        cell pins and SRAM pin escapes
+M5, M6     0.20        power straps, already blockages
+M7         0.10        a third obstructed, free of cell pins
+=========  ==========  =========================================
+
+3. Power grid
+=============
+
+3.1 Structure
+-------------
+
+The grid is built for 2.3 W/mm2 over the core at 0.7 V, which is 3.29 A/mm2
+or 141 mA a rail, with the SRAMs at 3.5 mW (64x256) and 1.2 mW (128x64). Its
+layers are given in the following table. Straps come in VSS and VDD pairs,
+evenly interleaved.
+
+=====  =========  ==========  ========  ======================================
+Layer  Direction  Width (um)  Pitch     Role
+=====  =========  ==========  ========  ======================================
+M1     rail       0.018       0.54      cell rails
+M2     rail       0.018       0.54      cell rails, vias to M5
+M4     --         --          --        SRAM supply pins
+M5     vertical   0.12        5.4       rails to M6, crosses and joins the
+                                        SRAM M4 pins
+M6     horizontal 0.288       5.4       collects M5
+M8     horizontal 1.6         5.4       centred on each M6 strap of its net
+M9     vertical   1.6         8.0       top mesh and block pins
+=====  =========  ==========  ========  ======================================
+
+M6 reaches M8 through via stacks of one V6 and one V7 cut with a 32 x 70 nm
+M7 pad, on the second track of a reserved track's period. A stack sits on
+every tenth such track (every 1.92 um) along each M6 strap, 7,751 in all, so
+an M7 route loses one free track in thirty where it crosses an M8 strap and
+nothing elsewhere. A stack carries about 36 uA, which drops 0.6 mV over its
+two cuts. The M8 to M9 vias use a cut pitch of 0.114 um.
+
+3.2 Static drop
+---------------
+
+The chip feeds each rail from bumps on a 50 um pitch, VSS offset from VDD by
+half a pitch in both directions, and each bump feeds the M9 straps over its
+16 um pad. A bump then carries 8.2 mA. With M9 straps every 8 um, two straps
+of its net lie under every pad, and M8 over every M6 strap keeps the current
+off the thin layers. The drop solved on the placed grid at the budget power
+is given in the following table. M8 and M9 are taken at 0.4 ohm a square,
+because the platform gives them no resistance.
+
+=====  =========  =========  =====
+Rail   Worst      Share      Limit
+=====  =========  =========  =====
+VDD    6.4 mV     0.92%      3%
+VSS    10.2 mV    1.45%      3%
+=====  =========  =========  =====
+
+The figures rest on typical-only SRAM power figures and an even spread of the
+cell power by area, so they are estimates. The bump array's offset from the
+die is the chip's, and the integration notes must state the pitch and pad
+assumed here.
+
+4. Clocking
+===========
+
+``core_clk`` enters at the centre of the north edge (x = 122.5 um) and
+``pclk`` on the west edge beside the APB ports. Placement uses ideal clocks;
+the tree is built in the clock-tree stage to these rules:
+
+- One balanced ``core_clk`` tree of about 14,000 registers, the 12 clock
+  gates and the 24 SRAM clock pins, with registers on port paths within 30 ps
+  of the mean arrival.
+- All 24 SRAM clock pins (``clk`` of each fakeram7_64x256, ``rclk`` and
+  ``wclk`` of each fakeregfile_128x64) on a branch that arrives early by a
+  designed amount, so that their 50 ps hold at FF needs no delay chains.
+- Clock slew of at most 60 ps at the slow corner, measured at every pin of
+  the tree, since a tree built to that slew at the typical corner exceeds it
+  at the slow one.
+- A separate small ``pclk`` tree in the west of the upper band.
+
+5. Scan
+=======
+
+Every DFFHQN flip-flop is replaced by the SDFH of the same drive and Vt after
+the floorplan, with SE on ``scan_en``. After the first global placement the
+flip-flops are stitched by location. The ``core_clk`` flip-flops are split
+into 16 horizontal stripes of equal count, south to north; chain ``k`` runs
+east along the lower half of stripe ``k`` and back west along the upper half,
+so both of its ports sit on the west edge. The ``pclk`` flip-flops form chain
+16. A synchronizer's first stage that would end a chain changes place with the
+flip-flop before it. The chains are listed in the following table.
+
+=========  ==========  =========  =============================
+Chains     Clock       Length     Ports
+=========  ==========  =========  =============================
+0 to 14    core_clk    886        ``scan_in[k]``, ``scan_out[k]``
+15         core_clk    877        ``scan_in[15]``, ``scan_out[15]``
+16         pclk        90         ``scan_in[16]``, ``scan_out[16]``
+=========  ==========  =========  =============================
+
+Each stage shifts from QN to SI, so every flip-flop inverts the data. The
+chain order is written to ``build/mim_top/scan/chains.txt`` for the scan
+shift simulation. The RTL ties ``scan_out`` low; the tie goes, and a buffer
+after the last flip-flop drives the port. A chain may be at most 1,000
+flip-flops long.
