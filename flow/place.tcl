@@ -51,11 +51,37 @@ save_stage 6_place
 
 estimate_parasitics -placement
 
-set timing [open $report_dir/place_timing.rpt w]
-puts $timing "worst slack [format %.1f [sta::worst_slack -max]]"
-puts $timing "total negative slack [format %.1f [sta::total_negative_slack -max]]"
-close $timing
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_dir/place_timing.rpt
+set cells    0
+set taps     0
+set area     0.0
+set occupied 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set size   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set occupied [expr {$occupied + $size}]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq $tap_master} {
+    incr taps
+    continue
+  }
+  incr cells
+  set area [expr {$area + $size}]
+}
+set core [[ord::get_db_block] getCoreArea]
+set summary [open $report_dir/place_summary.rpt w]
+puts $summary [format "%-24s %10d"        "standard cells" $cells]
+puts $summary [format "%-24s %10d"        "taps and end caps" $taps]
+puts $summary [format "%-24s %10.1f um2"  "standard-cell area" $area]
+puts $summary [format "%-24s %10.1f %%"   "utilization" [expr {100.0 * $occupied / ([microns [$core dx]] * [microns [$core dy]])}]]
+puts $summary [format "%-24s %10.1f ps"   "worst setup slack" [sta::worst_slack -max]]
+puts $summary [format "%-24s %10.1f ps"   "total negative slack" [sta::total_negative_slack -max]]
+puts $summary [format "%-24s %10.1f ps"   "worst hold slack" [sta::worst_slack -min]]
+close $summary
+puts [exec cat $report_dir/place_summary.rpt]
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/place_timing.rpt
 report_checks -path_delay min -group_path_count 2 -digits 1 >> $report_dir/place_timing.rpt
 
 # Worst path of each of the worst endpoints, with where its time goes. A path
@@ -116,7 +142,6 @@ dict for {name box} $regions {
   puts $report [format "%-16s %10.1f %10.1f %8.1f" $name $cells $free [expr {100.0 * $cells / max($free, 1.0)}]]
 }
 close $report
-report_design_area
 
 # -----------------------------------------------------------------------------
 # Congestion
