@@ -142,9 +142,9 @@ Ports                                       Edge   Layer and order
 ``core_clk``, ``core_rst_n``                north  M5, centre
 ``cb_valid``, ``cb_frame``                  north  M5, east of the centre
 ``scan_in[k]``, ``scan_out[k]``, k < 16     west   M4, at chain k's stripe
-``scan_in[16]``, ``scan_out[16]``,          west   M4, upper band
-``scan_en``, ``mon_*``, ``pclk``,
-``presetn``, ``apb_*``
+``scan_in[16]``, ``scan_out[16]``           west   M4, upper band
+``scan_en``, ``mon_*``                      west   M4, upper band
+``pclk``, ``presetn``, ``apb_*``            west   M4, upper band
 ==========================================  =====  ======================
 
 2.7 Reserved M7 tracks and routing layers
@@ -180,18 +180,18 @@ or 141 mA a rail, with the SRAMs at 3.5 mW (64x256) and 1.2 mW (128x64). Its
 layers are given in the following table. Straps come in VSS and VDD pairs,
 evenly interleaved.
 
-=====  =========  ==========  ========  ======================================
-Layer  Direction  Width (um)  Pitch     Role
-=====  =========  ==========  ========  ======================================
-M1     rail       0.018       0.54      cell rails
-M2     rail       0.018       0.54      cell rails, vias to M5
-M4     --         --          --        SRAM supply pins
-M5     vertical   0.12        5.4       rails to M6, crosses and joins the
-                                        SRAM M4 pins
-M6     horizontal 0.288       5.4       collects M5
-M8     horizontal 1.6         5.4       centred on each M6 strap of its net
-M9     vertical   1.6         8.0       top mesh and block pins
-=====  =========  ==========  ========  ======================================
+=====  ==========  ==========  ========  ======================================
+Layer  Direction   Width (um)  Pitch     Role
+=====  ==========  ==========  ========  ======================================
+M1     rail        0.018       0.54      cell rails
+M2     rail        0.018       0.54      cell rails, vias to M5
+M4     --          --          --        SRAM supply pins
+M5     vertical    0.12        5.4       rails to M6, crosses and joins the
+                                         SRAM M4 pins
+M6     horizontal  0.288       5.4       collects M5
+M8     horizontal  1.6         5.4       centred on each M6 strap of its net
+M9     vertical    1.6         8.0       top mesh and block pins
+=====  ==========  ==========  ========  ======================================
 
 M6 reaches M8 through via stacks of one V6 and one V7 cut with a 32 x 70 nm
 M7 pad, on the second track of a reserved track's period. A stack sits on
