@@ -18,6 +18,9 @@ FLOW_PIN   := $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
 
 export NETLIST FLOW_SDC FLOW_HOOKS
 
+# The mode file sources the shared one, so both count as inputs
+FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))$(TOP).*.sdc))
+
 # -----------------------------------------------------------------------------
 # Content stamps
 # -----------------------------------------------------------------------------
@@ -48,32 +51,23 @@ define run_stage
 	  || { rm -f $(LAYOUT)/$(2).odb; tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-$(LAYOUT)/1_floorplan.odb: $(call stamps,$(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FLOW_SDC))
-	$(call run_stage,floorplan,1_floorplan)
+# $(1) stage database, $(2) script, $(3) inputs besides the script and the
+# shared settings
+define layout_stage
+$(LAYOUT)/$(1).odb: $$(call stamps,$(FLOW_DIR)/$(2).tcl $(FLOW_COMMON) $(3))
+	$$(call run_stage,$(2),$(1))
 
-$(LAYOUT)/2_reserve.odb: $(call stamps,$(FLOW_DIR)/reserve.tcl $(FLOW_COMMON) $(LAYOUT)/1_floorplan.odb)
-	$(call run_stage,reserve,2_reserve)
+.PHONY: $(2)
+$(2): $(LAYOUT)/$(1).odb
+endef
 
-$(LAYOUT)/3_pdn.odb: $(call stamps,$(FLOW_DIR)/pdn.tcl $(FLOW_COMMON) $(LAYOUT)/2_reserve.odb)
-	$(call run_stage,pdn,3_pdn)
-
-$(LAYOUT)/4_pins.odb: $(call stamps,$(FLOW_DIR)/pins.tcl $(FLOW_COMMON) $(LAYOUT)/3_pdn.odb)
-	$(call run_stage,pins,4_pins)
-
-$(LAYOUT)/5_scan.odb: $(call stamps,$(FLOW_DIR)/scan.tcl $(FLOW_COMMON) $(LAYOUT)/4_pins.odb)
-	$(call run_stage,scan,5_scan)
-
-$(LAYOUT)/6_place.odb: $(call stamps,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON) \
-                         $(LAYOUT)/5_scan.odb $(FLOW_SDC) $(wildcard $(FLOW_HOOKS)/pnr_place_*.tcl))
-	$(call run_stage,place,6_place)
-
-.PHONY: floorplan reserve pdn pins scan place
-floorplan: $(LAYOUT)/1_floorplan.odb
-reserve:   $(LAYOUT)/2_reserve.odb
-pdn:       $(LAYOUT)/3_pdn.odb
-pins:      $(LAYOUT)/4_pins.odb
-scan:      $(LAYOUT)/5_scan.odb
-place:     $(LAYOUT)/6_place.odb
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) $(FLOW_SDC_FILES)))
+$(eval $(call layout_stage,2_reserve,reserve,$(LAYOUT)/1_floorplan.odb))
+$(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_reserve.odb))
+$(eval $(call layout_stage,4_pins,pins,$(LAYOUT)/3_pdn.odb))
+$(eval $(call layout_stage,5_scan,scan,$(LAYOUT)/4_pins.odb))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT)/5_scan.odb $(FLOW_DIR)/stitch.tcl $(FLOW_SDC_FILES) \
+  $(wildcard $(FLOW_HOOKS)/pnr_place_*.tcl)))
 
 # -----------------------------------------------------------------------------
 # Reports

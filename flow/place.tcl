@@ -52,6 +52,7 @@ save_stage 6_place
 estimate_parasitics -placement
 
 set cells    0
+set slvt     0
 set taps     0
 set area     0.0
 set occupied 0.0
@@ -67,11 +68,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
   set area [expr {$area + $size}]
 }
 set core [[ord::get_db_block] getCoreArea]
 set summary [open $report_dir/place_summary.rpt w]
 puts $summary [format "%-24s %10d"        "standard cells" $cells]
+puts $summary [format "%-24s %10.1f %%"   "SLVT share" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "%-24s %10d"        "taps and end caps" $taps]
 puts $summary [format "%-24s %10.1f um2"  "standard-cell area" $area]
 puts $summary [format "%-24s %10.1f %%"   "utilization" [expr {100.0 * $occupied / ([microns [$core dx]] * [microns [$core dy]])}]]
