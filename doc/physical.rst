@@ -194,9 +194,9 @@ M9     vertical    1.6         8.0       top mesh and block pins
 =====  ==========  ==========  ========  ======================================
 
 M6 reaches M8 through via stacks of one V6 and one V7 cut with a 32 x 70 nm
-M7 pad, on the second track of a reserved track's period. A stack sits on
-every tenth such track (every 1.92 um) along each M6 strap, 7,751 in all, so
-an M7 route loses one free track in thirty where it crosses an M8 strap and
+M7 pad, on the first free track after a reserved one. Stacks sit on one
+such track in ten (every 1.92 um) along each M6 strap, 7,751 in all, so M7
+routes lose one free track in twenty where they cross an M8 strap and
 nothing elsewhere. A stack carries about 36 uA, which drops 0.6 mV over its
 two cuts. The M8 to M9 vias use a cut pitch of 0.114 um.
 

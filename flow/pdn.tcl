@@ -60,9 +60,10 @@ pdngen
 # M6 to M8 via stacks
 # -----------------------------------------------------------------------------
 
-# A stack is a V6 and a V7 cut on one free M7 track, with an M7 pad for the
-# layer's minimum area. Every tenth free track pair is used, so the
-# vertical M7 routes crossing an M8 strap lose one track in thirty there.
+# A stack is a V6 and a V7 cut on the first free M7 track after a reserved
+# one, with an M7 pad for the layer's minimum area. One such track in ten
+# carries stacks, so M7 routes lose one free track in twenty where they
+# cross an M8 strap.
 set m6     [$tech findLayer M6]
 set m7     [$tech findLayer M7]
 set m8     [$tech findLayer M8]

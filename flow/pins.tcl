@@ -12,7 +12,7 @@ set die   [$block getDieArea]
 set die_w [microns [$die xMax]]
 set die_h [microns [$die yMax]]
 
-# Ports of one name, widest bit order
+# Bits of a bus in index order
 proc bus {name} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
