@@ -266,3 +266,30 @@ chain order is written to ``build/mim_top/scan/chains.txt`` for the scan
 shift simulation. The RTL ties ``scan_out`` low; the tie goes, and a buffer
 after the last flip-flop drives the port. A chain may be at most 1,000
 flip-flops long.
+
+6. Layout stages
+================
+
+Each stage is one script under ``flow/`` that reads the database of the
+stage before it and writes its own database and DEF to
+``build/mim_top/layout/``. Make reruns a stage only when the content of one
+of its inputs changes. The stages are given in the following table.
+
+===============  ==============  ==============================================
+Target           Database        Work and reports
+===============  ==============  ==============================================
+``floorplan``    1_floorplan     outline, SRAMs, keep-outs, rows, taps
+                                 (``floorplan.rpt``)
+``reserve``      2_reserve       reserved M7 tracks (``reserve.rpt``)
+``pdn``          3_pdn           power grid, via stacks, grid check
+``pins``         4_pins          ports (``pins.rpt``)
+``scan``         5_scan          scan flip-flop swap (``scan_swap.rpt``)
+``place``        6_place         placement, stitching, repair, timing,
+                                 regions, congestion (``place_*``)
+``ir``           --              static drop (``ir.rpt``)
+``picture``      --              ``build/mim_top/reports/place.png``
+===============  ==============  ==============================================
+
+``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
+the outline, utilization, halo, keep-out, pin, M7 and scan rules above, and
+exits non-zero on any miss.
