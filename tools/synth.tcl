@@ -24,17 +24,22 @@ set_thread_count [setting THREADS 8]
 
 # LVT comes first: it sets the units and is the flavour of the flops
 set lib_dir $platform/lib/NLDM
+set liberty_files {}
 foreach vt {LVT SLVT} {
-  read_liberty [list \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+  foreach name [list \
+      INVBUF_${vt}_SS_nldm_220122.lib.gz \
+      SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+      AO_${vt}_SS_nldm_211120.lib.gz \
+      OA_${vt}_SS_nldm_211120.lib.gz \
+      SEQ_${vt}_SS_nldm_220123.lib] {
+    lappend liberty_files $lib_dir/asap7sc7p5t_$name
+  }
 }
 
 # The SRAM views are typical only
-read_liberty [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_128x64.lib]
+lappend liberty_files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_128x64.lib
+
+read_liberty $liberty_files
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [list \
@@ -106,6 +111,11 @@ report_estimate -path_count 4             > $out_dir/estimate.txt
 report_memories                           > $out_dir/memories.txt
 report_self_check                         > $out_dir/self_check.txt
 write_register_record -flat $out_dir/registers.tsv
+write_reference -findings $out_dir/ref.found $out_dir/ref.v
+
+set listing [open $out_dir/liberty.txt w]
+puts $listing [join $liberty_files \n]
+close $listing
 
 # Vt share over the standard cells, macros left out
 array set count {LVT 0 SLVT 0 other 0}

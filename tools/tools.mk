@@ -64,3 +64,23 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/vt_share.txt
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# eqcheck refuses inputs reached through the build link and inputs in its
+# working folder, so the job runs in the real folder with a copy one below
+EQUIV_DIR := $(BLOCK)/equiv
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_NETLIST) $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ cat tools/equiv.yaml; printf 'liberty_files: [%s]\n' \
+	  "$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)"; } > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 20 run.log; exit 1; }
+	@grep -h 'Verdict' $(EQUIV_DIR)/run.log
