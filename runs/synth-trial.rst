@@ -143,10 +143,16 @@ checks in both modes. It failed the exceptions check, because the two
 false paths on the scan ports in the functional mode match no path until
 the chains are stitched, and it judges no taps on a netlist.
 
+The netlist was proved equal to the RTL in 26 s, in the functional mode
+with ``scan_en`` at 0 and the SRAMs compared at their pins. The proof lets
+an x of the RTL take any value, because the snapshot read of ``mim_regs``
+(line 150) can index past the last of its 42 words.
+
 The following was not done or not checked:
 
 - Hold is not timed by synthesis.
-- Equivalence of the netlist with the RTL was not run.
+- Glitches on the clock, reset and crossing paths were not checked by the
+  equivalence proof.
 - The SLVT share of the placed and routed design was not measured. The
   layout's repair may change it and must keep it under 28%.
 - The loop timings above are pre-layout. The requirement on the
