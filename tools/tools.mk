@@ -1,16 +1,16 @@
 # =============================================================================
 # tools.mk
-# Tool commands, content stamps and synthesis
+# Tool commands, synthesis and equivalence
 # =============================================================================
 
-FLOW_HOME    ?= /opt/orfs/flow
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SYNTH_DIR    := $(BLOCK)/synth
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR     := $(BLOCK)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-FUNC_SDC     := constraints/$(TOP).func.sdc
-SHIFT_SDC    := constraints/$(TOP).shift.sdc
-LANES        ?= 16
-SIM_THREADS  ?= 4
+FUNC_SDC      := constraints/$(TOP).func.sdc
+SHIFT_SDC     := constraints/$(TOP).shift.sdc
+LANES         ?= 16
+SIM_THREADS   ?= 4
 
 export FLOW_HOME PLATFORM_DIR SYNTH_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC LANES
 
