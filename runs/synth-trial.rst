@@ -141,7 +141,10 @@ margin, and the added 5% derate was kept for the placement's sake.
 The early sign-off run on this netlist passed the lock, constrained and sdc
 checks in both modes. It failed the exceptions check, because the two
 false paths on the scan ports in the functional mode match no path until
-the chains are stitched, and it judges no taps on a netlist.
+the chains are stitched, and it judges no taps on a netlist. On the placed
+and stitched design of ``place-02`` the same run passed all five of its
+checks (lock, placement, exceptions, constrained and sdc), with 14
+exceptions matching paths.
 
 The netlist was proved equal to the RTL in 26 s, in the functional mode
 with ``scan_en`` at 0 and the SRAMs compared at their pins. The proof lets
