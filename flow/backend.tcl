@@ -71,6 +71,9 @@ proc open_corners {name} {
 proc read_stage_constraints {tree_built} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(FLOW_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::rc_script
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
