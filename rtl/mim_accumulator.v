@@ -14,16 +14,18 @@ module mim_accumulator #(
   output reg  [47:0]           acc
 );
 
-  // A restart drops the old sum, and an invalid beat adds zero, so one adder
-  // covers every case without a hold path
-  wire [47:0] base   = restart ? 48'd0 : acc;
-  wire [47:0] addend = valid ? {{(48-TERM_WIDTH){1'b0}}, term} : 48'd0;
+  // Restart and valid select after the adder, so their wide fanout stays
+  // off the carry chain
+  wire [47:0] term_wide = {{(48-TERM_WIDTH){1'b0}}, term};
+  wire [47:0] sum       = acc + term_wide;
 
   always @(posedge clk) begin
     if (rst)
       acc <= 48'd0;
-    else
-      acc <= base + addend;
+    else if (restart)
+      acc <= valid ? term_wide : 48'd0;
+    else if (valid)
+      acc <= sum;
   end
 
 endmodule

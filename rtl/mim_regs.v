@@ -75,8 +75,10 @@ module mim_regs #(
   // Snapshot words
   // --------------------------------------------------------------------------
 
-  // 48-bit entries read as low word then high word, short-run counts follow
-  wire [31:0] snap_word [0:SNAP_WORDS-1];
+  // 48-bit entries read as low word then high word, short-run counts follow.
+  // The array covers every index of the 6-bit word address, so no read of it
+  // is out of range.
+  wire [31:0] snap_word [0:63];
 
   genvar entry;
 
@@ -88,6 +90,10 @@ module mim_regs #(
 
     for (entry = 0; entry < 6; entry = entry + 1) begin : g_snap_short
       assign snap_word[36 + entry] = snapshot[18*48 + 32*entry +: 32];
+    end
+
+    for (entry = SNAP_WORDS; entry < 64; entry = entry + 1) begin : g_snap_unused
+      assign snap_word[entry] = 32'd0;
     end
   endgenerate
 
