@@ -84,3 +84,9 @@ equiv: $(SYNTH_NETLIST)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	  || { tail -n 20 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQUIV_DIR)/run.log
+
+# -----------------------------------------------------------------------------
+# Simulations
+# -----------------------------------------------------------------------------
+
+-include tools/sim.mk
