@@ -23,4 +23,5 @@ synth-trial  synthesis   -55       -2,440    --         --          --     25,23
 place-00     placement   --        --        --         --          --     --
 place-01     placement   +3.4      0         --         0           --     --
 place-02     placement   +6.0      0         -8.1       1           --     26,355
+scan-shift   scan shift  --        --        --         --          --     --
 ===========  ==========  ========  ========  =========  ==========  =====  ==========
