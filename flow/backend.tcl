@@ -30,8 +30,10 @@ set setup_margin       0
 # Routing
 # -----------------------------------------------------------------------------
 
+set regfile_pin_band   0.15
 set route_threads      8
 set route_seed         0
+set rcx_rules          $platform_dir/rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
 # Finishing
@@ -84,6 +86,10 @@ proc route_layers {} {
   foreach {layer adjustment} $::grt_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+proc extract_routed {} {
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules
 }
 
 # -----------------------------------------------------------------------------

@@ -12,6 +12,56 @@ route_layers
 run_hook route_setup
 
 # -----------------------------------------------------------------------------
+# Register-file pin columns
+# -----------------------------------------------------------------------------
+
+# The M4 supply pins of fakeregfile_128x64 stop 24 nm short of its signal
+# pins, so a via dropped onto a signal pin breaks the M4 spacing rules. An
+# M5 obstruction over each pin column leaves the router only the straight M4
+# exit from every pin. The band stops at any M5 supply strap that it meets.
+set block [ord::get_db_block]
+set m5    [[ord::get_db_tech] findLayer M5]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m5} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set edge [$box xMax]
+  } else {
+    set edge [$box xMin]
+  }
+  set x0 [expr {$edge - [dbu $regfile_pin_band]}]
+  set x1 [expr {$edge + [dbu $regfile_pin_band]}]
+  foreach strap $straps {
+    lassign $strap left right
+    if {$right <= $x0 || $left >= $x1} {
+      continue
+    }
+    if {$left < $edge} {
+      set x0 [expr {max($x0, $right)}]
+    } else {
+      set x1 [expr {min($x1, $left)}]
+    }
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+  puts [format "groute: M5 kept off %s from x %.3f to %.3f" [$inst getName] [microns $x0] [microns $x1]]
+}
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
