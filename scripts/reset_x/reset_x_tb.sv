@@ -12,11 +12,19 @@ module reset_x_tb;
   localparam int PCLK_HALF      = 2000;
   localparam int PCLK_OFFSET    = 137;
 
-  // Minimum reset lengths, in rising edges while the reset is low
+  // Minimum reset lengths, in cycles of each clock
   localparam int CORE_RESET_CORE_EDGES = 32;
   localparam int CORE_RESET_PCLK_EDGES = 4;
   localparam int APB_RESET_CORE_EDGES  = 8;
   localparam int APB_RESET_PCLK_EDGES  = 4;
+
+  localparam int CORE_PERIOD = CORE_HIGH + CORE_LOW;
+  localparam int PCLK_PERIOD = 2 * PCLK_HALF;
+
+  function automatic int longest(int core_cycles, int pclk_cycles);
+    return (core_cycles * CORE_PERIOD > pclk_cycles * PCLK_PERIOD) ? core_cycles * CORE_PERIOD
+                                                                   : pclk_cycles * PCLK_PERIOD;
+  endfunction
 
   localparam int IDLE_CORE_CYCLES = 300;
   localparam int APB_TIMEOUT      = 64;
@@ -98,10 +106,14 @@ module reset_x_tb;
   always @(posedge core_clk) core_edges++;
   always @(posedge pclk)     pclk_edges++;
 
-  // Release half a core high phase after the edge that completes the
-  // minimum length, so that no release coincides with that edge
+  // A reset is released once it has lasted its minimum time and seen that
+  // many rising edges of each clock, half a core high phase later so that
+  // the release never coincides with an edge
   initial begin
     wait (core_edges >= APB_RESET_CORE_EDGES && pclk_edges >= APB_RESET_PCLK_EDGES);
+    if ($time < longest(APB_RESET_CORE_EDGES, APB_RESET_PCLK_EDGES)) begin
+      #(longest(APB_RESET_CORE_EDGES, APB_RESET_PCLK_EDGES) - $time);
+    end
     #(CORE_HIGH / 2);
     presetn      = 1'b1;
     apb_released = 1'b1;
@@ -111,6 +123,9 @@ module reset_x_tb;
 
   initial begin
     wait (core_edges >= CORE_RESET_CORE_EDGES && pclk_edges >= CORE_RESET_PCLK_EDGES);
+    if ($time < longest(CORE_RESET_CORE_EDGES, CORE_RESET_PCLK_EDGES)) begin
+      #(longest(CORE_RESET_CORE_EDGES, CORE_RESET_PCLK_EDGES) - $time);
+    end
     #(CORE_HIGH / 2);
     core_rst_n    = 1'b1;
     core_released = 1'b1;
