@@ -389,4 +389,7 @@ Scan is full, with 16 chains on ``core_clk`` (``scan_in[15:0]``) and one on
 location. No chain crosses a clock domain or ends on a synchronizer's first
 stage. ASAP7's scan flip-flop has only an inverted output, so a chain may
 invert. While ``scan_en`` is 1 the SRAMs' enables are held off and every
-clock gate is open. Shift runs at 200 MHz on both clocks.
+clock gate is open. Shift runs at 200 MHz on both clocks. ``scan_out`` is
+defined only while ``scan_en`` is 1. In functional mode it shows the last
+flip-flop of its chain, which may be a data register with no reset, so it
+can be unknown after reset.
