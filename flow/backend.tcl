@@ -39,10 +39,8 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 # Finishing
 # -----------------------------------------------------------------------------
 
-set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set decap_cells        {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
-set layer_map          $platform_dir/KLayout/asap7.lyt
-set cell_gds           $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set klayout_tech       $platform_dir/KLayout/asap7.lyt
 set final_dir          $block_dir/final
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,57 @@
+# =============================================================================
+# eco.tcl
+# Timing ECO on the routed database of mim_top
+# =============================================================================
+
+source [file join [file dirname [info script]] backend.tcl]
+
+open_corners 9_droute
+read_stage_constraints 1
+route_layers
+set_thread_count $route_threads
+
+extract_routed
+timing_summary $report_dir/eco_func_before.rpt
+
+# -----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# -----------------------------------------------------------------------------
+
+# Hold and setup buffers and sizing go in as an incremental global route,
+# and the detailed router then reroutes only the nets that they touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# The shift SDC replaces the functional one in this session. Its hold checks
+# differ only on the scan ports, which the functional mode leaves untimed.
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+timing_summary $report_dir/eco_shift_before.rpt
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
+
+save_stage 10_eco
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $report_dir/eco_check.rpt
+set violations [regexp -all {violation type:} [exec cat $report_dir/eco_check.rpt]]
+puts "eco: $violations router violations"
+
+extract_routed
+cell_summary $report_dir/eco_summary.rpt
+timing_summary $report_dir/eco_shift_timing.rpt
+report_checks -path_delay max -scene slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/eco_paths.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 >> $report_dir/eco_paths.rpt
+
+set route_stage eco
+run_hook route_report
