@@ -46,3 +46,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched in the layout"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "APB4 protection attributes carry no meaning for this register map, so every access is served alike"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+to     = ["u_core_rst_sync.sync_first", "u_apb_rst_sync.sync_first"]
+modes  = ["func"]
+reason = "each asynchronous reset input drives only the first stage of its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.xfer_req", "u_apb_bridge.xfer_ack", "u_apb_bridge.core_in_reset"]
+reason = "four-phase request and acknowledge of the APB crossing, and the core reset flag read on pclk, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.xfer_write", "u_apb_slave.xfer_addr", "u_apb_slave.xfer_wdata", "u_apb_slave.xfer_strb"]
+reason = "request fields are loaded in the APB setup phase and held while the request is high; the core side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.xfer_rdata", "u_apb_bridge.xfer_err"]
+reason = "response fields are loaded before the acknowledge rises and held until the request falls; the APB side reads them only after the synchronized acknowledge"
