@@ -85,6 +85,28 @@ equiv: $(SYNTH_NETLIST)
 	  || { tail -n 20 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQUIV_DIR)/run.log
 
+# The final netlist carries the scan chains, so its scan outputs are taken
+# off both sides and the functional mode is compared. It is judged as the
+# layout left it: a prerequisite would rerun the layout stages.
+EQUIV_FINAL_DIR := $(BLOCK)/equiv_final
+FINAL_NETLIST   := $(BLOCK)/final/$(TOP).v
+
+.PHONY: equiv-final
+equiv-final: $(SYNTH_NETLIST)
+	test -f $(FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) --remove-port scan_out \
+	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
+	python3 scripts/strip_ports.py --top $(TOP) --port scan_out $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	{ cat tools/equiv.yaml; printf 'liberty_files: [%s]\n' \
+	  "$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)"; } > $(EQUIV_FINAL_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 20 run.log; exit 1; }
+	@grep -h 'Verdict' $(EQUIV_FINAL_DIR)/run.log
+
 # -----------------------------------------------------------------------------
 # Simulations
 # -----------------------------------------------------------------------------
