@@ -500,6 +500,10 @@ module mim_top_tb;
   endfunction
 
   // Plans
+
+  // Loops outside the per-cycle model are kept rolled. Their bounds are
+  // constants at most call sites, and unrolled they made the C++ of the
+  // bench many times larger.
   function automatic void plan_reset();
     plan_active = 1'b0;
     plan_len = 0;
@@ -519,6 +523,7 @@ module mim_top_tb;
   endfunction
 
   function automatic void plan_beats(int count);
+    /*verilator unroll_disable*/
     for (int i = 0; i < count; i++) begin
       void'(plan_beat(0));
     end
@@ -528,6 +533,7 @@ module mim_top_tb;
   function automatic void plan_run(int pol, int beat, int lane, int length);
     int position;
     position = 16 * beat + lane;
+    /*verilator unroll_disable*/
     for (int i = 1; i <= length; i++) begin
       if (position - i >= 0) begin
         plan_mask[(position - i) / 16][pol][(position - i) % 16] = 1'b1;
@@ -539,6 +545,7 @@ module mim_top_tb;
   endfunction
 
   function automatic void plan_start();
+    /*verilator unroll_disable*/
     for (int i = 0; i < plan_end_count; i++) begin
       int position;
       position = plan_end_pos[i];
@@ -1133,13 +1140,42 @@ module mim_top_tb;
   real apb_setup_time;
   int  apb_wait;
 
+  // Every timed helper that is called from many places runs in a process of
+  // its own. The caller posts the arguments, raises the busy flag and waits
+  // for it to fall, so the simulator does not copy the helper's body into
+  // every caller.
+  bit          apb_transfer_busy = 1'b0;
+  bit          apb_transfer_write;
+  logic [11:0] apb_transfer_addr;
+  logic [31:0] apb_transfer_wdata;
+  logic [3:0]  apb_transfer_strb;
+  bit          apb_transfer_now;
+  logic [31:0] apb_transfer_rdata;
+  bit          apb_transfer_error;
+  bit          apb_transfer_done;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [3:0] strb, input bit now,
+                              output logic [31:0] rdata, output bit error, output bit done);
+    apb_transfer_write = write;
+    apb_transfer_addr = addr;
+    apb_transfer_wdata = wdata;
+    apb_transfer_strb = strb;
+    apb_transfer_now = now;
+    apb_transfer_busy = 1'b1;
+    wait (!apb_transfer_busy);
+    rdata = apb_transfer_rdata;
+    error = apb_transfer_error;
+    done = apb_transfer_done;
+  endtask
+
   // One transfer. With now set, the setup phase starts at the current pclk
   // edge. Signals change 0.1 ns after an edge, because a task started from
   // an initial block cannot drive with a nonblocking assignment in every
   // simulator. A transfer is dropped when presetn is low at an edge.
-  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              input logic [3:0] strb, input bit now,
-                              output logic [31:0] rdata, output bit error, output bit done);
+  task automatic apb_transfer_body(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                   input logic [3:0] strb, input bit now, output logic [31:0] rdata,
+                                   output bit error, output bit done);
     int waited;
     if (!now) begin
       @(posedge pclk);
@@ -1197,6 +1233,13 @@ module mim_top_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
+
+  always begin
+    wait (apb_transfer_busy);
+    apb_transfer_body(apb_transfer_write, apb_transfer_addr, apb_transfer_wdata, apb_transfer_strb,
+                      apb_transfer_now, apb_transfer_rdata, apb_transfer_error, apb_transfer_done);
+    apb_transfer_busy = 1'b0;
+  end
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
     bit error;
@@ -1301,7 +1344,16 @@ module mim_top_tb;
   // CTRL changes are written while no paired beat is in flight. ACC_EN
   // rising takes effect in the model at once, so that early pulses of a
   // short interval are not taken as unexpected.
+  bit         ctrl_write_busy = 1'b0;
+  logic [4:0] ctrl_write_value;
+
   task automatic ctrl_write(input logic [4:0] value);
+    ctrl_write_value = value;
+    ctrl_write_busy = 1'b1;
+    wait (!ctrl_write_busy);
+  endtask
+
+  task automatic ctrl_write_body(input logic [4:0] value);
     logic [4:0] previous;
     previous = m_ctrl;
     gen_quiet = 1'b1;
@@ -1337,7 +1389,22 @@ module mim_top_tb;
     gen_quiet = 1'b0;
   endtask
 
+  always begin
+    wait (ctrl_write_busy);
+    ctrl_write_body(ctrl_write_value);
+    ctrl_write_busy = 1'b0;
+  end
+
+  bit set_delay_busy = 1'b0;
+  int set_delay_value;
+
   task automatic set_delay(input int value);
+    set_delay_value = value;
+    set_delay_busy = 1'b1;
+    wait (!set_delay_busy);
+  endtask
+
+  task automatic set_delay_body(input int value);
     if (m_ctrl[0] || m_ctrl[2]) begin
       $fatal(1, "bench: DELAY set while counting");
     end
@@ -1349,6 +1416,12 @@ module mim_top_tb;
     wait_core(BLANK + 20);
     gen_quiet = 1'b0;
   endtask
+
+  always begin
+    wait (set_delay_busy);
+    set_delay_body(set_delay_value);
+    set_delay_busy = 1'b0;
+  end
 
   task automatic set_interval(input logic [31:0] value);
     reg_write(A_INTERVAL, value);
@@ -1416,6 +1489,7 @@ module mim_top_tb;
 
   // Full bank, or only the words that tell intervals apart
   task automatic bank_read(input bit partial);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 42; i++) begin
       bank_read_word[i] = !partial || i == 0 || i == 32 || i == 34 || i == 36;
       if (bank_read_word[i]) begin
@@ -1427,6 +1501,7 @@ module mim_top_tb;
   function automatic int bank_mismatches(int k);
     int count;
     count = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 42; i++) begin
       if (bank_read_word[i] && bank_words[i] !== bank_expected(k, i)) begin
         count++;
@@ -1440,6 +1515,7 @@ module mim_top_tb;
     fail($sformatf("%s: snapshot bank does not match the interval [%0d, %0d) (record %0d, %0d beats)",
                    why, rec_start[k], rec_end[k], k, rec_value[k][16]));
     shown = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 42; i++) begin
       if (bank_read_word[i] && bank_words[i] !== bank_expected(k, i) && shown < 8) begin
         $display("    %-28s read 0x%08h expected 0x%08h", bank_name(i), bank_words[i], bank_expected(k, i));
@@ -1449,6 +1525,7 @@ module mim_top_tb;
   endfunction
 
   function automatic int first_open(int from);
+    /*verilator unroll_disable*/
     for (int k = from; k < rec_count; k++) begin
       if (rec_state[k] == REC_OPEN) begin
         return k;
@@ -1471,6 +1548,7 @@ module mim_top_tb;
 
     from = snap_loaded_any ? bank_record + 1 : overrun_base;
     allowed = -1;
+    /*verilator unroll_disable*/
     for (int k = from; k < rec_count; k++) begin
       if (rec_state[k] != REC_OPEN || rec_end[k] + 1 >= read_from) begin
         continue;
@@ -1487,6 +1565,7 @@ module mim_top_tb;
           fail($sformatf("first end after the bank was free (cycle %0d) did not load; cycle %0d did",
                          rec_end[allowed], rec_end[k]));
         end
+        /*verilator unroll_disable*/
         for (int j = from; j < k; j++) begin
           if (rec_state[j] == REC_OPEN && release_pending && rec_end[j] > release_to + 1) begin
             fail($sformatf("end in cycle %0d came after the release (done in cycle %0d) but did not load",
@@ -1527,6 +1606,7 @@ module mim_top_tb;
     reg_read(A_OVERRUN, data);
     low = 0;
     high = 0;
+    /*verilator unroll_disable*/
     for (int k = overrun_base; k < rec_count; k++) begin
       if (rec_state[k] == REC_CANCELLED) begin
         continue;
@@ -1564,7 +1644,18 @@ module mim_top_tb;
 
   // Poll STATUS; when the bank is loaded, check it, the counters, and
   // release it
+  bit snap_service_busy = 1'b0;
+  bit snap_service_partial;
+  int snap_service_record;
+
   task automatic snap_service(input bit partial, output int record);
+    snap_service_partial = partial;
+    snap_service_busy = 1'b1;
+    wait (!snap_service_busy);
+    record = snap_service_record;
+  endtask
+
+  task automatic snap_service_body(input bit partial, output int record);
     logic [31:0] status;
     int          read_from;
     record = -1;
@@ -1580,6 +1671,7 @@ module mim_top_tb;
       if (snap_loaded_any && !release_pending) begin
         fail("STATUS.SNAP_VALID cleared while the bank was held");
       end
+      /*verilator unroll_disable*/
       for (int k = snap_loaded_any ? bank_record + 1 : overrun_base; k < rec_count; k++) begin
         if (rec_state[k] == REC_OPEN && rec_end[k] + 3 < read_from
             && (!release_pending || rec_end[k] > release_to + 1)) begin
@@ -1596,7 +1688,24 @@ module mim_top_tb;
     snap_release();
   endtask
 
+  always begin
+    wait (snap_service_busy);
+    snap_service_body(snap_service_partial, snap_service_record);
+    snap_service_busy = 1'b0;
+  end
+
+  bit serve_until_busy = 1'b0;
+  int serve_until_target;
+  int serve_until_min_loads;
+
   task automatic serve_until(input int target, input int min_loads = 0);
+    serve_until_target = target;
+    serve_until_min_loads = min_loads;
+    serve_until_busy = 1'b1;
+    wait (!serve_until_busy);
+  endtask
+
+  task automatic serve_until_body(input int target, input int min_loads);
     int record;
     int loads;
     loads = 0;
@@ -1611,6 +1720,12 @@ module mim_top_tb;
       end
     end
   endtask
+
+  always begin
+    wait (serve_until_busy);
+    serve_until_body(serve_until_target, serve_until_min_loads);
+    serve_until_busy = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Histogram
@@ -1627,6 +1742,7 @@ module mim_top_tb;
 
   task automatic hist_wait_idle();
     logic [31:0] status;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 200; i++) begin
       reg_read(A_STATUS, status);
       if (status[ST_HIST_IDLE] && !status[ST_CLEAR_BUSY]) begin
@@ -1647,25 +1763,59 @@ module mim_top_tb;
     end
   endtask
 
+  bit hist_check_range_busy = 1'b0;
+  int hist_check_range_low;
+  int hist_check_range_high;
+
   task automatic hist_check_range(input int low, input int high);
+    hist_check_range_low = low;
+    hist_check_range_high = high;
+    hist_check_range_busy = 1'b1;
+    wait (!hist_check_range_busy);
+  endtask
+
+  task automatic hist_check_range_body(input int low, input int high);
     hist_wait_idle();
+    /*verilator unroll_disable*/
     for (int pol = 0; pol < 2; pol++) begin
+      /*verilator unroll_disable*/
       for (int bin = low; bin <= high; bin++) begin
         hist_check(pol, bin);
       end
     end
   endtask
 
+  always begin
+    wait (hist_check_range_busy);
+    hist_check_range_body(hist_check_range_low, hist_check_range_high);
+    hist_check_range_busy = 1'b0;
+  end
+
+  bit hist_clear_busy = 1'b0;
+
   task automatic hist_clear();
+    hist_clear_busy = 1'b1;
+    wait (!hist_clear_busy);
+  endtask
+
+  task automatic hist_clear_body();
     reg_write(A_HIST_CLEAR, test_rand());
     hist_wait_idle();
+    /*verilator unroll_disable*/
     for (int copy = 0; copy < 8; copy++) begin
+      /*verilator unroll_disable*/
       for (int bin = 0; bin < 256; bin++) begin
         hist_model[copy][bin] = 0;
       end
     end
     hist_known = 1'b1;
   endtask
+
+  always begin
+    wait (hist_clear_busy);
+    hist_clear_body();
+    hist_clear_busy = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Resets
@@ -1676,7 +1826,16 @@ module mim_top_tb;
 
   // core_rst_n changes just after an edge, so that it is first sampled at
   // the end of the cycle that core_rise names
+  bit core_reset_busy = 1'b0;
+  int core_reset_cycles;
+
   task automatic core_reset(input int cycles);
+    core_reset_cycles = cycles;
+    core_reset_busy = 1'b1;
+    wait (!core_reset_busy);
+  endtask
+
+  task automatic core_reset_body(input int cycles);
     @(posedge core_clk);
     #0.05;
     core_rst_n = 1'b0;
@@ -1695,7 +1854,20 @@ module mim_top_tb;
     join_none
   endtask
 
+  always begin
+    wait (core_reset_busy);
+    core_reset_body(core_reset_cycles);
+    core_reset_busy = 1'b0;
+  end
+
+  bit check_reset_values_busy = 1'b0;
+
   task automatic check_reset_values();
+    check_reset_values_busy = 1'b1;
+    wait (!check_reset_values_busy);
+  endtask
+
+  task automatic check_reset_values_body();
     reg_expect(A_ID, ID_VALUE, "ID");
     reg_expect(A_CTRL, 32'h0, "CTRL after reset");
     reg_expect(A_DELAY, 32'd128, "DELAY after reset");
@@ -1718,6 +1890,12 @@ module mim_top_tb;
     end
   endtask
 
+  always begin
+    wait (check_reset_values_busy);
+    check_reset_values_body();
+    check_reset_values_busy = 1'b0;
+  end
+
   // --------------------------------------------------------------------------
   // Traffic set-up
   // --------------------------------------------------------------------------
@@ -1730,7 +1908,18 @@ module mim_top_tb;
     gen_frame_jitter = jitter;
   endtask
 
+  bit bring_up_busy = 1'b0;
+  int bring_up_core_cycles;
+  int bring_up_apb_cycles;
+
   task automatic bring_up(input int core_cycles, input int apb_cycles);
+    bring_up_core_cycles = core_cycles;
+    bring_up_apb_cycles = apb_cycles;
+    bring_up_busy = 1'b1;
+    wait (!bring_up_busy);
+  endtask
+
+  task automatic bring_up_body(input int core_cycles, input int apb_cycles);
     fork
       begin
         repeat (core_cycles) @(posedge core_clk);
@@ -1751,6 +1940,12 @@ module mim_top_tb;
     apb_checks = 1'b1;
     repeat (4) @(posedge pclk);
   endtask
+
+  always begin
+    wait (bring_up_busy);
+    bring_up_body(bring_up_core_cycles, bring_up_apb_cycles);
+    bring_up_busy = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Checks of one interval around a change of D or a reset
@@ -1793,6 +1988,7 @@ module mim_top_tb;
     split_sums(s, e, w, gap, use_alt, value);
     replay_short(s, e, start_x, start_y, w, w + gap, use_alt, short_runs);
     count = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 42; i++) begin
       logic [31:0] expected;
       if (i < 36) begin
@@ -1843,6 +2039,7 @@ module mim_top_tb;
     best_count = 99;
     match_from = -1;
     match_to = -1;
+    /*verilator unroll_disable*/
     for (int w = from; w <= to; w++) begin
       int count;
       if (delay_change) begin
@@ -1925,6 +2122,7 @@ module mim_top_tb;
 
     beats = 0;
     cycles = 0;
+    /*verilator unroll_disable*/
     for (int k = measure_from; k < measure_to; k++) begin
       if (rec_state[k] == REC_LOADED) begin
         beats += rec_value[k][16];
@@ -1959,7 +2157,9 @@ module mim_top_tb;
     plan_reset();
     plan_beats(2);
     beat = 2;
+    /*verilator unroll_disable*/
     for (int group = 0; group < 4; group++) begin
+      /*verilator unroll_disable*/
       for (int n = 0; n < 40; n++) begin
         void'(plan_beat(0));
         plan_run(0, beat, 4 * group, 15);
@@ -1981,9 +2181,13 @@ module mim_top_tb;
              '{8, 5, 12, 6, 9, 5, 12, 6, 8, 0},
              '{9, 0, 9, 0, 0, 9, 0, 0, 0, 9}};
     other = '{0, 0, 0, 0, 4, 7, 7, 4, 11, 10, 0, 0, 13, 0, 0, 0};
+    /*verilator unroll_disable*/
     for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
       for (int group = 0; group < 4; group++) begin
+        /*verilator unroll_disable*/
         for (int p = 0; p < 9; p++) begin
+          /*verilator unroll_disable*/
           for (int n = 0; n < 10; n++) begin
             int lane;
             int bin;
@@ -2020,6 +2224,7 @@ module mim_top_tb;
 
     bring_up(40, 6);
     delays = '{2, 3, 127, 128};
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       set_delay(delays[i]);
       set_interval(2);
@@ -2038,6 +2243,7 @@ module mim_top_tb;
     set_interval(1500);
     traffic(100, 1, 0, 0);
     gen_frame_noise = 1'b0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       int record;
       ctrl_write(ACC_EN);
@@ -2084,8 +2290,10 @@ module mim_top_tb;
     beat = 4;
 
     // Alternating single errors: 8 runs of one end in every beat
+    /*verilator unroll_disable*/
     for (int n = 0; n < 60; n++) begin
       void'(plan_beat(0));
+      /*verilator unroll_disable*/
       for (int lane = 0; lane < 16; lane += 2) begin
         plan_run(0, beat, lane + 1, 1);
         plan_run(1, beat, lane + 2, 1);
@@ -2096,11 +2304,14 @@ module mim_top_tb;
     beat += 2;
 
     // Runs of two and three packed, then swapped between polarizations
+    /*verilator unroll_disable*/
     for (int swap = 0; swap < 2; swap++) begin
       plan_beats(60);
+      /*verilator unroll_disable*/
       for (position = 16 * beat + 2; position < 16 * (beat + 60); position += 3) begin
         plan_run(swap, position / 16, position % 16, 2);
       end
+      /*verilator unroll_disable*/
       for (position = 16 * beat + 3; position < 16 * (beat + 60); position += 4) begin
         plan_run(1 - swap, position / 16, position % 16, 3);
       end
@@ -2110,6 +2321,7 @@ module mim_top_tb;
     end
 
     // Runs across beat boundaries, then across invalid beats
+    /*verilator unroll_disable*/
     for (int n = 0; n < 40; n++) begin
       void'(plan_beat((n >= 20) ? 1 + n % 3 : 0));
       plan_run(0, beat, 1, 3);
@@ -2122,6 +2334,7 @@ module mim_top_tb;
     beat += 2;
 
     // Dense independent errors
+    /*verilator unroll_disable*/
     for (int n = 0; n < 200; n++) begin
       int entry;
       entry = plan_beat((n % 17 == 0) ? 2 : 0);
@@ -2164,6 +2377,7 @@ module mim_top_tb;
     serve_until(cyc, 1);
     record = bank_record;
     addresses = '{3, 16, 17};
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       int word;
       word = 2 * addresses[i];
@@ -2193,6 +2407,7 @@ module mim_top_tb;
     // Releases stepped across the end of an interval
     loaded_at_end = 0;
     skipped = 0;
+    /*verilator unroll_disable*/
     for (int trial = 0; trial < 36; trial++) begin
       int          next_end;
       logic [31:0] status;
@@ -2245,7 +2460,9 @@ module mim_top_tb;
       preload = 0;
     end
     bring_up(40, 6);
+    /*verilator unroll_disable*/
     for (int copy = 0; copy < 8; copy++) begin
+      /*verilator unroll_disable*/
       for (int bin = 0; bin < 256; bin++) begin
         hist_model[copy][bin] = preload;
       end
@@ -2262,7 +2479,9 @@ module mim_top_tb;
     plan_reset();
     plan_beats(2);
     beat = 2;
+    /*verilator unroll_disable*/
     for (int group = 0; group < 4; group++) begin
+      /*verilator unroll_disable*/
       for (int n = 0; n < 6; n++) begin
         void'(plan_beat(0));
         plan_run(0, beat, 4 * group, 15);
@@ -2275,6 +2494,7 @@ module mim_top_tb;
 
     // Extreme metrics: x = -128 gives 47274, x = -127 gives 46905, and
     // x = 127 or 128 give 0. The all-error beats form a run past 255.
+    /*verilator unroll_disable*/
     for (int n = 0; n < 80; n++) begin
       int entry;
       entry = plan_beat(0);
@@ -2417,8 +2637,11 @@ module mim_top_tb;
       length = $rtoi(($realtime - start) / 4.0 + 0.5);
     end
     $display("INFO reset_core: a read takes %0d pclk cycles", length);
+    /*verilator unroll_disable*/
     for (int write = 0; write < 2; write++) begin
+      /*verilator unroll_disable*/
       for (int pclk_edge = 0; pclk_edge <= length + 1; pclk_edge++) begin
+        /*verilator unroll_disable*/
         for (int offset = 0; offset < 6; offset += 2) begin
           reset_in_transfer(write[0], pclk_edge, offset, 32'h0A5C_0000 | 32'(16 * pclk_edge + offset));
         end
@@ -2466,7 +2689,9 @@ module mim_top_tb;
     m_burst_thresh = known;
     $display("INFO reset_apb: a write takes %0d pclk cycles", length);
 
+    /*verilator unroll_disable*/
     for (int write = 0; write < 2; write++) begin
+      /*verilator unroll_disable*/
       for (int pclk_edge = 0; pclk_edge <= length + 1; pclk_edge++) begin
         logic [7:0] written;
         int         record;
@@ -2761,7 +2986,9 @@ module mim_top_tb;
       fail($sformatf("STATUS reads 0x%h during a clear", data));
     end
     hist_wait_idle();
+    /*verilator unroll_disable*/
     for (int copy = 0; copy < 8; copy++) begin
+      /*verilator unroll_disable*/
       for (int bin = 0; bin < 256; bin++) begin
         hist_model[copy][bin] = 0;
       end
@@ -2789,6 +3016,7 @@ module mim_top_tb;
 
     // Unlisted addresses
     unlisted = '{12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h1A8, 12'h1FC, 12'h200, 12'h400, 12'h7FC, 12'h17C + 12'h100};
+    /*verilator unroll_disable*/
     for (int i = 0; i < 10; i++) begin
       expect_slverr(1'b0, unlisted[i], '0, "unlisted address");
       expect_slverr(1'b1, unlisted[i], 32'hFFFF_FFFF, "unlisted address");
@@ -2843,6 +3071,7 @@ module mim_top_tb;
 
     // Unaligned addresses
     unaligned = '{12'h005, 12'h00E, 12'h807, 12'h183};
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       expect_slverr(1'b0, unaligned[i], '0, "unaligned address");
       expect_slverr(1'b1, unaligned[i], 32'h0000_0001, "unaligned address");
@@ -2877,7 +3106,9 @@ module mim_top_tb;
       fail("HIST_CLEAR written with pstrb 0000 did not start a clear");
     end
     hist_wait_idle();
+    /*verilator unroll_disable*/
     for (int copy = 0; copy < 8; copy++) begin
+      /*verilator unroll_disable*/
       for (int bin = 0; bin < 256; bin++) begin
         hist_model[copy][bin] = 0;
       end

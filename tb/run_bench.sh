@@ -35,12 +35,14 @@ done
 sources+=("$root"/sim/models/*.v "$root/tb/mim_top_tb.sv")
 
 # Build
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --threads 4 \
+start=$(date +%s.%N)
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 6 \
        --top-module mim_top_tb -Mdir "$build/obj" -o mim_top_tb \
        "${sources[@]}" > "$build/build.log" 2>&1; then
   echo "build failed, see $build/build.log"
   exit 1
 fi
+printf 'build %43s %6.2f s\n' "" "$(echo "$(date +%s.%N) - $start" | bc)"
 
 # Runs, optionally only those whose name contains an argument
 passed=0
