@@ -1535,8 +1535,10 @@ module mim_top_tb;
   endfunction
 
   // Work out which interval the bank holds, and check that it is the one
-  // that the release rules allow
-  function automatic int bank_identify(bit by_limit, int read_from);
+  // that the release rules allow. An interval that ended while the STATUS
+  // read was in flight is a candidate, because the core samples STATUS some
+  // cycles after the setup phase.
+  function automatic int bank_identify(bit by_limit, int read_done);
     int from;
     int allowed;
     if (snap_loaded_any && !release_pending) begin
@@ -1550,7 +1552,7 @@ module mim_top_tb;
     allowed = -1;
     /*verilator unroll_disable*/
     for (int k = from; k < rec_count; k++) begin
-      if (rec_state[k] != REC_OPEN || rec_end[k] + 1 >= read_from) begin
+      if (rec_state[k] != REC_OPEN || rec_end[k] + 1 >= read_done) begin
         continue;
       end
       if (allowed < 0) begin
@@ -1658,9 +1660,11 @@ module mim_top_tb;
   task automatic snap_service_body(input bit partial, output int record);
     logic [31:0] status;
     int          read_from;
+    int          read_done;
     record = -1;
     reg_read(A_STATUS, status);
     read_from = apb_from;
+    read_done = apb_to;
     if (m_ctrl[2] && status[ST_HIST_IDLE]) begin
       fail("STATUS.HIST_IDLE is set while HIST_EN is 1");
     end
@@ -1682,7 +1686,7 @@ module mim_top_tb;
       return;
     end
     bank_read(partial);
-    record = bank_identify(status[ST_SNAP_BY_LIMIT], read_from);
+    record = bank_identify(status[ST_SNAP_BY_LIMIT], read_done);
     check_overrun();
     check_interval_count();
     snap_release();
@@ -2247,7 +2251,11 @@ module mim_top_tb;
     for (int i = 0; i < 3; i++) begin
       int record;
       ctrl_write(ACC_EN);
+
+      // The first interval is checked and released, so the one that holds
+      // the change loads
       wait_pulses(1);
+      snap_service(1'b1, record);
       wait_core(250);
       model_special = 1'b1;
       old_delay = m_delay;
@@ -2327,7 +2335,7 @@ module mim_top_tb;
       plan_run(0, beat, 1, 3);
       plan_run(0, beat, 8, 2);
       plan_run(1, beat, 0, 1);
-      plan_run(1, beat, 5 + n % 3, 2 + n % 4);
+      plan_run(1, beat, 6 + n % 3, 2 + n % 4);
       beat++;
     end
     plan_beats(2);
@@ -2356,6 +2364,8 @@ module mim_top_tb;
 
   task automatic test_snapshot();
     int          record;
+    logic [31:0] status;
+    int          status_done;
     logic [31:0] low_word;
     logic [31:0] high_word;
     int          loaded_at_end;
@@ -2373,9 +2383,17 @@ module mim_top_tb;
     while (record < 0) begin
       snap_service(1'b0, record);
     end
+
+    // The next interval loads and stays held until the release sweep
     wait_pulses(2);
-    serve_until(cyc, 1);
-    record = bank_record;
+    reg_read(A_STATUS, status);
+    status_done = apb_to;
+    if (!status[ST_SNAP_VALID]) begin
+      fail("no snapshot loaded two interval ends after a release");
+    end
+    bank_read(1'b0);
+    record = bank_identify(status[ST_SNAP_BY_LIMIT], status_done);
+    check_overrun();
     addresses = '{3, 16, 17};
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
@@ -2521,8 +2539,8 @@ module mim_top_tb;
     plan_beats(4);
     plan_start();
     wait_plan_done();
-    ctrl_write(0);
     serve_until(cyc + 10, 1);
+    ctrl_write(0);
     hist_check_range(0, 31);
     hist_check(0, 255);
     hist_check(1, 255);
