@@ -306,9 +306,12 @@ Core reset before the acknowledge of a      ``apb_pslverr``. A write may or
 transfer reaches the APB side               may not have taken effect.
 Core reset after the acknowledge reached    Completes normally. A read
 the APB side                                returns the value it read.
-Transfer during a core reset and for 4      ``apb_pslverr``.
-pclk cycles after ``core_rst_n`` rises
-Transfer after that                         Completes normally.
+Transfer during a core reset, or with its   ``apb_pslverr``.
+access phase at or before the fourth pclk
+edge after ``core_rst_n`` rises
+Access phase at the fifth pclk edge after   Either outcome.
+the rise
+Access phase at the sixth edge or later     Completes normally.
 APB reset during a transfer                 The transfer is abandoned. A
                                             write may or may not have taken
                                             effect in the core.

@@ -371,7 +371,12 @@ then completes normally. An APB reset abandons a transfer in progress, and
 a write in it may or may not have taken effect.
 
 While the core domain is in reset, and for 4 pclk cycles after
-``core_rst_n`` rises, every APB transfer ends with ``apb_pslverr``. A
+``core_rst_n`` rises, every APB transfer ends with ``apb_pslverr``. Counted
+in pclk edges after the rise, a transfer whose access phase is sampled at
+the fourth edge or earlier ends with ``apb_pslverr``, one sampled at the
+sixth edge or later completes normally, and one sampled at the fifth edge
+may do either, depending on where the rise falls against the crossing's
+synchronizers. A
 transfer whose acknowledge had reached the APB side before the core reset
 was seen there completes normally, and a read returns the value it read,
 because the core-side read-data register is not cleared by the core reset.

@@ -52,6 +52,26 @@ module mim_apb_slave (
   );
 
   // --------------------------------------------------------------------------
+  // Core reset window
+  // --------------------------------------------------------------------------
+
+  // The synchronized flag falls two to three pclk cycles after core_rst_n
+  // rises. Two more cycles keep transfers failing for at least 4 pclk cycles
+  // after the rise, as the reset rules require, and at most 5.
+  reg  [1:0] core_reset_hold;
+  wire       core_blocked = core_reset_seen | (core_reset_hold != 2'd0);
+
+  always @(posedge pclk) begin
+    if (rst) begin
+      core_reset_hold <= 2'd0;
+    end else if (core_reset_seen) begin
+      core_reset_hold <= 2'd2;
+    end else if (core_reset_hold != 2'd0) begin
+      core_reset_hold <= core_reset_hold - 2'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Request fields
   // --------------------------------------------------------------------------
 
@@ -91,13 +111,13 @@ module mim_apb_slave (
           pready   <= 1'b1;
           pslverr  <= xfer_err;
           prdata   <= xfer_rdata;
-        end else if (core_reset_seen) begin
+        end else if (core_blocked) begin
           xfer_req <= 1'b0;
           pready   <= 1'b1;
           pslverr  <= 1'b1;
         end
       end else if (access) begin
-        if (core_reset_seen) begin
+        if (core_blocked) begin
           pready   <= 1'b1;
           pslverr  <= 1'b1;
         end else if (~ack_seen) begin

@@ -385,10 +385,11 @@ module mim_apb_tb;
         #0.1;
         apb(1'b0, 12'h020, 32'd0, 4'd0, rdata, slverr, cycles, aborted, id);
         check_response(id, 1'b0, rdata, slverr, 1'b1);
-        if (!slverr && rdata !== reset_value(8)) fail("read after core reset returned a stale value");
+        if (!slverr) fail("access in the first cycle after a core reset completed without pslverr");
         wait fork;
-        // The crossing must work normally again
-        idle(2);
+        // The crossing must work normally again from the sixth pclk edge
+        // after the reset
+        idle(6);
         write_ok(12'h024, 32'h0F0F_0000 | offset, 4'hF);
         read_expect(12'h024, 32'h0F0F_0000 | offset);
       end
@@ -406,7 +407,7 @@ module mim_apb_tb;
       join
       check_response(id, 1'b0, rdata, slverr, 1'b1);
       if (!slverr && rdata !== (32'h7700_0000 | offset)) fail("OKAY slow read during core reset returned a wrong value");
-      idle(3);
+      idle(6);
       read_expect(12'h028, reset_value(10));
     end
 
