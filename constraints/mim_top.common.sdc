@@ -19,6 +19,13 @@ set core_ref [at_mean_arrival core_clk]
 set apb_ref  [at_mean_arrival pclk]
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Slew at every pin of both trees, built to this limit at SS
+set_max_transition -clock_path 60 [get_clocks {core_clk pclk}]
+
+# -----------------------------------------------------------------------------
 # core_clk interfaces
 # -----------------------------------------------------------------------------
 

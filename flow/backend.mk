@@ -47,3 +47,11 @@ backend:      finish final-timing loops
 
 signoff-timing: finish
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
+
+# Router violations, wiring faults and final slack, each failing unless
+# signoff/pending lists it
+.PHONY: route-gate
+route-gate: final-timing
+	python3 scripts/route_gate.py --top $(TOP) --route $(FINAL_REPORTS)/eco_route.rpt \
+	  --timing $(FINAL_REPORTS)/final_func_timing.rpt $(FINAL_REPORTS)/final_shift_timing.rpt \
+	  --pending signoff/pending

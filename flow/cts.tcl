@@ -172,22 +172,23 @@ foreach corner {slow fast} {
 
 # Late arrival at SS and early at FF, of the registers against the SRAMs
 # and the registers on port paths
-set late_sum  0.0
-set early_sum 0.0
-set registers 0
+set late  {}
+set early {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match fake* $ref] || [string match ICG* $ref]} {
     continue
   }
-  set late_sum  [expr {$late_sum + [get_property $pin arrival_max_rise]}]
-  set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
-  incr registers
+  lappend late  [get_property $pin arrival_max_rise]
+  lappend early [get_property $pin arrival_min_rise]
 }
-set late_mean  [expr {$late_sum / $registers}]
-set early_mean [expr {$early_sum / $registers}]
+set registers  [llength $late]
+set late_mean  [expr {[tcl::mathop::+ {*}$late] / $registers}]
+set early_mean [expr {[tcl::mathop::+ {*}$early] / $registers}]
 puts $out [format "%-60s %10s %10s" "core_clk register leaves ($registers)" "SS late" "FF early"]
+puts $out [format "%-60s %10.1f %10.1f" "earliest arrival" [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early]]
 puts $out [format "%-60s %10.1f %10.1f" "mean arrival" $late_mean $early_mean]
+puts $out [format "%-60s %10.1f %10.1f" "latest arrival" [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$early]]
 puts $out ""
 puts $out [format "%-60s %10s %10s %10s %10s" "SRAM clock pin" "SS late" "FF early" "SS early" "FF early"]
 puts $out [format "%-60s %10s %10s %10s %10s" "" "" "" "by" "by"]

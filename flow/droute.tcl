@@ -38,11 +38,15 @@ save_stage 9_droute
 # Reports
 # -----------------------------------------------------------------------------
 
-detailed_route -check_only -output_drc $report_dir/droute_check.rpt
-set violations [regexp -all {violation type:} [exec cat $report_dir/droute_check.rpt]]
-set wiring_faults [check_wiring]
+# The router's own check fills these in, so a flow without it reports them
+# as not checked
+set route_stage      droute
+set route_violations "not checked"
+set wiring_faults    "not checked"
+run_hook route_check
+
 set report [open $report_dir/droute_summary.rpt w]
-puts $report [format "%-24s %s" "router violations" $violations]
+puts $report [format "%-24s %s" "router violations" $route_violations]
 puts $report [format "%-24s %s" "wiring faults" $wiring_faults]
 puts $report [format "%-24s %d" "antenna rule layers" $antenna_rules]
 close $report
@@ -55,5 +59,4 @@ timing_summary $report_dir/droute_timing.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/droute_paths.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 >> $report_dir/droute_paths.rpt
 
-set route_stage droute
 run_hook route_report

@@ -43,9 +43,16 @@ save_stage 10_eco
 # Reports
 # -----------------------------------------------------------------------------
 
-detailed_route -check_only -output_drc $report_dir/eco_check.rpt
-set violations [regexp -all {violation type:} [exec cat $report_dir/eco_check.rpt]]
-puts "eco: $violations router violations"
+set route_stage      eco
+set route_violations "not checked"
+set wiring_faults    "not checked"
+run_hook route_check
+
+set report [open $report_dir/eco_route.rpt w]
+puts $report [format "%-24s %s" "router violations" $route_violations]
+puts $report [format "%-24s %s" "wiring faults" $wiring_faults]
+close $report
+puts [exec cat $report_dir/eco_route.rpt]
 
 extract_routed
 cell_summary $report_dir/eco_summary.rpt
@@ -53,5 +60,4 @@ timing_summary $report_dir/eco_shift_timing.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/eco_paths.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 >> $report_dir/eco_paths.rpt
 
-set route_stage eco
 run_hook route_report

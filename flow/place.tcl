@@ -34,9 +34,10 @@ global_placement -timing_driven -density $place_density -incremental
 # -----------------------------------------------------------------------------
 
 # Without its functional case value for a moment, so that repair gives
-# scan_en a buffer tree
+# scan_en a buffer tree and a port buffer like every other input
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
