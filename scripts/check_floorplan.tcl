@@ -1,10 +1,11 @@
 # =============================================================================
 # check_floorplan.tcl
-# Floorplan and scan targets of the placed mim_top
+# Floorplan and scan targets of the placed or final mim_top
 # =============================================================================
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+source $root/scripts/start_utilization.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -51,32 +52,7 @@ result [expr {abs($aspect - $die_aspect) <= 0.005 * $die_aspect}] outline \
   [format "%.2f x %.2f um, %.4f:1, target %.1f:1 within 0.5%%" $die_w $die_h $aspect $die_aspect]
 result [expr {$die_w > $die_h}] "long edges" "north and south"
 
-# Cells of the synthesized netlist, each DFFHQN at the area of its SDFH twin
-set twins {}
-foreach {plain scan} $scan_swap {
-  dict set twins $plain $scan
-}
-set netlist [open $::env(CHECK_NETLIST)]
-set counts {}
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> master] && $master ne "module"} {
-    dict incr counts $master
-  }
-}
-close $netlist
-set start_area 0.0
-dict for {master count} $counts {
-  if {[regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} $master -> plain suffix]} {
-    set master [dict get $twins $plain]$suffix
-  }
-  set cell [$db findMaster $master]
-  if {$cell eq "NULL"} {
-    continue
-  }
-  set start_area [expr {$start_area + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set start_util [expr {$start_area / $core_area}]
+set start_util [start_utilization $::env(CHECK_NETLIST)]
 result [expr {abs($start_util - $target_utilization) <= $utilization_tolerance}] "starting utilization" \
   [format "%.2f %%, target %.0f %% within %.1f points" [expr {100.0 * $start_util}] \
     [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_tolerance}]]
@@ -141,6 +117,16 @@ proc free_width {inst side} {
   return [um [expr {[$box xMin] - $limit}]]
 }
 
+# The writer leaves soft placement blockages out of a DEF once nets have
+# wires, so the pin keep-outs are judged on the placed DEF only
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 set min_channel [expr {2.0 * $halo_x + $row_min_width}]
 set halo_x_dbu  [expr {round($halo_x * $unit)}]
 set halo_y_dbu  [expr {round($halo_y * $unit)}]
@@ -188,7 +174,7 @@ foreach inst $macros {
   }
   if {$covered} {
     incr kept_out
-  } else {
+  } elseif {!$routed} {
     lappend misses "$name keep-out"
   }
 }
@@ -196,8 +182,12 @@ result [expr {$facing == [llength $macros]}] "macro pins face channel" \
   "$facing of [llength $macros], channel at least [format %.2f $min_channel] um"
 result [expr {$haloed == [llength $macros]}] "macro halos" \
   "$haloed of [llength $macros] free of rows within [format %.2f $halo_x] x [format %.2f $halo_y] um"
-result [expr {$kept_out == [llength $macros]}] "pin keep-outs" \
-  "$kept_out of [llength $macros] with a blockage [format %.2f $pin_keepout] um deep"
+if {$routed} {
+  puts [format "N/A   %-28s %s" "pin keep-outs" "no soft blockages in a routed DEF, judged on the placed one"]
+} else {
+  result [expr {$kept_out == [llength $macros]}] "pin keep-outs" \
+    "$kept_out of [llength $macros] with a blockage [format %.2f $pin_keepout] um deep"
+}
 foreach miss $misses {
   puts "      $miss"
 }
@@ -313,23 +303,45 @@ result [expr {$needed > 0 && $present == $needed}] "reserved $reserved_layer tra
   "$present of $needed obstructed over the whole die height"
 
 # No wire of any net may cross a reserved track
-set intruders 0
+proc on_reserved {x_min x_max} {
+  global reserved_x half
+  set index [lsearch -bisect -integer $reserved_x [expr {$x_max + $half - 1}]]
+  return [expr {$index >= 0 && [lindex $reserved_x $index] > $x_min - $half}]
+}
+
+set supply_hits 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $layer} {
-        continue
-      }
-      foreach x $reserved_x {
-        if {[$box xMin] < $x + $half && [$box xMax] > $x - $half} {
-          incr intruders
-          break
-        }
+      if {![$box isVia] && [$box getTechLayer] eq $layer && [on_reserved [$box xMin] [$box xMax]]} {
+        incr supply_hits
       }
     }
   }
 }
-result [expr {$intruders == 0}] "reserved tracks clear" "$intruders supply shapes on them"
+
+# Signal wires of a routed DEF
+set paths       [odb::dbWirePathItr]
+set path        [odb::dbWirePath]
+set piece       [odb::dbWirePathShape]
+set signal_hits 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia] && [$shape getTechLayer] eq $layer && [on_reserved [$shape xMin] [$shape xMax]]} {
+        incr signal_hits
+      }
+    }
+  }
+}
+result [expr {$supply_hits + $signal_hits == 0}] "reserved tracks clear" \
+  "$supply_hits supply shapes and $signal_hits signal wires on them"
 
 # Sign-off holds the routed nets to M7; this holds the flow's own setting
 lassign [split $signal_layers -] low high
