@@ -405,7 +405,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend queue $out
@@ -446,7 +446,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     if {[llength $next] == 0} {
-      set out [join $ports]
+      set out $ports
       break
     }
     lappend flops [lindex $next 0]
@@ -462,8 +462,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {[llength $flops] == 0 || [llength $flops] > $chain_limit} {
     lappend problems "length [llength $flops]"
   }
-  if {$out ne "scan_out\[$index\]"} {
-    lappend problems "ends at '$out'"
+  # The last flop may also drive a functional output, so the chain's own port
+  # need only be among those it reaches
+  if {[lsearch -exact $out "scan_out\[$index\]"] < 0} {
+    lappend problems "ends at '[join $out]'"
   }
   if {[dict keys $clocks] ne [list $want]} {
     lappend problems "clocks [dict keys $clocks]"
@@ -488,7 +490,8 @@ foreach miss $chain_fail {
 }
 result [expr {$in_chains == $scan_flops}] "flops in chains" "$in_chains of $scan_flops"
 
-# Every SE reaches scan_en through buffers and an even number of inverters
+# Every SE reaches scan_en through buffers and an even number of inverters.
+# Repair also uses clock inverters (CKINVDC) in the enable tree.
 set enable [[$block findBTerm scan_en] getNet]
 set tied 0
 foreach inst [$block getInsts] {
@@ -500,10 +503,10 @@ foreach inst [$block getInsts] {
   set inversions 0
   for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne $enable} {incr depth} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} {
       break
     }
-    if {$kind eq "INV"} {
+    if {$kind ne "BUF" && $kind ne "HB"} {
       incr inversions
     }
     set net [[[$driver getInst] findITerm A] getNet]
