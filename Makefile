@@ -20,6 +20,9 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
 
+# Project checks of the final layout
+-include scripts/checks.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BLOCK)

@@ -1,0 +1,63 @@
+# =============================================================================
+# checks.mk
+# Project checks of the final mim_top layout
+# =============================================================================
+
+CHECKS_DIR    := $(BLOCK)/checks
+FLOORPLAN_DEF := $(BLOCK)/layout/1_floorplan.def
+FINAL_DB      := $(BLOCK)/layout/11_finish.odb
+FINAL_DEF     := $(BLOCK)/final/$(TOP).def
+FINAL_NETLIST := $(BLOCK)/final/$(TOP).v
+FINAL_SPEF    := $(BLOCK)/final/$(TOP).spef
+SHIFT_FINAL   := $(BLOCK)/scan_shift_final
+OWN_CHECKS    := check-clocks check-cells check-final scan-shift-final reset-x
+
+# The final views are taken as they lie, like the placed database of the
+# shift simulation, so that no check reruns a layout stage
+
+# $(1) name, $(2) script, $(3) environment. Prints the script's report, or
+# its result lines from the log, and the end of the log where it stopped
+# before its last line.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(1).rpt
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECKS_DIR)/$(1).rpt $(3) \
+	  $(FLOW_PIN) $(PNR) scripts/$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	test -f $(CHECKS_DIR)/$(1).rpt \
+	  || grep -E '^(PASS|FAIL|N/A) |^      |^check_' $(CHECKS_DIR)/$(1).log > $(CHECKS_DIR)/$(1).rpt; \
+	cat $(CHECKS_DIR)/$(1).rpt; \
+	grep -q '^check_' $(CHECKS_DIR)/$(1).rpt || tail -n 20 $(CHECKS_DIR)/$(1).log; \
+	exit $$status
+endef
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-clocks check-cells check-final scan-shift-final own-checks
+
+check-clocks:
+	$(call run_check,clocks,check_clocks.tcl,CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC))
+
+check-cells:
+	$(call run_check,cells,check_cells.tcl,CHECK_NETLIST=$(FINAL_NETLIST) \
+	  CHECK_FLOORPLAN=$(FLOORPLAN_DEF) CHECK_SYNTH=$(NETLIST))
+
+check-final:
+	$(call run_check,final,check_floorplan.tcl,CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(NETLIST) \
+	  CHECK_CHAINS=$(SCAN_SHIFT_CHAINS))
+
+# The shift simulation of the placed netlist, on the finished database
+scan-shift-final:
+	@$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DIR=$(SHIFT_FINAL) SCAN_SHIFT_DB=$(FINAL_DB)
+
+# Every check runs, and the target fails if any one did. The reset run
+# writes beside the other checks.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check RESET_X_DIR=$(CHECKS_DIR)/reset_x || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
