@@ -1138,6 +1138,7 @@ module mim_top_tb;
   int  apb_to;
   int  apb_pulses_from;
   real apb_setup_time;
+  real apb_access_time;
   int  apb_wait;
 
   // Every timed helper that is called from many places runs in a process of
@@ -1206,6 +1207,9 @@ module mim_top_tb;
     waited = 0;
     forever begin
       @(posedge pclk);
+      if (waited == 0) begin
+        apb_access_time = $realtime;
+      end
       if (presetn !== 1'b1) begin
         #0.1;
         apb_psel = 1'b0;
@@ -2554,6 +2558,7 @@ module mim_top_tb;
     bit          done;
     logic [31:0] written;
     int          attempts;
+    int          edges;
 
     reg_write(A_INTERVAL, value);
     written = value ^ 32'h00FF_0000;
@@ -2573,16 +2578,19 @@ module mim_top_tb;
                      pclk_edge, offset, data, value));
     end
 
-    // Access in the first pclk cycle after the core reset
+    // Access in the first pclk cycle after the core reset. Counted in pclk
+    // edges after core_rst_n rises, an access phase sampled at the fourth
+    // edge or earlier must fail, and one at the sixth or later must complete.
     wait (core_rst_n === 1'b1);
     @(posedge pclk);
     attempts = 0;
     forever begin
       apb_transfer(1'b0, A_ID, '0, 4'b0000, 1'b1, data, error, done);
       attempts++;
-      if (done && !error && apb_setup_time - core_rise_time < 8.0) begin
-        fail($sformatf("read started %0.1f ns after core_rst_n rose completed without apb_pslverr",
-                       apb_setup_time - core_rise_time));
+      edges = int'($ceil((apb_access_time - core_rise_time - 0.05) / 4.0 - 0.001));
+      if (done && !error && edges <= 4) begin
+        fail($sformatf("read with its access phase at pclk edge %0d after core_rst_n rose completed without apb_pslverr",
+                       edges));
       end
       if (done && !error) begin
         if (data !== ID_VALUE) begin
@@ -2590,9 +2598,9 @@ module mim_top_tb;
         end
         break;
       end
-      if (apb_setup_time - core_rise_time > 16.0) begin
-        fail($sformatf("read started %0.1f ns after the core reset ended ended with apb_pslverr",
-                       apb_setup_time - core_rise_time));
+      if (edges >= 6) begin
+        fail($sformatf("read with its access phase at pclk edge %0d after core_rst_n rose ended with apb_pslverr",
+                       edges));
         break;
       end
       if (attempts > 20) begin
@@ -3157,6 +3165,7 @@ module mim_top_tb;
     apb_to = 0;
     apb_pulses_from = 0;
     apb_setup_time = 0.0;
+    apb_access_time = 0.0;
     apb_wait = 0;
 
     core_rst_n = 1'b0;
