@@ -10,7 +10,7 @@ FINAL_DEF     := $(BLOCK)/final/$(TOP).def
 FINAL_NETLIST := $(BLOCK)/final/$(TOP).v
 FINAL_SPEF    := $(BLOCK)/final/$(TOP).spef
 SHIFT_FINAL   := $(BLOCK)/scan_shift_final
-OWN_CHECKS    := check-clocks check-cells check-final scan-shift-final reset-x
+OWN_CHECKS    := check-clocks check-clock-slew check-cells check-final scan-shift-final reset-x
 
 # The final views are taken as they lie, like the placed database of the
 # shift simulation, so that no check reruns a layout stage
@@ -34,10 +34,23 @@ endef
 # Checks
 # -----------------------------------------------------------------------------
 
-.PHONY: check-clocks check-cells check-final scan-shift-final own-checks
+.PHONY: check-clocks check-clock-slew check-cells check-final scan-shift-final own-checks
 
 check-clocks:
 	$(call run_check,clocks,check_clocks.tcl,CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC))
+
+# The constraints limit clock-path slew, so every pin of both trees is read
+# at SS, TT and FF in both modes, one corner a session
+check-clock-slew:
+	@status=0; \
+	for corner in SS TT FF; do \
+	  $(MAKE) --no-print-directory check-clock-slew-$$corner || status=1; \
+	done; \
+	exit $$status
+
+check-clock-slew-%:
+	$(call run_check,slew_$*,check_clock_slew.tcl,CHECK_CORNER=$* CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	  CHECK_FUNC_SDC=$(FUNC_SDC) CHECK_SHIFT_SDC=$(SHIFT_SDC))
 
 check-cells:
 	$(call run_check,cells,check_cells.tcl,CHECK_NETLIST=$(FINAL_NETLIST) \
