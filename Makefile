@@ -11,7 +11,7 @@ THREADS  ?= 8
 export TOP BLOCK THREADS
 
 .PHONY: all
-all: place
+all: backend
 
 # Tool commands and synthesis
 include tools/tools.mk
@@ -19,6 +19,7 @@ include tools/tools.mk
 # Layout stages
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 # Project checks of the final layout
 -include scripts/checks.mk
@@ -46,8 +47,30 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+# The whole sign-off from a clean checkout: layout to GDS, hand-off views,
+# the sign-off command, then the project's own checks. The own checks run
+# even when the command fails, and either failing fails the target.
+signoff: backend views route-gate equiv-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
-# The test command of the README
-ci: model-tests signoff-function place signoff-early check-floorplan
+# The test command of the README: the function checks, then the layout at
+# full size through detailed routing with its gate and equivalence proof,
+# the early sign-off of the placed design and the floorplan and scan checks
+ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan
+
+# -----------------------------------------------------------------------------
+# README picture
+# -----------------------------------------------------------------------------
+
+# The routed layout before fill, cells and macros only. The layout view
+# draws no cells below about 1,000 pixels, so the picture is drawn wide and
+# then reduced to a small palette image.
+.PHONY: readme-picture
+readme-picture: $(LAYOUT)/10_eco.odb
+	@mkdir -p $(BLOCK)/reports
+	PICTURE_DEF=$(LAYOUT)/10_eco.def PICTURE_PNG=$(BLOCK)/reports/layout_wide.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/readme_picture.log 2>&1
+	magick $(BLOCK)/reports/layout_wide.png -resize 640x -colors 16 runs/layout.png
