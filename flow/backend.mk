@@ -14,7 +14,8 @@ BACKEND_HOOKS  = $(wildcard $(FLOW_HOOKS)/pnr_cts_*.tcl $(FLOW_HOOKS)/pnr_route_
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb $(BACKEND_TCL) $(FLOW_SDC_FILES) $(BACKEND_HOOKS)))
 $(eval $(call layout_stage,8_groute,groute,$(LAYOUT)/7_cts.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))
 $(eval $(call layout_stage,9_droute,droute,$(LAYOUT)/8_groute.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))
-$(eval $(call layout_stage,10_eco,eco,$(LAYOUT)/9_droute.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))
+$(eval $(call layout_stage,9_scan_hold,scan_hold,$(LAYOUT)/9_droute.odb $(BACKEND_TCL) $(SHIFT_SDC)))
+$(eval $(call layout_stage,10_eco,eco,$(LAYOUT)/9_scan_hold.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))
 $(eval $(call layout_stage,11_finish,finish,$(LAYOUT)/10_eco.odb $(BACKEND_TCL) $(FLOW_DIR)/gds.py))
 
 # -----------------------------------------------------------------------------

@@ -26,6 +26,10 @@ set sram_levels_up     4
 set hold_margin        5
 set setup_margin       0
 
+# The routed ECO aims this far past zero, and its hold repair keeps it, so
+# the hold buffers' own wires cannot turn a thin setup path negative
+set eco_setup_margin   10
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -68,9 +72,12 @@ proc open_corners {name} {
 # Port budgets follow the tree once it is built. The SDC is read at most
 # once after that in a session, because an input delay with a reference pin
 # cannot be replaced.
-proc read_stage_constraints {tree_built} {
+proc read_stage_constraints {tree_built {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
   set ::clock_tree_built $tree_built
-  read_sdc $::env(FLOW_SDC)
+  read_sdc $sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-open_corners 9_droute
+open_corners 9_scan_hold
 read_stage_constraints 1
 route_layers
 set_thread_count $route_threads
@@ -21,15 +21,8 @@ timing_summary $report_dir/eco_func_before.rpt
 # and the detailed router then reroutes only the nets that they touched
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# The shift SDC replaces the functional one in this session. Its hold checks
-# differ only on the scan ports, which the functional mode leaves untimed.
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-timing_summary $report_dir/eco_shift_before.rpt
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 detailed_placement
 check_placement -verbose
@@ -56,7 +49,7 @@ puts [exec cat $report_dir/eco_route.rpt]
 
 extract_routed
 cell_summary $report_dir/eco_summary.rpt
-timing_summary $report_dir/eco_shift_timing.rpt
+timing_summary $report_dir/eco_func_timing.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/eco_paths.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 1 >> $report_dir/eco_paths.rpt
 
