@@ -48,6 +48,39 @@ def parity(masters, names):
     return inverting % 2
 
 
+CELL = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\(\s*(\\?[^()\s]*(?:\s*\[\d+\])?)\s*\)")
+
+
+def output_path(text, masters, port, last):
+    """Cells from the last flop of a chain to its scan output port, found by
+    following the port net back through buffers and inverters."""
+    driver = {}
+    inputs = {}
+    for master, name, body in CELL.findall(text):
+        name = name.lstrip("\\")
+        if not (INVERTING.match(master) or BUFFERING.match(master)):
+            continue
+        pins = dict(PIN.findall(body))
+        for output in ("Y", "QN", "Q"):
+            if output in pins:
+                driver[pins[output].replace(" ", "").lstrip("\\")] = name
+        if "A" in pins:
+            inputs[name] = pins["A"].replace(" ", "").lstrip("\\")
+    path = []
+    net = port
+    while True:
+        name = driver.get(net)
+        if name is None:
+            sys.exit(f"chains: nothing drives {net} on the way back from {port}")
+        if name == last:
+            return path
+        if name not in inputs or len(path) > 16:
+            sys.exit(f"chains: {name} on the way back from {port} is not a buffer or inverter")
+        path.append(name)
+        net = inputs[name]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
@@ -69,8 +102,9 @@ def main():
                      f"not {chain['length']}")
         if chain["clock"] not in ("core_clk", "pclk"):
             sys.exit(f"chains: chain {chain['index']} on unknown clock {chain['clock']}")
-        buffer = f"scan_out_buffer_{chain['index']}"
-        chain["invert"] = parity(masters, chain["flops"] + [buffer])
+        port = f"scan_out[{chain['index']}]"
+        outputs = output_path(text, masters, port, chain["flops"][-1])
+        chain["invert"] = parity(masters, chain["flops"] + outputs)
 
     # Testbench table
     count = len(chains)
