@@ -18,9 +18,9 @@ fails on the plan as it stood.
 Severity is high where the block would fail a requirement or give wrong
 results, and medium where a target is put at clear risk. Functional fixes are
 written into the Jonesboro-MIM monitor specification, and physical ones into
-the Jonesboro-MIM architecture plan, sections 5 to 7. The fix of C4 is not
-yet written into either, because neither has it in its clock-tree text. The
-findings are listed in the following table.
+the Jonesboro-MIM architecture plan, sections 5 to 7. The fix of C4 stands
+in the physical datasheet, section 4, and in the constraints. The findings
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +174,10 @@ findings are listed in the following table.
        stage.
      - medium
      - Build the tree to 60 ps at SS, and check the slew at every clock-tree
-       pin at SS after the tree. Still to be written into the plan.
-     - Clock slew check at SS after the tree.
+       pin at SS after the tree. The constraints limit clock-path slew to
+       60 ps in both modes.
+     - Clock-tree stage slew report at SS. ``make check-clock-slew`` on the
+       final layout at SS, TT and FF in both modes.
    * - C5
      - The plan sends a long run to its bin without a rule. With an 8-bit
        run-length counter that wraps, a run of 272 symbols lands in bin 16

@@ -11,17 +11,31 @@ mim_top run history
 =======
 
 Each run that decided something is listed in the following table, with a
-record of its own in this folder. Slacks are setup slacks at SS with 5% OCV,
-and hold slacks are with ideal clocks until the clock tree is built. Area is
-the area of the standard cells and the 16 SRAMs. A dash marks a figure that
-the run did not give.
+record of its own in this folder. Slacks are setup slacks at SS and hold
+slacks at FF, with 5% OCV, in the functional mode. Hold slacks are with
+ideal clocks until the clock tree is built. Area is the area of the standard
+cells and the 16 SRAMs. Commit names the commit whose files the run used. A
+dash marks a figure that the run did not give.
 
-===========  ==========  ========  ========  =========  ==========  =====  ==========
-Run          Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)
-===========  ==========  ========  ========  =========  ==========  =====  ==========
-synth-trial  synthesis   -55       -2,440    --         --          --     25,233
-place-00     placement   --        --        --         --          --     --
-place-01     placement   +3.4      0         --         0           --     --
-place-02     placement   +6.0      0         -8.1       1           --     26,355
-scan-shift   scan shift  --        --        --         --          --     --
-===========  ==========  ========  ========  =========  ==========  =====  ==========
+===========  ==========  =======  ========  ========  =========  ========  =====  ==========
+Run          Stage       Commit   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+===========  ==========  =======  ========  ========  =========  ========  =====  ==========
+synth-trial  synthesis   bf9170d  -55       -2,440    --         --        --     25,233
+place-00     placement   56d775f  --        --        --         --        --     --
+place-01     placement   56d775f  +3.4      0         --         0         --     --
+place-02     placement   56d775f  +6.0      0         -8.1       1         --     26,355
+scan-shift   scan shift  983befa  --        --        --         --        --     --
+route-00     GDS         65ad14a  +9.0      0         +6.7       1         0      26,927
+route-01     GDS         e2a58b6  +7.3      0         +6.8       1         0      26,967
+route-02     GDS         e2a58b6  -7.4      -7.4      +7.3       2         0      26,969
+route-03     GDS         fc09c74  +11.2     0         +7.3       2         0      26,970
+===========  ==========  =======  ========  ========  =========  ========  =====  ==========
+
+Run route-01 took the RTL of commit 65ad14a and the layout scripts and
+constraints of commit e2a58b6, so it differs from route-00 by the port
+buffers and the clock slew limit alone (its record is part of
+``route-00.rst``). Run route-02 took commit e2a58b6 whole, and so differs
+from route-01 by the APB core-reset window of commit 2992e36 in the RTL. Run route-03 was
+made twice, in a scratch build and in ``build/mim_top``, with the same
+figures. The checks that were run on the routed layouts are recorded in
+``own-checks.rst`` and ``loops.rst``.

@@ -50,15 +50,14 @@ each DFFHQN at the area of its SDFH twin, with the macros, over the core of
 2. Layouts checked
 ==================
 
-The final views in ``build/mim_top/final`` date from 11:00, while the
-placement and chain file beside them were rewritten at 11:17 by a later
-run. The checks were therefore also run on a complete rerun of the flow
-(``build/r2/mim_top``, 11:19 to 11:22), whose chain file is the same file.
-The inputs are identified in the following table by the start of their
-SHA-256.
+The checks were first run on the final views of run route-00, while the
+placement and chain file beside them had already been rewritten by the
+placement of run route-01. They were therefore also run on the complete
+layout of run route-01, whose chain file is the same file. The inputs are
+identified in the following table by the start of their SHA-256.
 
 =================  ==================  ==================
-File               final/ of 11:00     rerun of 11:21
+File               route-00            route-01
 =================  ==================  ==================
 ``mim_top.def``    ``bbd112a1f4e7``    ``cceb7ecb5a36``
 ``mim_top.spef``   ``dbc83a2a4c9b``    ``62f0e7b01181``
@@ -75,7 +74,7 @@ distance from the core_clk register mean, and a lead is how far the latest
 SRAM clock pin arrives before that mean.
 
 =================================  ====================  ====================
-Figure                             final/ of 11:00       rerun of 11:21
+Figure                             route-00              route-01
 =================================  ====================  ====================
 core_clk registers                 14,167                14,167
 Mean insertion delay, SS / FF      386.0 / 201.5         330.6 / 175.9
@@ -96,7 +95,7 @@ reset-x                            PASS                  PASS
 own-checks                         FAIL (check-final)    PASS
 =================================  ====================  ====================
 
-The clock table of the 11:00 layout, as ``check-clocks`` printed it:
+The clock table of run route-00, as ``check-clocks`` printed it:
 
 .. code-block:: text
 
@@ -109,21 +108,21 @@ The clock table of the 11:00 layout, as ``check-clocks`` printed it:
    SRAM clock pins            24    309.7   333.8   346.5   36.7   -39.5    161.9   175.7   184.7   22.8   -16.8
    pclk registers             90     64.0    64.3    64.7    0.7      --     33.2    33.5    33.8    0.6      --
 
-The one failure is the chain file of the 11:00 layout:
+The one failure is the chain file of run route-00:
 
 .. code-block:: text
 
    FAIL  chain file                   order of every chain as in the layout
    check_floorplan: 1 checks failed
 
-Its cause is the rewrite of ``build/mim_top/scan/chains.txt`` at 11:17.
-Of the 14,240 flop-to-flop links that the file lists, 12,661 are not links
-of the 11:00 final netlist. The chains traced in that layout pass on their
+Its cause is the rewrite of ``build/mim_top/scan/chains.txt`` by the
+placement of route-01. Of the 14,240 flop-to-flop links that the file
+lists, 12,661 are not links of the route-00 final netlist. The chains traced in that layout pass on their
 own (17 chains of 90 to 886 flops, every flop in a chain, every SE on
 ``scan_en``). The shift simulation passed with the same file, because its
 testbench takes only the length and parity of each chain from it, and these
-did not change. The layout itself is not at fault. Finishing the flow again
-in ``build/mim_top`` will clear it, as the rerun shows.
+did not change. The layout itself is not at fault, and the complete layout
+of route-01 passes.
 
 4. Changes to the floorplan check
 =================================
@@ -151,7 +150,7 @@ the register behind ``mon_interval_done``, which is legal, so a chain passes
 when its own ``scan_out`` is among the ports its last flop reaches. Repair put
 a CKINVDCx16 into the ``scan_en`` tree ahead of 64 flops, and the trace now
 counts clock inverters as inverters. With these changes the placed DEF of
-11:17 passes all 20 items, against 18 before.
+route-01 passes all 20 items, against 18 before.
 
 5. Seen to fail
 ===============
@@ -163,19 +162,19 @@ results are given in the following table.
 ==================  ================================================  =============================
 Target              Bad input                                         Result
 ==================  ================================================  =============================
-check-clocks        11:00 DEF with ``rclk`` of histogram copy 3 on a  5 FAIL, offset -74.2 ps at
+check-clocks        route-00 DEF with ``rclk`` of histogram copy 3 on a  5 FAIL, offset -74.2 ps at
                     register leaf net, ``clk`` of line-buffer SRAM 5  SS, 23 of 24 SRAM pins, rclk
                     left open, and ``u_cb_capture.in_bits[23]`` on    of copy 3 14.6 ps late at SS
                     an SRAM branch net                                and 6.8 ps late at FF
 check-cells         5,000 LVT cells of the final netlist renamed to   FAIL, 28.2%
                     SLVT
 check-cells         floorplan DEF without its rows above y = 165 um   FAIL, 65.82%
-check-final         rerun DEF with one M7 wire segment moved 64 nm    2 FAIL, 1,285 of 1,286
+check-final         route-01 DEF with one M7 wire segment moved 64 nm    2 FAIL, 1,285 of 1,286
                     west onto a reserved track and one track's        tracks, 1 signal wire on
                     obstruction removed                               them
-scan-shift-final    rerun database with SI of flops 100 and 500 of    chain 7: 645 of 1,772 bits
+scan-shift-final    route-01 database with SI of flops 100 and 500 of    chain 7: 645 of 1,772 bits
                     chain 7 swapped                                   wrong, first at cycle 1222
-own-checks          the 11:00 layout                                  fails on check-final
+own-checks          the route-00 layout                               fails on check-final
 ==================  ================================================  =============================
 
 Some of the lines printed for the first bad input:
@@ -188,17 +187,51 @@ Some of the lines printed for the first bad input:
    FAIL  SRAM early branch SS         22 of 23 before the register mean, least lead -14.6 ps at g_copy[3].u_hist_copy.u_hist_sram.u_sram/rclk
    check_clocks: 5 checks failed
 
-6. Not checked
+6. Run route-03 and the clock slew check
+=======================================
+
+``check-clock-slew`` was added after the runs above. It reads the final
+DEF and SPEF at one corner a session (SS, TT and FF, with that corner's
+Liberty alone), times both modes in turn, follows both trees from their
+ports through buffers, inverters and clock gates, and fails where any pin on
+them is over the 60 ps clock-path limit of the constraints. On the route-01
+DEF with the leaf buffer ``clkbuf_leaf_100_core_clk`` swapped for a
+BUFx2_ASAP7_75t_L it failed, as given below.
+
+.. code-block:: text
+
+   FAIL  SS func core_clk slew        15465 pins, worst 183.6 ps at u_llr_capture.beat_data\[255\]$_DFF_P_/CLK, 38 over 60 ps: ...
+   FAIL  SS shift core_clk slew       15465 pins, worst 183.6 ps at u_llr_capture.beat_data\[255\]$_DFF_P_/CLK, 38 over 60 ps: ...
+   check_clock_slew: 2 failures
+
+On run route-03 (commit fc09c74) ``make own-checks`` first failed in
+``scan-shift-final``: the port buffers that placement now inserts had taken
+the place of the stitch step's output buffers, and the chain table looked
+for those by name. The table now traces each scan output port back to the
+last flop of its chain (commit a5e1fce), and every check passed. The figures
+are given in the following table.
+
+==================================  =========================================
+Figure                              route-03
+==================================  =========================================
+Port registers within 30 ps         1,158 of 1,158, worst +12.5 ps SS,
+                                    +8.1 ps FF
+SRAM clock pins on core_clk         24 of 24
+Least SRAM lead, SS / FF            41.5 / 21.7 ps
+Clock slew, worst pin               51.8 ps SS, 36.7 ps TT, 31.6 ps FF, the
+                                    same in both modes
+Clock tree pins                     15,427 (core_clk), 104 (pclk)
+SLVT share                          18,823 of 90,034, 20.9%
+Starting utilization                62.03%
+check-final                         all items pass, outline 246.83 x
+                                    176.31 um
+scan-shift-final                    17 passed, 0 failed
+reset-x                             PASS
+==================================  =========================================
+
+7. Not checked
 ==============
 
-- Clock slew. The constraints limit every clock-tree pin to 60 ps
-  (``set_max_transition -clock_path``). The sign-off command's electrical
-  check reads that limit in each mode at SS, TT and FF, because the
-  limit report it takes applies the clock-path limit to the pins of both
-  trees, so no project script repeats it. In a scratch session at TT in
-  the functional mode, a limit lowered to 20 ps was reported at 14,235
-  pins, and at 60 ps the worst pin of the design was a clock pin
-  (``sram_clk_receiver5964/Y``, 36.9 ps).
 - Port registers at TT and in the shift mode. The sign-off command holds
   them at every corner to its own bar, 5% of the period (35.5 ps for
   core_clk), which is looser than the plan's 30 ps.
