@@ -286,9 +286,28 @@ Target           Database        Work and reports
 ``scan``         5_scan          scan flip-flop swap (``scan_swap.rpt``)
 ``place``        6_place         placement, stitching, repair, timing,
                                  regions, congestion (``place_*``)
+``cts``          7_cts           clock trees, early SRAM branch, repair at SS
+                                 and FF, slew and arrival reports (``cts_*``)
+``groute``       8_groute        global route with the M7 reservation, repair
+                                 on its parasitics (``groute_*``)
+``droute``       9_droute        detailed route (``droute_*``)
+``scan_hold``    9_scan_hold     hold repair of the shift mode on extracted
+                                 parasitics, rerouted (``scan_hold_*``)
+``eco``          10_eco          functional setup and hold repair on
+                                 extracted parasitics, rerouted (``eco_*``)
+``finish``       11_finish       fill, final DEF, netlist, SDC, SPEF and GDS
+                                 in ``build/mim_top/final/``
 ``ir``           --              static drop (``ir.rpt``)
 ``picture``      --              ``build/mim_top/reports/place.png``
 ===============  ==============  ==============================================
+
+A layout session holds the constraints of one mode, so the shift mode's
+hold repair has a routed stage of its own ahead of the functional ECO. The
+functional ECO then times every buffer that it added, aims 10 ps past zero
+setup, and its hold repair keeps that margin. ``make route-gate`` fails on a
+router violation, a wiring fault or negative slack at SS or FF in either
+mode, unless ``signoff/pending`` lists it, and ``make loops`` writes the loop
+timing report of the accumulators and histogram copies.
 
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
 the outline, utilization, halo, keep-out, pin, M7 and scan rules above, and
