@@ -312,3 +312,82 @@ timing report of the accumulators and histogram copies.
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
 the outline, utilization, halo, keep-out, pin, M7 and scan rules above, and
 exits non-zero on any miss.
+
+7. Hand-off views
+=================
+
+The chip receives the macro as the views of the following table, all in
+``build/mim_top/final/``. The finish stage writes the layout, netlist,
+parasitics and constraints, and ``make views`` adds the abstract and the
+timing views from the finished database.
+
+===========  =====================  ==========================================
+View         File                   Contents
+===========  =====================  ==========================================
+Layout       ``mim_top.gds``        The full layout with the library's cell
+                                    layouts, the SRAMs as empty cells.
+Abstract     ``mim_top.lef``        Outline, pins, supply pins and
+                                    obstructions of the block.
+Timing       ``mim_top_ss.lib``     One Liberty cell at SS (0.63 V, 100 C).
+\            ``mim_top_tt.lib``     One Liberty cell at TT (0.7 V, 25 C).
+\            ``mim_top_ff.lib``     One Liberty cell at FF (0.77 V, 0 C).
+Netlist      ``mim_top.v``          The routed netlist without fill and tap
+                                    cells.
+Parasitics   ``mim_top.spef``       The parasitics extracted from the routed
+                                    layout.
+Constraints  ``mim_top.sdc``        The functional constraints as the layout
+                                    was timed.
+===========  =====================  ==========================================
+
+7.1 Abstract
+------------
+
+Signal pins are the port shapes on the die edge, on M5 at the north and
+south edges and on M4 at the west edge (section 2.6). VDD and VSS are pins
+on their M9 straps, and the M8 straps are obstructions, so M8 and M9 are
+free between the straps. M1 to M6 are obstructed over the whole block.
+
+M7 is obstructed over the whole block except at the reserved tracks of
+section 2.7. At each of them the obstruction is cut over the full height to
+a slot of 96 nm centred on the track, which is the 32 nm wire with one
+32 nm spacing on either side. The block's own M7 wires run on the two tracks
+between reserved ones at exactly that spacing from the reserved track, so
+the slot is what the block leaves free, and a minimum-width wire of the chip
+on the track meets spacing against them. A slot only one wire wide would
+leave no spacing at its edges and could not be routed. The M7 obstruction
+carries a design rule width of 32 nm, so the chip's router applies the
+minimum spacing at the slot edges and not the 72 nm that the width of the
+pieces would call for. The slot of the first track is clipped to 64 nm by
+the west edge.
+
+``make views`` reads the abstract back in OpenROAD and fails unless every
+signal pin lies on an edge and the open M7 tracks match the reservation:
+as many as ``reserve.rpt`` counts, each on a reserved track of the final
+DEF, 96 nm wide and three tracks apart (``views_lef.rpt``).
+
+7.2 Timing views
+----------------
+
+Each timing view is the timing model of the finished database with the final
+SPEF and the functional constraints. Every corner's view is written in a
+session of its own with only that corner's cell libraries, because with
+several corners loaded the fast view takes the slow clock-to-output. The
+SRAMs have typical views only and serve every corner with their 10% derate,
+and the kit has one set of extraction rules, so one SPEF serves every
+corner. The constraints are a run-time copy in ``build/mim_top/views/``
+without ``set_driving_cell``, because the model would add the input driver
+into every arc from the clock port. The area of the cell is the die area,
+since the chip places the macro by its outline.
+
+The views hold the functional mode only. ``scan_in`` and ``scan_en`` have
+no arcs, and ``scan_out`` is timed as an ordinary output of its clock. The
+model drops the exceptions given with ``-through`` or ``-to``, which are the
+bounds of the APB crossing and of the reset inputs and the false path to
+``scan_out``. The reset inputs therefore carry plain setup and hold checks,
+and the views can be tighter than the block.
+
+``make views`` reads the three views back in OpenSTA as three corners of one
+shell that carries every port of the final netlist, and writes the setup and
+hold of ``llr_data[0]`` and the clock-to-output of ``mon_alarm`` at each
+corner to ``views_lib.rpt``. It fails unless the clock-to-output falls from
+SS through TT to FF.
