@@ -1834,8 +1834,9 @@ module mim_top_tb;
 
   // core_rst_n changes just after an edge, so that it is first sampled at
   // the end of the cycle that core_rise names
-  bit core_reset_busy = 1'b0;
-  int core_reset_cycles;
+  real core_rise_planned;
+  bit  core_reset_busy = 1'b0;
+  int  core_reset_cycles;
 
   task automatic core_reset(input int cycles);
     core_reset_cycles = cycles;
@@ -1846,6 +1847,7 @@ module mim_top_tb;
   task automatic core_reset_body(input int cycles);
     @(posedge core_clk);
     #0.05;
+    core_rise_planned = $realtime + cycles * (core_low_ps + core_high_ps) * 0.001;
     core_rst_n = 1'b0;
     core_checks = 1'b0;
     model_core_reset();
@@ -1866,6 +1868,95 @@ module mim_top_tb;
     wait (core_reset_busy);
     core_reset_body(core_reset_cycles);
     core_reset_busy = 1'b0;
+  end
+
+  // Reads around the end of a core reset
+
+  // Edges are counted from the rise of core_rst_n, and an edge at the same
+  // instant as the rise is not after it. Negative counts lie in the reset.
+  int probe_edges [8];
+  int probe_edge5_errors;
+  int probe_total;
+  int probe_resets;
+
+  function automatic int edge_after_rise(real time_ns);
+    return int'($ceil((time_ns - core_rise_planned) / 4.0 - 0.0001));
+  endfunction
+
+  // Targets 1 to 6 in turn, shifted by one every six resets so that no
+  // target stays tied to one reset offset of the caller's loops
+  function automatic int next_probe_target();
+    int target;
+    target = 1 + (probe_resets + probe_resets / 6) % 6;
+    probe_resets++;
+    return target;
+  endfunction
+
+  // Forked with the reset. The first read has its access phase at pclk edge
+  // target after the rise, or later if the requester is still busy, and it
+  // is repeated until it completes.
+  bit probe_busy = 1'b0;
+  int probe_target;
+
+  task automatic reset_probe(input int target);
+    probe_target = target;
+    probe_busy = 1'b1;
+    wait (!probe_busy);
+  endtask
+
+  task automatic reset_probe_body(input int target);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    int          edge_index;
+    int          attempts;
+
+    wait (core_rst_n === 1'b0);
+    forever begin
+      @(posedge pclk);
+      if (!apb_transfer_busy && edge_after_rise($realtime) >= target - 2) begin
+        break;
+      end
+    end
+
+    attempts = 0;
+    forever begin
+      apb_transfer(1'b0, A_ID, '0, 4'b0000, 1'b1, data, error, done);
+      attempts++;
+      if (done) begin
+        edge_index = edge_after_rise(apb_access_time);
+        probe_total++;
+        probe_edges[edge_index < 0 ? 0 : (edge_index > 7 ? 7 : edge_index)]++;
+        if (edge_index == 5 && error) begin
+          probe_edge5_errors++;
+        end
+        if (!error && edge_index <= 4) begin
+          fail($sformatf("read with its access phase at pclk edge %0d after core_rst_n rose completed without apb_pslverr",
+                         edge_index));
+        end
+        if (error && edge_index >= 6) begin
+          fail($sformatf("read with its access phase at pclk edge %0d after core_rst_n rose ended with apb_pslverr",
+                         edge_index));
+          break;
+        end
+        if (!error) begin
+          if (data !== ID_VALUE) begin
+            fail($sformatf("first read after a core reset returned OKAY with 0x%08h", data));
+          end
+          break;
+        end
+      end
+      if (attempts >= 20) begin
+        fail($sformatf("no read completed in 20 attempts after core_rst_n rose at %0.3f ns", core_rise_planned));
+        break;
+      end
+    end
+  endtask
+
+  always begin
+    wait (probe_busy);
+    reset_probe_body(probe_target);
+    probe_busy = 1'b0;
   end
 
   bit check_reset_values_busy = 1'b0;
@@ -1903,6 +1994,41 @@ module mim_top_tb;
     check_reset_values_body();
     check_reset_values_busy = 1'b0;
   end
+
+  // --------------------------------------------------------------------------
+  // Clamped registers
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] clamp_written(logic [11:0] addr, logic [31:0] value);
+    return (addr == A_DELAY) ? 32'(clamp_delay(value)) : 32'(clamp_limit(value));
+  endfunction
+
+  // Each of bits 8 to 31 is set alone over a small value in byte 0, written
+  // with every strobe, with only the bit's own byte, and with every byte but
+  // that one. Unstrobed bytes keep the register's value, and the clamp acts
+  // on the merged word.
+  task automatic clamp_bit_walk(input logic [11:0] addr, input int low_max, input string name);
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [3:0]  strobes [3];
+
+    reg_read(addr, held);
+    /*verilator unroll_disable*/
+    for (int position = 8; position < 32; position++) begin
+      strobes[0] = 4'b1111 & ~4'(1 << (position / 8));
+      strobes[1] = 4'(1 << (position / 8));
+      strobes[2] = 4'b1111;
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 3; step++) begin
+        value = (32'h1 << position) | 32'(test_range(2, low_max));
+        mask = {{8{strobes[step][3]}}, {8{strobes[step][2]}}, {8{strobes[step][1]}}, {8{strobes[step][0]}}};
+        reg_write(addr, value, strobes[step]);
+        held = clamp_written(addr, (held & ~mask) | (value & mask));
+        reg_expect(addr, held, $sformatf("%s after 0x%08h written with pstrb %4b", name, value, strobes[step]));
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Traffic set-up
@@ -2557,56 +2683,30 @@ module mim_top_tb;
     bit          error;
     bit          done;
     logic [31:0] written;
-    int          attempts;
-    int          edges;
+    int          target;
 
     reg_write(A_INTERVAL, value);
     written = value ^ 32'h00FF_0000;
+    target = next_probe_target();
     @(posedge pclk);
     fork
-      apb_transfer(write, A_INTERVAL, written, 4'b1111, 1'b1, data, error, done);
+      begin
+        apb_transfer(write, A_INTERVAL, written, 4'b1111, 1'b1, data, error, done);
+        if (!done) begin
+          fail("transfer during a core reset did not complete");
+        end else if (!error && !write && data !== value) begin
+          fail($sformatf("read during a core reset (pclk %0d, core %0d) returned OKAY with 0x%08h, expected 0x%08h",
+                         pclk_edge, offset, data, value));
+        end
+      end
       begin
         repeat (pclk_edge) @(posedge pclk);
         repeat (offset) @(posedge core_clk);
         core_reset(core_min);
       end
+      reset_probe(target);
     join
-    if (!done) begin
-      fail("transfer during a core reset did not complete");
-    end else if (!error && !write && data !== value) begin
-      fail($sformatf("read during a core reset (pclk %0d, core %0d) returned OKAY with 0x%08h, expected 0x%08h",
-                     pclk_edge, offset, data, value));
-    end
 
-    // Access in the first pclk cycle after the core reset. Counted in pclk
-    // edges after core_rst_n rises, an access phase sampled at the fourth
-    // edge or earlier must fail, and one at the sixth or later must complete.
-    wait (core_rst_n === 1'b1);
-    @(posedge pclk);
-    attempts = 0;
-    forever begin
-      apb_transfer(1'b0, A_ID, '0, 4'b0000, 1'b1, data, error, done);
-      attempts++;
-      edges = int'($ceil((apb_access_time - core_rise_time - 0.05) / 4.0 - 0.001));
-      if (done && !error && edges <= 4) begin
-        fail($sformatf("read with its access phase at pclk edge %0d after core_rst_n rose completed without apb_pslverr",
-                       edges));
-      end
-      if (done && !error) begin
-        if (data !== ID_VALUE) begin
-          fail($sformatf("first read after a core reset returned OKAY with 0x%08h", data));
-        end
-        break;
-      end
-      if (edges >= 6) begin
-        fail($sformatf("read with its access phase at pclk edge %0d after core_rst_n rose ended with apb_pslverr",
-                       edges));
-        break;
-      end
-      if (attempts > 20) begin
-        break;
-      end
-    end
     reg_read(A_INTERVAL, data);
     if (data !== 32'h0010_0000 && !(write && data === written)) begin
       fail($sformatf("INTERVAL reads 0x%08h after a core reset during a %s", data, write ? "write" : "read"));
@@ -2634,7 +2734,10 @@ module mim_top_tb;
     gen_err_mode = 0;
     wait_core(gen_delay + 40);
     wait_core(test_range(0, 20));
-    core_reset(core_min);
+    fork
+      core_reset(core_min);
+      reset_probe(next_probe_target());
+    join
     gen_err_mode = 1;
     wait (core_rst_n === 1'b1);
     repeat (6) @(posedge pclk);
@@ -2684,6 +2787,7 @@ module mim_top_tb;
           fail("read started during a core reset did not end with apb_pslverr");
         end
       end
+      reset_probe(next_probe_target());
     join
     wait (core_rst_n === 1'b1);
     repeat (6) @(posedge pclk);
@@ -2692,6 +2796,13 @@ module mim_top_tb;
     traffic(100, 1, 150, 20);
     ctrl_write(ACC_EN | FRAME_MODE);
     serve_until(cyc + 300, 1);
+
+    /*verilator unroll_disable*/
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      if (probe_edges[edge_index] == 0) begin
+        fail($sformatf("no read had its access phase at pclk edge %0d after core_rst_n rose", edge_index));
+      end
+    end
   endtask
 
   task automatic test_reset_apb();
@@ -2805,6 +2916,7 @@ module mim_top_tb;
         #0.3;
         presetn = 1'b1;
       end
+      reset_probe(test_range(1, 6));
     join
     wait (core_rst_n === 1'b1);
     repeat (6) @(posedge pclk);
@@ -3095,6 +3207,14 @@ module mim_top_tb;
     reg_write(A_CYCLE_LIMIT, 32'h0000_2000, 4'b0010);
     reg_expect(A_CYCLE_LIMIT, 32'h0000_2001, "CYCLE_LIMIT after 0x20 written to byte 1");
 
+    // Single high bits of both clamped registers
+    clamp_bit_walk(A_DELAY, 100, "DELAY");
+    reg_write(A_DELAY, 32'h0000_0040);
+    reg_expect(A_DELAY, 32'h40, "DELAY restored");
+    clamp_bit_walk(A_CYCLE_LIMIT, 255, "CYCLE_LIMIT");
+    reg_write(A_CYCLE_LIMIT, 32'h0000_2001);
+    reg_expect(A_CYCLE_LIMIT, 32'h0000_2001, "CYCLE_LIMIT restored");
+
     // Unaligned addresses
     unaligned = '{12'h005, 12'h00E, 12'h807, 12'h183};
     /*verilator unroll_disable*/
@@ -3167,6 +3287,11 @@ module mim_top_tb;
     apb_setup_time = 0.0;
     apb_access_time = 0.0;
     apb_wait = 0;
+    core_rise_planned = 0.0;
+    probe_edges = '{default: 0};
+    probe_edge5_errors = 0;
+    probe_total = 0;
+    probe_resets = 0;
 
     core_rst_n = 1'b0;
     presetn = 1'b0;
@@ -3289,6 +3414,11 @@ module mim_top_tb;
     endcase
 
     wait_core(40);
+    if (probe_total > 0) begin
+      $display("INFO reads after core resets by pclk edge of the access phase: in reset %0d, 1: %0d, 2: %0d, 3: %0d, 4: %0d, 5: %0d (%0d apb_pslverr), 6: %0d, later %0d",
+               probe_edges[0], probe_edges[1], probe_edges[2], probe_edges[3], probe_edges[4], probe_edges[5],
+               probe_edge5_errors, probe_edges[6], probe_edges[7]);
+    end
     $display("INFO %0d cycles, %0d interval records, %0d snapshots checked, %0d notes", cyc, rec_count,
              loads_total, notes);
     if (errors == 0) begin
