@@ -17,7 +17,7 @@ runs=(
   "+test=delay"
   "+test=short_runs"
   "+test=snapshot"
-  "+test=saturation +hist_preload=FFFFFFFE"
+  "+test=saturation +hist_preload=FFFFFFFE +hist_preload_ns=10"
   "+test=reset_core"
   "+test=reset_apb"
   "+test=reset_both +verilator+rand+reset+2"

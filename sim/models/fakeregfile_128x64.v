@@ -8,7 +8,10 @@
 // word, so that a design relying on such a read also fails in a two-state
 // simulator. The check assumes rclk and wclk are the same clock. A word never
 // written reads whatever the array holds. The plusarg +hist_preload=HEX32
-// sets every 32-bit bin of every word to HEX32 at time zero.
+// sets every 32-bit bin of every word to HEX32, at the time in ns given by
+// +hist_preload_ns (0 if absent). From a random start the design can write
+// in the cycles before its reset synchronizer asserts, so a preload meant to
+// survive power-up is given a time inside the reset.
 
 module fakeregfile_128x64 (
   output reg  [63:0] rdata_out,
@@ -24,10 +27,15 @@ module fakeregfile_128x64 (
 
   reg [63:0] memory [0:127];
   reg [31:0] preload;
+  integer    preload_ns;
   integer    word;
 
   initial begin
     if ($value$plusargs("hist_preload=%h", preload)) begin
+      if (!$value$plusargs("hist_preload_ns=%d", preload_ns)) begin
+        preload_ns = 0;
+      end
+      #(preload_ns * 1ns);
       for (word = 0; word < 128; word = word + 1) begin
         memory[word] = {preload, preload};
       end
