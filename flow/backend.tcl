@@ -26,6 +26,11 @@ set sram_levels_up     4
 set hold_margin        5
 set setup_margin       0
 
+# Percent of each slew and capacitance limit that the routed ECO keeps in
+# hand, since the sign-off extraction reads a few ps more than the flow's
+set eco_slew_margin    10
+set eco_cap_margin     10
+
 # The routed ECO aims this far past zero, and its hold repair keeps it, so
 # the hold buffers' own wires cannot turn a thin setup path negative
 set eco_setup_margin   10

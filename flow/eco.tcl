@@ -20,7 +20,7 @@ timing_summary $report_dir/eco_func_before.rpt
 # Hold and setup buffers and sizing go in as an incremental global route,
 # and the detailed router then reroutes only the nets that they touched
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
