@@ -190,6 +190,14 @@ are listed in the following table.
 2. Status of the cover
 ======================
 
-The model tests (``python3 tests/model/run_tests.py``) cover the model cases
-named above and pass. The testbench runs and flow reports in the table had
-not been run when the table was written, so no finding is closed by them yet.
+Every bench run named in the table passes on the RTL, and on the
+synthesized and routed netlists from zero, all-ones and random starts
+(sign-off run signoff-01, with the saturation run's preload moved inside the
+reset as that record describes). The model tests (``python3
+tests/model/run_tests.py``) pass. The flow reports named for R9 to R11 and
+C4 come from run route-03: per-region utilization and congestion at
+placement, the static drop of 2.05% on VDD and 2.10% on VSS in sign-off,
+the clock report of all 24 SRAM clock pins with hold met at FF (+7.2 ps),
+clock slew of 51.8 ps at SS, and the loop timing report with +49.7 ps on
+the worst loop path. The drop and power figures rest on the SRAMs'
+typical-only views, so they are estimates.

@@ -223,6 +223,13 @@ cell power by area, so they are estimates. The bump array's offset from the
 die is the chip's, and the integration notes must state the pitch and pad
 assumed here.
 
+The sign-off command solved the drop again on the routed layout, with the
+same bumps, at the power of the workload run: 190.2 mW at TT, of which
+131.3 mW is what the SRAM views and the plan's per-macro figures give. That
+is about twice the 90 mW budget that sized the grid, yet the drop read
+2.05% on VDD and 2.10% on VSS (run signoff-01), within the 3% limit. These
+figures are estimates for the same reason.
+
 4. Clocking
 ===========
 
