@@ -29,6 +29,9 @@ route-00     GDS         65ad14a  +9.0      0         +6.7       1         0    
 route-01     GDS         e2a58b6  +7.3      0         +6.8       1         0      26,967
 route-02     GDS         e2a58b6  -7.4      -7.4      +7.3       2         0      26,969
 route-03     GDS         fc09c74  +11.2     0         +7.3       2         0      26,970
+route-04     GDS         4907f70  +11.2     0         +7.3       2         0      26,970
+signoff-01   sign-off    fc09c74  +15.9     0         +7.2       --        0      26,970
+signoff-02   sign-off    4907f70  +15.9     0         +7.2       --        0      26,970
 ===========  ==========  =======  ========  ========  =========  ========  =====  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -37,5 +40,17 @@ buffers and the clock slew limit alone (its record is part of
 ``route-00.rst``). Run route-02 took commit e2a58b6 whole, and so differs
 from route-01 by the APB core-reset window of commit 2992e36 in the RTL. Run route-03 was
 made twice, in a scratch build and in ``build/mim_top``, with the same
-figures. The checks that were run on the routed layouts are recorded in
-``own-checks.rst`` and ``loops.rst``.
+figures. Run route-04 differs from route-03 by the slew and capacitance
+margin of the routed ECO's design repair, which resized two cells. The
+checks that were run on the routed layouts are recorded in
+``own-checks.rst`` and ``loops.rst``, and the whole sign-off runs in
+``signoff-01.rst`` (route-03) and ``signoff-02.rst`` (route-04).
+
+2. RTL freeze
+=============
+
+The RTL is frozen at commit 2992e36, the last change to ``rtl/``, which
+kept APB transfers failing for 4 pclk cycles after a core reset as the
+reset rules require. Every run from route-02 on uses this RTL. A later RTL
+change needs a reason from a report, a review or a failing test, and CI
+checks coverage from the freeze on.

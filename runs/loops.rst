@@ -4,12 +4,13 @@
 .. ===========================================================================
 
 ======================================================
-loops: accumulator and histogram loop timing, route-03
+loops: accumulator and histogram loop timing, route-04
 ======================================================
 
 The report below was written by ``make loops`` (``flow/loops.tcl``) on the
-routed layout of run route-03 (commit fc09c74), with the parasitics
-extracted from that layout. It times setup at SS (0.63 V, 100 C) with 5% OCV
+routed layout of run route-04 (commit 4907f70), with the parasitics
+extracted from that layout. Run route-03 (commit fc09c74) gave the same
+report, line for line. It times setup at SS (0.63 V, 100 C) with 5% OCV
 on cells and nets. Each 48-bit accumulator is timed from its register back
 to itself through the adder and the restart select, and each histogram copy
 from its read-data, forwarding and write registers to the write-data

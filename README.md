@@ -13,13 +13,18 @@ fakeregfile_128x64 in the histogram copies).
 
 ![Routed mim_top, cells and macros](runs/layout.png)
 
-The picture shows the routed macro of run route-03 (commit fc09c74), cells
+The picture shows the routed macro of run route-04 (commit 4907f70), cells
 and macros only: the eight line-buffer SRAMs in two rows of four lane
 groups, the histogram SRAMs in pairs along the north edge, and the LLR
 capture band along the south edge.
 
-**The macro is not signed off.** Open items stand in `signoff/pending`, each
-with its figure, and are summarized below the table.
+**The macro is signed off.** The whole sign-off run of the layout of
+commit 4907f70, signoff-02, ended in `SIGNOFF PASS mim_top: 28 passed`
+(`runs/signoff-02.rst`), and the project's own checks passed on the same
+layout (`make own-checks`). Power, IR drop and the paths through the SRAMs
+rest on the SRAMs' typical-only views, so those figures are estimates. The
+RTL is frozen at commit 2992e36: a later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets
 
@@ -29,22 +34,41 @@ from; runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +11.2 ps | route-03, fc09c74 |
-| Hold at FF, routed | slack >= 0 | +7.3 ps (func), +7.3 ps (shift) | route-03, fc09c74 |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | route-03, fc09c74 |
-| Shift mode, 200 MHz | slack >= 0 | +88.9 ps setup, +7.3 ps hold | route-03, fc09c74 |
-| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +49.7 ps worst | route-03, fc09c74 (`runs/loops.rst`) |
-| Cells | about 80,000 | 78,989 synthesized, 90,034 routed | route-03, fc09c74 |
-| SLVT share | at most 28% of cells | 20.9% routed | route-03, fc09c74 |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1 | route-03, fc09c74 |
-| Starting utilization | 62% | 62.03% | route-03, fc09c74 |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | route-03, fc09c74 |
-| Clock slew, every tree pin | 60 ps | 51.8 ps SS, 36.7 ps TT, 31.6 ps FF | route-03, fc09c74 |
-| Port registers against mean arrival | within 30 ps | +12.5 ps SS, +8.1 ps FF worst | route-03, fc09c74 |
-| Router violations | 0 | 0 | route-03, fc09c74 |
-| Static IR drop | at most 3% per rail | see sign-off | signoff-01 |
-| Throughput | 16 symbols per cycle | 16.00 (bench `workload`) | bench, 4af628d |
-| Equivalence, final netlist to RTL | proved | equivalent | route-03, fc09c74 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +15.9 ps sign-off, +11.2 ps flow | signoff-02, 4907f70 |
+| Hold at FF, routed | slack >= 0 | +7.2 ps sign-off (both modes) | signoff-02, 4907f70 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | route-04, 4907f70 |
+| Shift mode, 200 MHz | slack >= 0 | +88.9 ps setup, +7.3 ps hold | route-04, 4907f70 |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +49.7 ps worst | route-04, 4907f70 (`runs/loops.rst`) |
+| Cells | about 80,000 | 78,989 synthesized, 90,034 routed | route-04, 4907f70 |
+| SLVT share | at most 28% of cells | 20.9% routed | route-04, 4907f70 |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1 | route-04, 4907f70 |
+| Starting utilization | 62% | 62.03% | route-04, 4907f70 |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | route-04, 4907f70 |
+| Clock slew, every tree pin | 60 ps | 51.8 ps SS, 36.7 ps TT, 31.6 ps FF | route-04, 4907f70 |
+| Port registers against mean arrival | within 30 ps | +12.5 ps SS, +8.1 ps FF worst | route-04, 4907f70 |
+| Router violations | 0 | 0 | route-04, 4907f70 |
+| Static IR drop | at most 3% per rail | 2.05% VDD, 2.10% VSS at 190 mW (estimate) | signoff-02, 4907f70 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-02, 4907f70 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-02, 4907f70 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-02, 4907f70 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff-02, 4907f70 |
+| Equivalence, final netlist to RTL | proved | equivalent | route-04, 4907f70 |
+
+## Known weaknesses
+
+- The global route ends with one track of overflow on two gcell edges at
+  the pin column of histogram SRAM copy 3. Detailed routing completes it
+  with no violation, but it has not been removed.
+- Three mutants survive that no functional run can show: an inverted clock
+  on one line-buffer SRAM (the read data is held between reads), the
+  bridge's `armed` flag stuck at 1 (no legal reset length reaches it) and an
+  inverted test enable on one clock gate (power only). One control mutant
+  survives undecided (`runs/signoff-01.rst`).
+- The Liberty views hold no shift-mode arcs and leave out the exceptions
+  given with `-through` or `-to`, so they are tighter than the block
+  (`doc/physical.rst`, section 7).
+- Power at TT is 190 mW on the workload run, about twice the 90 mW that
+  sized the grid, mostly from the SRAM views. The drop still meets 3%.
 
 ## Building and testing
 
@@ -53,7 +77,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench and mutant checks, the four-state reset simulation, the layout at full
+bench, coverage and mutant checks, the four-state reset simulation, the layout at full
 size through detailed routing with its gate on router violations and slack,
 the equivalence proof of the routed netlist, the scan shift simulation of
 the routed netlist, the early sign-off of the placed design, and the
