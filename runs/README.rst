@@ -30,6 +30,8 @@ route-01     GDS         e2a58b6  +7.3      0         +6.8       1         0    
 route-02     GDS         e2a58b6  -7.4      -7.4      +7.3       2         0      26,969
 route-03     GDS         fc09c74  +11.2     0         +7.3       2         0      26,970
 route-04     GDS         4907f70  +11.2     0         +7.3       2         0      26,970
+route-t1     GDS         fc09c74  +14.6     0         +8.1       15        0      --
+route-t2     GDS         4907f70  +10.6     0         +7.3       476       0      --
 signoff-01   sign-off    fc09c74  +15.9     0         +7.2       --        0      26,970
 signoff-02   sign-off    4907f70  +15.9     0         +7.2       --        0      26,970
 ===========  ==========  =======  ========  ========  =========  ========  =====  ==========
@@ -44,7 +46,10 @@ figures. Run route-04 differs from route-03 by the slew and capacitance
 margin of the routed ECO's design repair, which resized two cells. The
 checks that were run on the routed layouts are recorded in
 ``own-checks.rst`` and ``loops.rst``, and the whole sign-off runs in
-``signoff-01.rst`` (route-03) and ``signoff-02.rst`` (route-04).
+``signoff-01.rst`` (route-03) and ``signoff-02.rst`` (route-04). Runs
+route-t1 and route-t2 are trials against the last track of global-route
+overflow, each with one uncommitted change to the commit named
+(``overflow-trials.rst``).
 
 2. RTL freeze
 =============
