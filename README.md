@@ -58,7 +58,8 @@ from; runs are recorded in `runs/`.
 
 - The global route ends with one track of overflow on two gcell edges at
   the pin column of histogram SRAM copy 3. Detailed routing completes it
-  with no violation, but it has not been removed.
+  with no violation, but two trials did not remove it
+  (`runs/overflow-trials.rst`).
 - Three mutants survive that no functional run can show: an inverted clock
   on one line-buffer SRAM (the read data is held between reads), the
   bridge's `armed` flag stuck at 1 (no legal reset length reaches it) and an
