@@ -34,6 +34,7 @@ route-t1     GDS         fc09c74  +14.6     0         +8.1       15        0    
 route-t2     GDS         4907f70  +10.6     0         +7.3       476       0      --
 signoff-01   sign-off    fc09c74  +15.9     0         +7.2       --        0      26,970
 signoff-02   sign-off    4907f70  +15.9     0         +7.2       --        0      26,970
+signoff-03   sign-off    6111f66  +15.9     0         +7.2       --        0      26,970
 ===========  ==========  =======  ========  ========  =========  ========  =====  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -46,7 +47,8 @@ figures. Run route-04 differs from route-03 by the slew and capacitance
 margin of the routed ECO's design repair, which resized two cells. The
 checks that were run on the routed layouts are recorded in
 ``own-checks.rst`` and ``loops.rst``, and the whole sign-off runs in
-``signoff-01.rst`` (route-03) and ``signoff-02.rst`` (route-04). Runs
+``signoff-01.rst`` (route-03) and ``signoff-02.rst`` (route-04), and
+``make signoff`` from a clean clone in ``signoff-03.rst``. Runs
 route-t1 and route-t2 are trials against the last track of global-route
 overflow, each with one uncommitted change to the commit named
 (``overflow-trials.rst``).
