@@ -80,8 +80,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, the four-state reset simulation, the layout at full
-size through detailed routing with its gate on router violations and slack,
+bench, coverage and mutant checks, the four-state reset simulation, the
+layout at full size through detailed routing with its gate on router
+violations and slack,
 the equivalence proof of the routed netlist, the scan shift simulation of
 the routed netlist, the early sign-off of the placed design, and the
 floorplan and scan check. The layout stages are make targets of their own
