@@ -27,3 +27,16 @@ within its bars, so the rebuilt layout equals route-04 in every recorded
 figure (setup +15.9 ps at SS, hold +7.2 ps at FF, 190.2 mW, 78,989
 synthesized cells). ``make own-checks`` then printed ``own-checks: all
 passed``.
+
+1. Release bars
+===============
+
+The release run (``signoff run signoff/mim_top.toml --release``) was then
+made on the layout of route-04 in the project's own checkout, where the
+lock check has the locked limits to compare. It passed:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mim_top: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults

@@ -22,7 +22,8 @@ capture band along the south edge.
 commit 4907f70, signoff-02, ended in `SIGNOFF PASS mim_top: 28 passed`
 (`runs/signoff-02.rst`), and the project's own checks passed on the same
 layout (`make own-checks`). `make signoff` from a clean clone of commit
-6111f66 rebuilt the same layout and passed again (`runs/signoff-03.rst`).
+6111f66 rebuilt the same layout and passed again, and the release run
+(`signoff run --release`) passed with 29 checks (`runs/signoff-03.rst`).
 Power, IR drop and the paths through the SRAMs rest on the SRAMs'
 typical-only views, so those figures are estimates. The RTL is frozen at
 commit 2992e36: a later RTL change needs a reason from a report, a review or
