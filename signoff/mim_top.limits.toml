@@ -103,3 +103,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min    = 16
+
+# Outline at the 62% starting utilization of the frozen RTL, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 43520
