@@ -1,16 +1,25 @@
 # =============================================================================
 # views_check_lib.tcl
-# Read-back check of the Liberty timing views
+# Read-back comparison of one timing view
 # =============================================================================
 
+set flow_dir   [file dirname [file normalize [info script]]]
 set top        $::env(TOP)
 set final_dir  $::env(BLOCK)/final
 set report_dir $::env(BLOCK)/reports
 set views_dir  $::env(BLOCK)/views
-set corners    {ss tt ff}
+set mode       $::env(VIEW_MODE)
+set corner     [string tolower $::env(VIEW_CORNER)]
+set async      $::env(VIEW_ASYNC_INPUTS)
+set view_lib   $::env(VIEW_LIB)
+set block_tsv  $::env(VIEW_BLOCK_PORTS)
+set name       ${mode}_$corner
 
-set input_slew  20
-set output_load 5
+# Largest difference between view and block in ps, by kind (the physical
+# datasheet, section 7.3)
+set tolerance  {setup 0.1 hold 0.1 max 3.5 min 3.5}
+
+source $flow_dir/port_timing.tcl
 
 # -----------------------------------------------------------------------------
 # Shell netlist
@@ -22,123 +31,210 @@ set declarations {}
 set names {}
 set in [open $final_dir/$top.v]
 while {[gets $in line] >= 0} {
-  if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
-    lappend declarations "  $direction $range$name;"
-    lappend names $name
+  if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range port]} {
+    lappend declarations "  $direction $range$port;"
+    lappend names $port
   } elseif {[llength $names] && [regexp {^\s*(wire|endmodule)\M} $line]} {
     break
   }
 }
 close $in
 
-set shell $views_dir/${top}_shell.v
+set shell $views_dir/${top}_shell_$name.v
 set out [open $shell w]
 puts $out "module ${top}_shell ([join $names {, }]);"
 puts $out [join $declarations \n]
-puts $out "  $top u_view ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+puts $out "  $top u_view ([join [lmap port $names {string cat . $port ( $port )}] {, }]);"
 puts $out endmodule
 close $out
 
 # -----------------------------------------------------------------------------
-# Views
+# View and mode
 # -----------------------------------------------------------------------------
 
-define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner $final_dir/${top}_$corner.lib
-}
+read_liberty $view_lib
 read_verilog $shell
 link_design ${top}_shell
 
-set_input_transition $input_slew [all_inputs]
-set_load $output_load [all_outputs]
+# Bus names are listed with their bits, so they are left out of the count
+set library [get_name [lindex [get_libs *] 0]]
+set pins    [lmap pin [get_lib_pins $library/$top/*] {get_name $pin}]
+set buses   [lsort -unique [lmap pin $pins {
+  if {![regexp {^(\w+)\[} $pin -> bus]} continue
+  set bus
+}]]
+set view_bits    [llength [lmap pin $pins {
+  if {$pin in $buses} continue
+  set pin
+}]]
+set netlist_bits [llength [get_pins u_view/*]]
 
-# -----------------------------------------------------------------------------
-# Arcs
-# -----------------------------------------------------------------------------
-
-# Values of the arcs between two pins, {role {corner values}}
-proc arc_values {from to} {
-  set command [list report_edges -from [get_pins u_view/$from] -to [get_pins u_view/$to] -digits 1]
-  with_output_to_variable text $command
-  set values {}
-  foreach line [split $text \n] {
-    if {[regexp {^\S+ -> \S+ (.+)$} $line -> role]} {
-      continue
-    }
-    if {[regexp {^\s*[\^v] -> [\^v] (\S+)} $line -> times]} {
-      foreach corner $::corners {min max} [split $times :] {
-        dict lappend values $role [list $corner $min $max]
-      }
+# Clocks, loads and derates of the mode's run-time constraints. Lines that
+# name cells or pins inside the block do not apply to the view.
+set applied 0
+foreach sdc [glob $views_dir/$top.*.sdc] {
+  if {[file tail $sdc] ni [list $top.$mode.sdc $top.common.sdc]} {
+    continue
+  }
+  set in [open $sdc]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(create_clock|set_load|set_timing_derate)\M} $line] && ![string match {*$*} $line]} {
+      eval $line
+      incr applied
     }
   }
-  return $values
+  close $in
+}
+set_propagated_clock [all_clocks]
+
+set view_tsv $views_dir/ports_$name.view.tsv
+write_port_timing $view_tsv $async
+
+# -----------------------------------------------------------------------------
+# Comparison
+# -----------------------------------------------------------------------------
+
+# {port clock kind} -> ps
+proc read_ports {file_name} {
+  set rows [dict create]
+  set in [open $file_name]
+  gets $in
+  while {[gets $in line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+      error "unparsed line in $file_name: $line"
+    }
+    dict set rows [lrange $fields 0 2] [lindex $fields 3]
+  }
+  close $in
+  return $rows
 }
 
-# Least and greatest value of one role at one corner
-proc spread {values role corner} {
-  set times {}
-  foreach entry [dict get $values $role] {
-    lassign $entry key min max
-    if {$key eq $corner} {
-      lappend times $min $max
+set block [read_ports $block_tsv]
+set view  [read_ports $view_tsv]
+
+set failures {}
+set kinds    {setup hold max min}
+set worst    [dict create]
+set count    [dict create]
+set missing  {}
+set extra    {}
+set beyond   {}
+foreach kind $kinds {
+  dict set worst $kind 0.0
+  dict set count $kind 0
+}
+
+dict for {key block_ps} $block {
+  lassign $key port clock kind
+  if {$port in $async} {
+    continue
+  }
+  if {![dict exists $view $key]} {
+    lappend missing $key
+    continue
+  }
+  set difference [expr {[dict get $view $key] - $block_ps}]
+  dict incr count $kind
+  if {abs($difference) > abs([dict get $worst $kind])} {
+    dict set worst $kind $difference
+  }
+  if {abs($difference) > [dict get $tolerance $kind]} {
+    lappend beyond [list $key $block_ps [dict get $view $key]]
+  }
+}
+dict for {key view_ps} $view {
+  if {[lindex $key 0] ni $async && ![dict exists $block $key]} {
+    lappend extra $key
+  }
+}
+
+# Asynchronous inputs: no check in the view, and the block's bound met
+set async_rows {}
+foreach port $async {
+  set checks [dict keys [dict filter $view key [list $port *]]]
+  set bounds [dict filter $block key [list $port * bound]]
+  if {[llength $checks]} {
+    set clocks [lsort -unique [lmap key $checks {lindex $key 1}]]
+    lappend failures "$port is checked against [join $clocks {, }] in the view"
+  }
+  if {![dict size $bounds]} {
+    lappend failures "$port has no bound in the block"
+  }
+  dict for {key slack} $bounds {
+    lappend async_rows [list $port [lindex $key 1] [llength $checks] $slack]
+    if {$slack < 0} {
+      lappend failures "$port misses its bound by [expr {-$slack}] ps"
     }
   }
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-set input_arcs  [arc_values core_clk {llr_data[0]}]
-set output_arcs [arc_values core_clk mon_alarm]
+if {$view_bits != $netlist_bits} {
+  lappend failures "the view has $view_bits pins against $netlist_bits in the netlist"
+}
+if {!$applied} {
+  lappend failures "no clock, load or derate read from the constraints"
+}
+if {![dict size $block]} {
+  lappend failures "no port timing of the block"
+}
+foreach key $missing {
+  lappend failures "missing in the view: [join $key { }]"
+}
+foreach row $beyond {
+  lassign $row key block_ps view_ps
+  lappend failures [format "%s: block %.2f, view %.2f ps" [join $key { }] $block_ps $view_ps]
+}
 
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
-set failures {}
-set rows {}
-foreach corner $corners {
-  set cell  [get_lib_cells ${top}_$corner/$top]
-  set pins  [lmap pin [get_lib_pins ${top}_$corner/$top/*] {get_name $pin}]
-  set buses [lsort -unique [lmap pin $pins {
-    if {![regexp {^(\w+)\[} $pin -> bus]} continue
-    set bus
-  }]]
-  set bits [llength [lmap pin $pins {
-    if {$pin in $buses} continue
-    set pin
-  }]]
-  if {$bits != [llength [get_pins u_view/*]]} {
-    lappend failures "$corner has $bits pins against [llength [get_pins u_view/*]] in the netlist"
-  }
-  lassign [spread $input_arcs setup $corner] setup_min setup_max
-  lassign [spread $input_arcs hold $corner] hold_min hold_max
-  lassign [spread $output_arcs "Reg Clk to Q" $corner] output_min output_max
-  dict set rows $corner [list $bits [get_property $cell area] $setup_max $hold_max $output_min $output_max]
+# Ports of a bus are counted under its name
+proc port_group {port} {
+  regsub {\[\d+\]$} $port {[*]} group
+  return $group
 }
 
-# The corners must keep their order, which a view written with another
-# corner's delays would break
-set ordered [lsort -real -decreasing [lmap corner $corners {lindex [dict get $rows $corner] 5}]]
-if {$ordered ne [lmap corner $corners {lindex [dict get $rows $corner] 5}]
-    || [llength [lsort -unique $ordered]] != [llength $corners]} {
-  lappend failures "clock-to-output of mon_alarm is not slowest at ss and fastest at ff"
-}
-
-set out [open $report_dir/views_lib.rpt w]
-puts $out "Arcs at $input_slew ps input slew and $output_load fF load"
+set out [open $report_dir/views_$name.rpt w]
+puts $out [format "%-28s %s" "view" [file tail $view_lib]]
+puts $out [format "%-28s %d of %d" "pins" $view_bits $netlist_bits]
 puts $out ""
-puts $out [format "%-8s %6s %10s %18s %17s %18s %18s" \
-  corner pins "area um2" "llr_data\[0\] setup" "llr_data\[0\] hold" "mon_alarm min ps" "mon_alarm max ps"]
-dict for {corner row} $rows {
-  puts $out [format "%-8s %6d %10.1f %18.1f %17.1f %18.1f %18.1f" $corner {*}$row]
+puts $out [format "%-8s %8s %16s %14s" kind arcs "worst view-block" "tolerance"]
+foreach kind $kinds {
+  puts $out [format "%-8s %8d %16.2f %14.1f" $kind [dict get $count $kind] [dict get $worst $kind] \
+    [dict get $tolerance $kind]]
 }
 puts $out ""
-puts $out [format "%-8s %s" result [expr {[llength $failures] ? "FAIL" : "pass"}]]
-foreach failure $failures {
+foreach row $async_rows {
+  lassign $row port clock checks slack
+  puts $out [format "%-28s %d checks in the view, bound slack %.1f ps on %s" "asynchronous $port" $checks $slack $clock]
+}
+set groups [dict create]
+foreach key $extra {
+  dict lappend groups "[port_group [lindex $key 0]] [lrange $key 1 2]" [lindex $key 0]
+}
+puts $out [format "%-28s %d" "missing in the view" [llength $missing]]
+puts $out [format "%-28s %d" "in the view only" [llength $extra]]
+dict for {group ports} $groups {
+  puts $out [format "  %-26s %d" $group [llength $ports]]
+}
+puts $out [format "%-28s %s" "result" [expr {[llength $failures] ? "FAIL" : "pass"}]]
+foreach failure [lrange $failures 0 19] {
   puts $out "  $failure"
 }
+if {[llength $failures] > 20} {
+  puts $out "  and [expr {[llength $failures] - 20}] more"
+}
 close $out
-puts [exec cat $report_dir/views_lib.rpt]
+puts [exec cat $report_dir/views_$name.rpt]
+
+set out [open $report_dir/views_$name.row w]
+puts $out [format "%-12s %-8s %8d %8.2f %8.2f %8.2f %8.2f %8d %8d" $name \
+  [expr {[llength $failures] ? "FAIL" : "pass"}] \
+  [tcl::mathop::+ {*}[dict values $count]] {*}[lmap kind $kinds {dict get $worst $kind}] \
+  [llength $missing] [llength $extra]]
+close $out
 
 if {[llength $failures]} {
   exit 1
