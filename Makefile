@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/handoff.mk
 
 # Project checks of the final layout
 -include scripts/checks.mk
