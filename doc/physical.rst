@@ -323,28 +323,33 @@ exits non-zero on any miss.
 7. Hand-off views
 =================
 
-The chip receives the macro as the views of the following table, all in
-``build/mim_top/final/``. The finish stage writes the layout, netlist,
-parasitics and constraints, and ``make views`` adds the abstract and the
-timing views from the finished database.
+The chip receives the macro as the views of the following table, written to
+``build/mim_top/final/``. The finish stage writes the layout, netlist and
+parasitics, and ``make views`` adds the abstract, the timing views of both
+modes and the constraints of both modes from the finished database.
 
-===========  =====================  ==========================================
-View         File                   Contents
-===========  =====================  ==========================================
-Layout       ``mim_top.gds``        The full layout with the library's cell
-                                    layouts, the SRAMs as empty cells.
-Abstract     ``mim_top.lef``        Outline, pins, supply pins and
-                                    obstructions of the block.
-Timing       ``mim_top_ss.lib``     One Liberty cell at SS (0.63 V, 100 C).
-\            ``mim_top_tt.lib``     One Liberty cell at TT (0.7 V, 25 C).
-\            ``mim_top_ff.lib``     One Liberty cell at FF (0.77 V, 0 C).
-Netlist      ``mim_top.v``          The routed netlist without fill and tap
-                                    cells.
-Parasitics   ``mim_top.spef``       The parasitics extracted from the routed
-                                    layout.
-Constraints  ``mim_top.sdc``        The functional constraints as the layout
-                                    was timed.
-===========  =====================  ==========================================
+===========  ========================  =======================================
+View         File                      Contents
+===========  ========================  =======================================
+Layout       ``mim_top.gds``           The full layout with the library's
+                                       cell layouts, the SRAMs as empty cells.
+Abstract     ``mim_top.lef``           Outline, pins, supply pins and
+                                       obstructions of the block.
+Timing       ``mim_top_func_ss.lib``   Functional mode at SS (0.63 V, 100 C).
+\            ``mim_top_func_tt.lib``   Functional mode at TT (0.7 V, 25 C).
+\            ``mim_top_func_ff.lib``   Functional mode at FF (0.77 V, 0 C).
+\            ``mim_top_shift_ss.lib``  Scan shift at SS.
+\            ``mim_top_shift_tt.lib``  Scan shift at TT.
+\            ``mim_top_shift_ff.lib``  Scan shift at FF.
+Netlist      ``mim_top.v``             The routed netlist without fill and
+                                       tap cells.
+Parasitics   ``mim_top.spef``          The parasitics extracted from the
+                                       routed layout, for every corner.
+Constraints  ``mim_top.func.sdc``      Functional constraints as the layout
+                                       was timed.
+\            ``mim_top.shift.sdc``     Shift constraints as the layout was
+                                       timed.
+===========  ========================  =======================================
 
 7.1 Abstract
 ------------
@@ -375,26 +380,125 @@ DEF, 96 nm wide and three tracks apart (``views_lef.rpt``).
 7.2 Timing views
 ----------------
 
-Each timing view is the timing model of the finished database with the final
-SPEF and the functional constraints. Every corner's view is written in a
-session of its own with only that corner's cell libraries, because with
-several corners loaded the fast view takes the slow clock-to-output. The
-SRAMs have typical views only and serve every corner with their 10% derate,
-and the kit has one set of extraction rules, so one SPEF serves every
-corner. The constraints are a run-time copy in ``build/mim_top/views/``
-without ``set_driving_cell``, because the model would add the input driver
-into every arc from the clock port. The area of the cell is the die area,
-since the chip places the macro by its outline.
+Each timing view is the timing model of the finished database with the
+final SPEF and the constraints of one mode. Every view is written in a
+session of its own, with one mode and only one corner's cell libraries,
+because with several corners loaded the fast view takes the slow
+clock-to-output. The SRAMs have typical views only and serve every corner
+with their 10% derate, and the kit has one set of extraction rules, so one
+SPEF serves every corner. The constraints are run-time copies in
+``build/mim_top/views/`` without ``set_driving_cell``, because the model
+would add the input driver into every arc from the clock port. The area of
+the cell is the die area, since the chip places the macro by its outline.
 
-The views hold the functional mode only. ``scan_in`` and ``scan_en`` have
-no arcs, and ``scan_out`` is timed as an ordinary output of its clock. The
-model drops the exceptions given with ``-through`` or ``-to``, which are the
-bounds of the APB crossing and of the reset inputs and the false path to
-``scan_out``. The reset inputs therefore carry plain setup and hold checks,
-and the views can be tighter than the block.
+The functional views hold the arcs of the functional ports at 709 ps
+(``core_clk``) and 4 ns (``pclk``). ``scan_in`` has no arcs there and
+``scan_en`` is held at 0. The shift views hold ``scan_in`` setup and hold
+and ``scan_out`` clock-to-output against the chain's clock at 200 MHz, and
+``scan_en`` setup and hold against both clocks. The shift copy leaves
+``scan_en`` free, because a port held by case analysis gets no arcs. Every
+other pin of a shift view is the same with ``scan_en`` held at 1 or left
+free. Functional inputs have no arcs in the shift views.
 
-``make views`` reads the three views back in OpenSTA as three corners of one
-shell that carries every port of the final netlist, and writes the setup and
-hold of ``llr_data[0]`` and the clock-to-output of ``mon_alarm`` at each
-corner to ``views_lib.rpt``. It fails unless the clock-to-output falls from
-SS through TT to FF.
+The model keeps the exceptions given with ``-from`` and drops those given
+with ``-through`` or ``-to``. The crossing bounds do not reach a port, so
+two kinds of arc remain tighter than the block. ``scan_out`` has
+clock-to-output arcs in the functional views, and ``mon_*``, ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` have them in the shift views, where the
+block's constraints make these outputs false paths. The chip must carry the
+same false paths.
+
+The setup and hold checks include the block's 5% OCV and no clock
+uncertainty. The clock-to-output arcs carry no derate, so the chip's timer
+must derate the macro's cell delays by the block's 5%
+(``set_timing_derate -early 0.95 -late 1.05 -cell_delay``). Without it the
+clock-to-output at SS reads up to 25 ps early for the latest change and
+24 ps late for the earliest. No check derate may be applied to the macro.
+
+7.3 Reset inputs
+----------------
+
+``core_rst_n`` and ``presetn`` are asynchronous. Each drives only the first
+stage of its own two-stage synchronizer (the specification, section 5), and
+inside the block its wire is bounded to 709 ps. The model would give each
+of them a setup and hold check against its clock, which the chip's timer
+would report as violations that the block does not have. The timing views
+therefore carry no check on either pin, only its capacitance and slew
+limit, and the chip must time them as asynchronous inputs.
+
+The minimum length of each reset is given in the following table, from the
+specification, section 5, at the clock periods of each mode. Each clock
+must run while its reset is asserted.
+
+==============  ==================================  ==========  ==========
+Reset           Minimum length                      Functional  Shift
+==============  ==================================  ==========  ==========
+``core_rst_n``  32 core_clk and 4 pclk cycles,      22.7 ns     160 ns
+                whichever is longer
+``presetn``     4 pclk and 8 core_clk cycles,       16.0 ns     40 ns
+                whichever is longer
+==============  ==================================  ==========  ==========
+
+7.4 Read-back comparison
+------------------------
+
+``make views`` reads every timing view back in OpenSTA, one mode and corner
+at a time, as one instance in a shell that carries every port of the final
+netlist, and compares its port timing with the block's own timing of the
+same ports. The block is timed on the finished database with the same
+run-time constraints, the same SPEF and the same corner's libraries. Both
+sides are measured by one procedure (``flow/port_timing.tcl``). Each clock
+is taken alone, with a zero port delay on it, the clocks made exclusive and
+the uncertainty set to zero. Setup and hold are then read as the time before
+and after the clock edge at the clock port, and clock-to-output as the
+latest and earliest output change. The view side applies the clocks, the
+5 fF output load and the 5% derate of the same constraints.
+
+The comparison is made at the slews and load of the constraints, which give
+no transition at the inputs and clock ports and 5 fF on every output. Every
+slew axis of the views has a point at 0 ps, so setup and hold are read at
+table points and differ from the block only by the rounding of the view and
+of the tables, 0.01 ps each. Their tolerance is 0.1 ps. The 5 fF load falls
+between table points, and the view interpolates linearly between them. That
+error is at most h²/8 times the curvature of delay against load, where h is
+the interval, and the neighbouring intervals of each table bound the
+curvature. The largest bound over the six views is 3.4 ps
+(``scan_out[15]`` falling at SS, between 1.44 and 11.52 fF), so the
+tolerance of clock-to-output is 3.5 ps. A new layout changes the tables,
+and the bound must then be derived again.
+
+The comparison fails on a pin count that differs from the netlist, a port
+or arc that the block times and the view lacks, a difference beyond its
+tolerance, a setup or hold check on a reset input in the view, a reset
+wire that misses its bound, and a missing or unparsed table. Arcs that
+only the view has are counted by port and listed. Each view has its report
+(``views_func_ss.rpt`` and so on), and ``views_lib.rpt`` gives one row a
+view.
+
+7.5 Hand-off folder
+-------------------
+
+``make handoff`` builds the layout and the views where they are out of date
+and copies the files of the following table into
+``build/mim_top/handoff/``. ``HANDOFF_RUN`` names the run in the manifest.
+
+======================  ======================================================
+File                    Source
+======================  ======================================================
+``mim_top.gds``         ``final/mim_top.gds``
+``mim_top.lef``         ``final/mim_top.lef``
+``mim_top_*_*.lib``     The six timing views of section 7.2
+``mim_top.v``           ``final/mim_top.v``
+``mim_top.spef``        ``final/mim_top.spef``, one file for SS, TT and FF
+``mim_top.func.sdc``    ``final/mim_top.func.sdc``
+``mim_top.shift.sdc``   ``final/mim_top.shift.sdc``
+``loops.rpt``           ``reports/loops.rpt``
+``MANIFEST``            Size and SHA-256 of each file, the commit and whether
+                        the tree was clean, and the layout database with its
+                        date and SHA-256
+======================  ======================================================
+
+The constraint files are written with both corners loaded, as the final
+timing reads them, so each port budget names the reference pin that the
+layout was timed with. They name cells and pins inside the block and serve
+flat timing of the block with its netlist and SPEF.
