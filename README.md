@@ -68,9 +68,11 @@ from; runs are recorded in `runs/`.
   bridge's `armed` flag stuck at 1 (no legal reset length reaches it) and an
   inverted test enable on one clock gate (power only). One control mutant
   survives undecided (`runs/signoff-01.rst`).
-- The Liberty views hold no shift-mode arcs and leave out the exceptions
-  given with `-through` or `-to`, so they are tighter than the block
-  (`doc/physical.rst`, section 7).
+- The Liberty views leave out the exceptions given with `-to`, so they
+  time `scan_out` in the functional mode and the functional outputs in the
+  shift mode, which the block makes false paths. Their clock-to-output arcs
+  carry no derate, and the chip must derate the macro's cells by 5% (the
+  physical datasheet, section 7).
 - Power at TT is 190 mW on the workload run, about twice the 90 mW that
   sized the grid, mostly from the SRAM views. The drop still meets 3%.
 
@@ -89,7 +91,10 @@ the routed netlist, the early sign-off of the placed design, and the
 floorplan and scan check. The layout stages are make targets of their own
 (`make place`, `make backend`); `make signoff` rebuilds the macro to GDS
 and the hand-off views, runs the whole sign-off and then the project's own
-checks (`make own-checks`). The build folder is `build/`.
+checks (`make own-checks`). `make handoff` collects the macro's layout,
+abstract, timing views of both modes, netlist, parasitics, constraints and
+loop report in `build/mim_top/handoff/` with a manifest. The build folder is
+`build/`.
 
 The project needs these tools on the path: the machine's `signoff` command
 (the project's sign-off), the synthesis, layout, simulation and equivalence
