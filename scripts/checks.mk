@@ -34,7 +34,7 @@ endef
 # Checks
 # -----------------------------------------------------------------------------
 
-.PHONY: check-clocks check-clock-slew check-cells check-final scan-shift-final own-checks
+.PHONY: check-clocks check-clock-slew check-cells check-final scan-shift-final own-checks clock-report
 
 check-clocks:
 	$(call run_check,clocks,check_clocks.tcl,CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC))
@@ -51,6 +51,27 @@ check-clock-slew:
 check-clock-slew-%:
 	$(call run_check,slew_$*,check_clock_slew.tcl,CHECK_CORNER=$* CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	  CHECK_FUNC_SDC=$(FUNC_SDC) CHECK_SHIFT_SDC=$(SHIFT_SDC))
+
+# Tree depth and insertion delay of both clocks for the hand-off, one
+# corner a session
+clock-report:
+	@status=0; \
+	for corner in SS TT FF; do \
+	  $(MAKE) --no-print-directory clock-report-$$corner || status=1; \
+	done; \
+	exit $$status
+
+clock-report-%:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/clock_insertion_$*.rpt
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECKS_DIR)/clock_insertion_$*.rpt CHECK_CORNER=$* \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC) \
+	  $(FLOW_PIN) $(PNR) scripts/clock_insertion.tcl > $(CHECKS_DIR)/clock_insertion_$*.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/clock_insertion_$*.rpt 2>/dev/null; \
+	grep -q '^clock_insertion: ' $(CHECKS_DIR)/clock_insertion_$*.rpt 2>/dev/null \
+	  || { tail -n 20 $(CHECKS_DIR)/clock_insertion_$*.log; status=1; }; \
+	grep -q '^clock_insertion: $* pass' $(CHECKS_DIR)/clock_insertion_$*.rpt 2>/dev/null || status=1; \
+	exit $$status
 
 check-cells:
 	$(call run_check,cells,check_cells.tcl,CHECK_NETLIST=$(FINAL_NETLIST) \
