@@ -107,5 +107,6 @@ applies.
 | `doc/plan.rst` | Specification: ports, data path, registers, clocks, resets, scan |
 | `doc/interface.rst` | What is seen at the ports and registers |
 | `doc/physical.rst` | Floorplan, grid, clocking, scan and hand-off views of the layout |
+| `doc/integration.rst` | Views, outline, pins, power, clocks, budgets, resets and scan for the chip |
 | `doc/design_review.rst` | Review findings of the plan and their covering runs |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
