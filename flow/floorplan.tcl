@@ -255,13 +255,17 @@ dict for {index inst} $lb_srams {
 # Histogram SRAMs
 # -----------------------------------------------------------------------------
 
-# Copies in pairs facing one channel, at the east end of the upper band
+# Copies in pairs facing one channel, at the east end of the upper band.
+# The readout selects between copy c of the first polarization and copy
+# c + 4 of the second, so those two share a channel and only the selected
+# 32-bit count leaves it. Paired by index instead, the readout gathered all
+# eight 64-bit words across the row, over M6 alone above the macros.
 set pair_w  [expr {2.0 * $hist_w + $hist_channel}]
 set pair_x0 [expr {$core_x1 - $halo_x - $group_count * $pair_w - ($group_count - 1) * $halo_x}]
 dict for {copy inst} $hist_srams {
-  set pair [expr {$copy / 2}]
+  set pair [expr {$copy % $group_count}]
   set x [expr {$pair_x0 + $pair * ($pair_w + $halo_x)}]
-  if {$copy % 2} {
+  if {$copy >= $group_count} {
     set x [expr {$x + $hist_w + $hist_channel}]
     set orient R0
   } else {

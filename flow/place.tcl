@@ -17,6 +17,76 @@ foreach {layer adjustment} $grt_adjustment {
 run_hook place_setup
 
 # -----------------------------------------------------------------------------
+# Histogram channels
+# -----------------------------------------------------------------------------
+
+# Over the histogram SRAMs the only horizontal layer is M6, so a cell that
+# reaches an SRAM's pins from behind or below the macro sends its net across
+# the macro to the pin column. Every cell on the signal nets of a pair's two
+# SRAMs is kept in the pair's channel, with the readout's count register of
+# that pair's slot, so that the select between the two copies stays there
+# too. The regions are inclusive, so other logic may share the channels.
+set block   [ord::get_db_block]
+set pairs   [dict create]
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set copy [loop_index [$sram getName] g_copy]
+  dict lappend pairs [expr {$copy % $group_count}] $sram
+}
+
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_hist_readout\.bin_count\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    dict lappend counts [expr {$bit / 32}] $inst
+  }
+}
+
+set fenced 0
+dict for {pair srams} $pairs {
+  set x0 {}
+  set x1 {}
+  foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$sram getOrient] eq "MY"} {
+      set x0 [$box xMax]
+    } else {
+      set x1 [$box xMin]
+    }
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+  }
+  set region [odb::dbRegion_create $block hist_channel_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region hist_channel_$pair]
+
+  set members [dict get $counts $pair]
+  foreach sram $srams {
+    foreach pin [$sram getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fence_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![[$inst getMaster] isBlock]} {
+          lappend members $inst
+        }
+      }
+    }
+  }
+  foreach inst [lsort -unique $members] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr fenced
+    }
+  }
+}
+puts "place: $fenced cells kept in the histogram channels"
+
+# -----------------------------------------------------------------------------
 # Global placement and scan stitching
 # -----------------------------------------------------------------------------
 

@@ -67,6 +67,7 @@ set halo_x             2.16
 set halo_y             2.16
 set pin_keepout        4.32
 set hist_channel       20.52
+set fence_fanout       8
 
 set tap_distance       25
 set row_min_width      14.0
