@@ -6,7 +6,7 @@
 module mim_top_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   // --------------------------------------------------------------------------
   // Sizes
@@ -59,9 +59,9 @@ module mim_top_tb;
   // Ports and design
   // --------------------------------------------------------------------------
 
-  logic                 core_clk;
+  logic                 core_clk = 1'b0;
   logic                 core_rst_n;
-  logic                 pclk;
+  logic                 pclk = 1'b0;
   logic                 presetn;
   logic                 llr_valid;
   logic [64*LANES-1:0]  llr_data;
@@ -188,10 +188,13 @@ module mim_top_tb;
   end
 
   // APB clock at 4.0 ns, started off a core edge so the two never settle
-  // into a fixed phase
+  // into a fixed phase. Every core-side event of the bench lies on a whole
+  // picosecond and every pclk edge, and each bench delay after one, on a
+  // half picosecond, so an APB step of the bench never meets a core_clk
+  // edge in one time step.
   initial begin
     pclk = 1'b0;
-    #1.237;
+    #1.2375;
     forever begin
       pclk = 1'b1;
       #2.0;
@@ -1010,12 +1013,14 @@ module mim_top_tb;
   // Core-clock driver and output checks
   // --------------------------------------------------------------------------
 
-  int  core_rise;
-  real core_rise_time;
-  int  alarm_lag;
+  int   core_rise;
+  real  core_rise_time;
+  int   alarm_lag;
+  logic alarm_sampled;
 
-  // Outputs of cycle o, sampled at the edge that ends it
+  // Outputs of cycle o, sampled half a cycle before the edge that ends it
   function automatic void observe(int o);
+    alarm_sampled = mon_alarm;
     pulse_seen[o] = (mon_interval_done === 1'b1);
     alarm_seen[o] = (mon_alarm === 1'b1);
     if (!core_checks) begin
@@ -1062,13 +1067,20 @@ module mim_top_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    cyc <= cyc + 1;
+  end
+
+  // The inputs of cycle c are driven, and the outputs that it shows are
+  // sampled, at the falling edge before the edge that ends it. Test tasks
+  // change the generator and the model only at or just after rising edges
+  // and on APB steps, so they never share a time step with this process.
+  always @(negedge core_clk) begin
     int                  c;
     int                  slot;
     logic [64*LANES-1:0] llr;
     bit                  llr_v;
 
-    observe(cyc);
-    c = cyc + 1;
+    c = cyc;
     if (c >= HIST - 8) begin
       $display("BENCH FAIL: run longer than the recorded history (%0d cycles)", HIST);
       $fatal(1, "history exhausted");
@@ -1098,33 +1110,44 @@ module mim_top_tb;
     sched_set[slot] = 1'b0;
 
     model_step(c);
-    cyc <= c;
+    observe(c);
   end
 
   // --------------------------------------------------------------------------
   // APB-clock checks
   // --------------------------------------------------------------------------
 
-  int  pclk_count;
-  int  apb_reset_edges;
+  int          pclk_count;
+  int          apb_reset_edges;
+  logic        pready_sampled;
+  logic        pslverr_sampled;
+  logic [31:0] prdata_sampled;
+
+  // APB outputs are sampled at the falling edge, half a cycle after the edge
+  // that set them, and read at the next rising edge
+  always @(negedge pclk) begin
+    pready_sampled <= apb_pready;
+    pslverr_sampled <= apb_pslverr;
+    prdata_sampled <= apb_prdata;
+  end
 
   always @(posedge pclk) begin
     pclk_count <= pclk_count + 1;
     if (presetn !== 1'b1) begin
       apb_reset_edges <= apb_reset_edges + 1;
       // The APB side sees its reset two edges late
-      if (apb_checks && apb_reset_edges >= 3 && apb_pready !== 1'b0) begin
-        fail($sformatf("apb_pready is %b during the APB reset", apb_pready));
+      if (apb_checks && apb_reset_edges >= 3 && pready_sampled !== 1'b0) begin
+        fail($sformatf("apb_pready is %b during the APB reset", pready_sampled));
       end
     end else begin
       apb_reset_edges <= 0;
     end
     if (apb_checks && presetn === 1'b1) begin
-      if ($isunknown(apb_pready) || $isunknown(apb_pslverr)) begin
-        fail($sformatf("unknown APB output after reset: pready=%b pslverr=%b", apb_pready, apb_pslverr));
+      if ($isunknown(pready_sampled) || $isunknown(pslverr_sampled)) begin
+        fail($sformatf("unknown APB output after reset: pready=%b pslverr=%b", pready_sampled, pslverr_sampled));
       end
-      if (apb_psel && apb_penable && apb_pready === 1'b1 && !apb_pwrite && !apb_pslverr
-          && $isunknown(apb_prdata)) begin
+      if (apb_psel && apb_penable && pready_sampled === 1'b1 && !apb_pwrite && !pslverr_sampled
+          && $isunknown(prdata_sampled)) begin
         fail($sformatf("unknown apb_prdata on a read of 0x%03h", apb_paddr));
       end
     end
@@ -1216,7 +1239,7 @@ module mim_top_tb;
         apb_penable = 1'b0;
         return;
       end
-      if (apb_pready === 1'b1) begin
+      if (pready_sampled === 1'b1) begin
         break;
       end
       waited++;
@@ -1229,8 +1252,8 @@ module mim_top_tb;
       end
     end
     apb_wait = waited;
-    rdata = apb_prdata;
-    error = apb_pslverr;
+    rdata = prdata_sampled;
+    error = pslverr_sampled;
     apb_to = cyc;
     done = 1'b1;
     #0.1;
@@ -1641,8 +1664,14 @@ module mim_top_tb;
     end
   endtask
 
+  // The data and strobe are drawn in separate statements, because the order
+  // in which a simulator evaluates the arguments of one call is not defined
   task automatic snap_release();
-    reg_write(A_SNAP_RELEASE, test_rand(), 4'(test_rand()));
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    data = test_rand();
+    strobe = 4'(test_rand());
+    reg_write(A_SNAP_RELEASE, data, strobe);
     release_pending = 1'b1;
     release_from = apb_from;
     release_to = apb_to;
@@ -1984,8 +2013,8 @@ module mim_top_tb;
     reg_expect(A_SNAP_BEATS, 32'h0, "SNAP_BEATS before the first load");
     reg_expect(A_SNAP_TOTAL, 32'h0, "SNAP_TOTAL_ERRORS before the first load");
     reg_expect(12'h1A4, 32'h0, "SNAP_SHORT[5] before the first load");
-    if (mon_alarm !== 1'b0) begin
-      fail($sformatf("mon_alarm is %b after reset", mon_alarm));
+    if (alarm_sampled !== 1'b0) begin
+      fail($sformatf("mon_alarm is %b after reset", alarm_sampled));
     end
   endtask
 
@@ -3007,7 +3036,7 @@ module mim_top_tb;
     m_err_thresh = 199;
     wait_pulses(2);
     reg_expect(A_ALARM, 32'h1, "ALARM with errors above the threshold");
-    if (mon_alarm !== 1'b1) begin
+    if (alarm_sampled !== 1'b1) begin
       fail("mon_alarm low with ALARM set");
     end
 
@@ -3025,7 +3054,7 @@ module mim_top_tb;
     alarm_clear_pending = 1'b0;
     reg_expect(A_ALARM, 32'h0, "ALARM after clearing the error bit");
     wait_core(20);
-    if (mon_alarm !== 1'b0) begin
+    if (alarm_sampled !== 1'b0) begin
       fail("mon_alarm still high after the alarm was cleared");
     end
 
@@ -3087,7 +3116,7 @@ module mim_top_tb;
     alarm_clear_pending = 1'b0;
     reg_expect(A_ALARM, 32'h2, "ALARM after clearing the error bit only");
     wait_core(20);
-    if (mon_alarm !== 1'b1) begin
+    if (alarm_sampled !== 1'b1) begin
       fail("mon_alarm low while the burst alarm is set");
     end
     alarm_clear_pending = 1'b1;
@@ -3263,6 +3292,39 @@ module mim_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Stimulus digest
+  // --------------------------------------------------------------------------
+
+  // FNV-1a over the inputs as the design samples them at each rising edge.
+  // Builds and netlists that see the same traffic print the same digests.
+  longint unsigned core_digest;
+  longint unsigned apb_digest;
+  int              core_edges;
+  int              apb_edges;
+
+  function automatic longint unsigned digest_add(longint unsigned digest, logic [31:0] word);
+    return (digest ^ longint'(word)) * 64'h0000_0100_0000_01B3;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_digest = digest_add(core_digest, {10'b0, scan_in, scan_en, core_rst_n, llr_valid, cb_valid, cb_frame});
+    for (int i = 0; i < 2 * LANES; i++) begin
+      core_digest = digest_add(core_digest, llr_data[32 * i +: 32]);
+    end
+    for (int i = 0; i < LANES / 4; i++) begin
+      core_digest = digest_add(core_digest, cb_data[32 * i +: 32]);
+    end
+    core_edges = core_edges + 1;
+  end
+
+  always @(posedge pclk) begin
+    apb_digest = digest_add(apb_digest, {presetn, apb_psel, apb_penable, apb_pwrite, apb_pstrb, apb_pprot,
+                                         7'b0, apb_paddr});
+    apb_digest = digest_add(apb_digest, apb_pwdata);
+    apb_edges = apb_edges + 1;
+  end
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
 
@@ -3281,6 +3343,14 @@ module mim_top_tb;
     alarm_lag = 12;
     pclk_count = 0;
     apb_reset_edges = 0;
+    alarm_sampled = 1'b0;
+    pready_sampled = 1'b0;
+    pslverr_sampled = 1'b0;
+    prdata_sampled = '0;
+    core_digest = 64'hCBF2_9CE4_8422_2325;
+    apb_digest = 64'hCBF2_9CE4_8422_2325;
+    core_edges = 0;
+    apb_edges = 0;
     apb_from = 0;
     apb_to = 0;
     apb_pulses_from = 0;
@@ -3419,6 +3489,8 @@ module mim_top_tb;
                probe_edges[0], probe_edges[1], probe_edges[2], probe_edges[3], probe_edges[4], probe_edges[5],
                probe_edge5_errors, probe_edges[6], probe_edges[7]);
     end
+    $display("INFO stimulus digest core %016h over %0d edges, apb %016h over %0d edges", core_digest, core_edges,
+             apb_digest, apb_edges);
     $display("INFO %0d cycles, %0d interval records, %0d snapshots checked, %0d notes", cyc, rec_count,
              loads_total, notes);
     if (errors == 0) begin

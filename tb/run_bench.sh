@@ -9,6 +9,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TB_BUILD:-$root/build/tb}
 period_ns=${PERIOD_NS:-0.709}
+digests_ref=${DIGESTS_REF:-}
 
 # One entry per run; the same list goes into design.json
 runs=(
@@ -44,9 +45,16 @@ if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 6 \
 fi
 printf 'build %43s %6.2f s\n' "" "$(echo "$(date +%s.%N) - $start" | bc)"
 
-# Runs, optionally only those whose name contains an argument
+# Runs, optionally only those whose name contains an argument. Each run's
+# stimulus digest goes to digests.txt, and with DIGESTS_REF set it must
+# equal the line of that run in the reference file.
 passed=0
 failed=0
+: > "$build/digests.txt"
+if [ -n "$digests_ref" ] && [ ! -r "$digests_ref" ]; then
+  echo "reference digests $digests_ref not readable"
+  exit 1
+fi
 cd "$root"
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
@@ -68,12 +76,22 @@ for plusargs in "${runs[@]}"; do
 
   # The simulator prints its own lines, starting with '- ', after $finish
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+  digest=$(sed -n 's/^INFO stimulus digest //p' "$log")
+  echo "$name $digest" >> "$build/digests.txt"
+  problem=""
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    problem="$log"
+  elif [ -z "$digest" ]; then
+    problem="no stimulus digest in $log"
+  elif [ -n "$digests_ref" ] && ! grep -qxF "$name $digest" "$digests_ref"; then
+    problem="stimulus digest differs from $digests_ref"
+  fi
+  if [ -z "$problem" ]; then
     passed=$((passed + 1))
     printf 'PASS  %-48s %6.2f s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
-    printf 'FAIL  %-48s %6.2f s  (%s)\n' "$name" "$seconds" "$log"
+    printf 'FAIL  %-48s %6.2f s  (%s)\n' "$name" "$seconds" "$problem"
   fi
 done
 
