@@ -63,11 +63,12 @@ from; runs are recorded in `runs/`.
   the pin column of histogram SRAM copy 3. Detailed routing completes it
   with no violation, but two trials did not remove it
   (`runs/overflow-trials.rst`).
-- Three mutants survive that no functional run can show: an inverted clock
-  on one line-buffer SRAM (the read data is held between reads), the
-  bridge's `armed` flag stuck at 1 (no legal reset length reaches it) and an
-  inverted test enable on one clock gate (power only). One control mutant
-  survives undecided (`runs/signoff-01.rst`).
+- Four mutants survive that no legal run can show (`runs/mutants.rst`): an
+  inverted clock on one line-buffer SRAM (the SRAM does the same operations
+  half a cycle early), the bridge's `armed` flag stuck at 1 (no legal reset
+  length reaches it), an inverted test enable on one clock gate (power
+  only) and, in control logic, an acknowledge that falls one core cycle
+  late (no wait state is added at the design's clocks).
 - The Liberty views hold no shift-mode arcs and leave out the exceptions
   given with `-through` or `-to`, so they are tighter than the block
   (`doc/physical.rst`, section 7).
@@ -96,6 +97,12 @@ The project needs these tools on the path: the machine's `signoff` command
 tools named in `tools/README.rst`, OpenROAD (pictures and the own checks'
 timing reads), KLayout (GDS merge), Verilator and Python 3. `tools/` holds
 everything that names those four tools.
+
+Every bench run prints an INFO line with digests of its stimulus, so that
+two builds, simulators or netlists can be compared run by run
+(`runs/tb-race.rst`). `tb/run_bench.sh` builds and runs the bench in
+Verilator, and with `DIGESTS_REF` set it checks each run's digests against
+a saved list.
 
 The design is one sign-off level, so no flat timing across a hierarchy
 applies.
