@@ -175,7 +175,8 @@ cannot read. It was run against the digests of the bench before the fix:
 The hist_repeat run passed there because its traffic did not change with
 the fix in Verilator (table in section 2). With a reference file that does
 not exist, the script stopped with ``reference digests ... not readable``
-and exit 1.
+and exit 1. In a scratch copy of the bench with the digest line taken out,
+the frames run failed with ``no stimulus digest in .../frames.log``.
 
 6. Not checked
 ==============
