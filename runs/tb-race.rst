@@ -10,11 +10,11 @@ tb-race: stimulus that followed the event order
 The traffic of the frames run was once seen to differ between two builds of
 the testbench that should have been equal. A stimulus change landing on a
 ``core_clk`` edge was suspected. Every bench run now prints an INFO line
-with two FNV-1a digests of the inputs, taken at each rising edge as the
-design samples them: one over the streaming inputs, ``core_rst_n`` and scan
-on ``core_clk``, and one over the APB inputs and ``presetn`` on ``pclk``.
-With that line the race was found, fixed at commit f0fd9ba, and the fix
-shown on the RTL and on both netlists.
+with two digests of the inputs (FNV-1a over 32-bit words), taken at each
+rising edge as the design samples them. One covers the streaming inputs,
+``core_rst_n`` and scan on ``core_clk``, and the other the APB inputs and
+``presetn`` on ``pclk``. With that line the race was found, fixed at
+commit f0fd9ba, and the fix shown on the RTL and on both netlists.
 
 1. Cause
 ========
@@ -30,13 +30,15 @@ controls in two kinds of time step:
   each followed by ``gen_quiet = 0``.
 - 0.1 ns after a ``pclk`` edge, when an APB transfer returns to its caller
   (``gen_frames = 0`` in the frames run, ``gen_delay`` after a DELAY
-  write). With both clocks on a 1 ps grid, 4,000 ps against 709 ps, such a
-  step fell on a ``core_clk`` edge once in 709 transfers.
+  write). With both clocks on a 1 ps grid, 4,000 ps against 709 ps, the
+  step 0.1 ns after one ``pclk`` edge in 709 fell on a rising
+  ``core_clk`` edge.
 
 In both cases the beat drawn at that edge saw the old or the new value
 according to which process the simulator ran first, and Verilator and the
-event-driven simulator run them in opposite orders. Since an idle cycle draws fewer random numbers than a paired
-one, one cycle of difference changes all traffic after it.
+event-driven simulator run them in opposite orders. Since an idle cycle
+draws fewer random numbers than a paired one, one cycle of difference
+changes all traffic after it.
 
 A second, smaller dependence was in ``snap_release``, which passed two
 calls of ``test_rand()`` as the data and strobe arguments of one call. The
@@ -51,7 +53,7 @@ ways: with the options of ``tb/run_bench.sh``, with the sign-off's options
 (``--x-initial unique``, ``-O1``, the sign-off's probes), and in the
 event-driven simulator. Both Verilator builds gave the same digests in all
 12 runs. The simulator gave other core digests in all 12 runs, and other
-cycle counts in six of them, as given in the following table (first eight
+cycle counts in seven of them, as given in the following table (first eight
 hex digits of the core digest, and ``core_clk`` edges).
 
 ============  ==================  ==================  ==================
@@ -71,9 +73,9 @@ alarm         7f3d3133  11,477    a247e521  11,482    cb9aa19c  11,482
 hist_ctrl     c0ead699  70,958    ad080be4  70,958    fa923820  70,958
 ============  ==================  ==================  ==================
 
-A per-edge trace of the frames run (the running core digest printed at
-every edge) put the first difference at core edge 413, at
-292.463 ns. That edge samples the beat drawn at edge 412, the edge after
+A trace of the frames run, with the edge count and the running core digest
+printed at every edge, put the first difference at core edge 413
+(292.463 ns). That edge samples the beat drawn at edge 412, the edge after
 which ``set_delay(11)`` releases ``gen_quiet``:
 
 .. code-block:: text
@@ -83,8 +85,8 @@ which ``set_delay(11)`` releases ``gen_quiet``:
    Verilator  TRC C 292000 412 c3f7e1a6fc7cad6c
               TRC C 292000 413 3caec265cb4ddd67
 
-Every run still passed in both simulators before the fix, which is the
-hazard: the checks held, but each build checked other traffic.
+Every run still passed in both simulators before the fix. The checks held,
+but each build checked other traffic.
 
 3. Fix
 ======
