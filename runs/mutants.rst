@@ -54,9 +54,16 @@ Five caught mutants were caught by another run after the fix (3, 20, 21,
 
 The check's mutated netlist, in which a plusarg switches on one mutant,
 was also built with the bench of f0fd9ba. Each survivor was switched on
-alone in the 12 runs at the bench's period of 0.709 ns. For every survivor, every run passed and printed the
-same stimulus digests as the run with no mutant, so the bench's traffic
-did not change by a single input.
+alone in the 12 runs at the bench's period of 0.709 ns. For every
+survivor, every run passed and printed the same stimulus digests as the run
+with no mutant, so the bench's traffic did not change by a single input.
+
+The items of the report (``report.json``) read the same in both runs:
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
 
 2. Clock of line-buffer SRAM 3 inverted (5)
 ===========================================
@@ -141,10 +148,9 @@ clocks it adds none. The acknowledge falls at most three core cycles
 (2.13 ns) after the APB side drops the request, 2.84 ns with the mutant,
 and the APB side samples it first at the next ``pclk`` edge, 4 ns after the
 drop. With a ``core_clk`` of 2.5 ns (``+period_ns=2.5``, outside the
-bench's runs), the mutant
-made the hist_ctrl run slower, without any error. It ran into the bench's
-watchdog at 90 us (cycle 36,000), where the run without the mutant ends at
-cycle 34,078. The specification leaves the number of wait states open, so
+bench's runs), the mutant made the hist_ctrl run slower, without any error.
+It ran into the bench's watchdog at 90 us (cycle 36,000), where the run
+without the mutant ends at cycle 34,078. The specification leaves the number of wait states open, so
 no check written from it can fail on this mutant, and a watchdog set to
 catch it would test the RTL's latency rather than the specification.
 
