@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
 # Global route
 # -----------------------------------------------------------------------------
 
+# The router writes its congestion report only when it finds congestion, so
+# a report left by an earlier run is removed first
+file delete -force $report_dir/groute_congestion.rpt
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary $report_dir/groute_before.rpt
@@ -81,6 +84,7 @@ check_placement -verbose
 
 # A full route again rather than an incremental one, because it takes
 # seconds here and its log gives the final overflow
+file delete -force $report_dir/groute_congestion.rpt
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
 save_stage 8_groute
