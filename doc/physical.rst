@@ -108,9 +108,12 @@ histogram row: the upper SRAM must end two halos below it.
 --------------
 
 The eight histogram SRAMs stand at the east end of the upper band, 4.2 um
-below the core top, in four pairs. In each pair copy ``2k`` is mirrored and
-copy ``2k + 1`` is not, so both face one channel of 20.52 um, which leaves
-16.2 um of rows between the halos. Rows narrower than 14 um beside a macro get
+below the core top, in four pairs. Pair ``k`` holds copy ``k`` of the first
+polarization, mirrored, and copy ``k + 4`` of the second, not mirrored, so
+both face one channel of 20.52 um, which leaves 16.2 um of rows between the
+halos. The readout's first stage takes slot ``k`` from copy ``k`` or copy
+``k + 4``, by the polarization read, so the select and its 32-bit count
+register sit in the channel and only the count leaves it. Rows narrower than 14 um beside a macro get
 no tap and are dropped, so the channel cannot be narrower than 18.32 um. A
 pair is 37.24 um wide and the pairs stand 2.16 um apart, so the row spans
 x 89.26 to 244.72. The west 88 um of the band holds the APB slave, bridge and
@@ -125,6 +128,14 @@ Every SRAM has a halo of 2.16 um on all sides in which no row is made. Along
 its pin edge a soft placement blockage 4.32 um deep also keeps the global
 placer off the pin escapes. The blockage is soft because it covers the end
 caps of the rows beside the halo.
+
+Above a histogram SRAM the only horizontal routing layer is M6, with about
+seven tracks in a gcell row between straps. Each pair's channel is therefore
+an inclusive placement region that holds every cell on the signal nets of
+its two SRAMs (nets of at most eight pins) and the readout's count register
+of its slot. Other cells may share the channel. Without the regions, copy
+pipelines were placed behind or below their SRAMs and their pin nets crossed
+the macros on M6 (run route-05).
 
 2.6 Ports
 ---------
