@@ -17,25 +17,35 @@ ideal clocks until the clock tree is built. Area is the area of the standard
 cells and the 16 SRAMs. Commit names the commit whose files the run used. A
 dash marks a figure that the run did not give.
 
-===========  ==========  =======  ========  ========  =========  ========  =====  ==========
-Run          Stage       Commit   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-===========  ==========  =======  ========  ========  =========  ========  =====  ==========
-synth-trial  synthesis   bf9170d  -55       -2,440    --         --        --     25,233
-place-00     placement   56d775f  --        --        --         --        --     --
-place-01     placement   56d775f  +3.4      0         --         0         --     --
-place-02     placement   56d775f  +6.0      0         -8.1       1         --     26,355
-scan-shift   scan shift  983befa  --        --        --         --        --     --
-route-00     GDS         65ad14a  +9.0      0         +6.7       1         0      26,927
-route-01     GDS         e2a58b6  +7.3      0         +6.8       1         0      26,967
-route-02     GDS         e2a58b6  -7.4      -7.4      +7.3       2         0      26,969
-route-03     GDS         fc09c74  +11.2     0         +7.3       2         0      26,970
-route-04     GDS         4907f70  +11.2     0         +7.3       2         0      26,970
-route-t1     GDS         fc09c74  +14.6     0         +8.1       15        0      --
-route-t2     GDS         4907f70  +10.6     0         +7.3       476       0      --
-signoff-01   sign-off    fc09c74  +15.9     0         +7.2       --        0      26,970
-signoff-02   sign-off    4907f70  +15.9     0         +7.2       --        0      26,970
-signoff-03   sign-off    6111f66  +15.9     0         +7.2       --        0      26,970
-===========  ==========  =======  ========  ========  =========  ========  =====  ==========
+=============  ============  =======  ========  ========  =========  ========  ===  ==========
+Run            Stage         Commit   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+=============  ============  =======  ========  ========  =========  ========  ===  ==========
+synth-trial    synthesis     bf9170d  -55       -2,440    --         --        --   25,233
+place-00       placement     56d775f  --        --        --         --        --   --
+place-01       placement     56d775f  +3.4      0         --         0         --   --
+place-02       placement     56d775f  +6.0      0         -8.1       1         --   26,355
+scan-shift     scan shift    983befa  --        --        --         --        --   --
+route-00       GDS           65ad14a  +9.0      0         +6.7       1         0    26,927
+route-01       GDS           e2a58b6  +7.3      0         +6.8       1         0    26,967
+route-02       GDS           e2a58b6  -7.4      -7.4      +7.3       2         0    26,969
+route-03       GDS           fc09c74  +11.2     0         +7.3       2         0    26,970
+route-04       GDS           4907f70  +11.2     0         +7.3       2         0    26,970
+route-t1       GDS           fc09c74  +14.6     0         +8.1       15        0    --
+route-t2       GDS           4907f70  +10.6     0         +7.3       476       0    --
+signoff-01     sign-off      fc09c74  +15.9     0         +7.2       --        0    26,970
+signoff-02     sign-off      4907f70  +15.9     0         +7.2       --        0    26,970
+signoff-03     sign-off      6111f66  +15.9     0         +7.2       --        0    26,970
+route-t3       global route  2d02354  +8.7      0         +6.0       2         --   --
+route-t4       GDS           2d02354  +11.2     0         +7.2       1         0    27,187
+route-t5       global route  2d02354  +7.2      0         +4.3       4         --   --
+route-t6       GDS           cf44c92  +11.8     0         +7.5       4         0    26,872
+route-05       GDS           b1c2355  +11.1     0         +7.8       0         0    27,045
+signoff-04     sign-off      b1c2355  +15.8     0         +7.5       --        0    27,045
+tb-race        testbench     f0fd9ba  --        --        --         --        --   --
+mutants        sign-off      376898e  --        --        --         --        --   --
+views-01       hand-off      1073a29  --        --        --         --        --   --
+clock-tree-01  clock tree    dd77287  --        --        --         --        --   --
+=============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
 constraints of commit e2a58b6, so it differs from route-00 by the port
