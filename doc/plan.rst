@@ -251,9 +251,11 @@ A read returns stale data for any update to the same word whose write has
 not yet reached the SRAM, which covers updates one, two and three cycles
 apart. The copy keeps the whole word of the write register and of the last
 two written updates, compares word addresses one cycle ahead, youngest
-first, and selects that word in place of the SRAM data. Repeat hits on one
-bin, or on the two bins of one word, count exactly at any spacing, and
-nothing stalls.
+first, and selects that word in place of the SRAM data. The result of the
+compare is registered, so the one-cycle loop through the write register
+holds only a 4:1 select (SRAM data or one of the three kept words) and the
+saturating increment. Repeat hits on one bin, or on the two bins of one
+word, count exactly at any spacing, and nothing stalls.
 
 A read and a write of the same word on one clock edge return undefined data
 from the SRAM. The forwarding never uses such a read.
@@ -347,6 +349,13 @@ The two clocks are asynchronous. Every flip-flop resets synchronously.
 Each reset input drives only its own two-stage synchronizer, and its clock
 must run while it is asserted.
 
+The synchronized reset is ORed into the enable of every clock gate, so the
+registers behind a closed gate still take their reset values. The
+accumulators' gate also opens at every interval end, with or without a
+valid beat, so that the restart is applied. Pipeline valid flip-flops and
+the flip-flops that drive SRAM write enables are not placed behind a clock
+gate.
+
 The minimum length and the effect of each reset are given in the following
 table.
 
@@ -378,8 +387,9 @@ sixth edge or later completes normally, and one sampled at the fifth edge
 may do either, depending on where the rise falls against the crossing's
 synchronizers. A
 transfer whose acknowledge had reached the APB side before the core reset
-was seen there completes normally, and a read returns the value it read,
-because the core-side read-data register is not cleared by the core reset.
+was seen there completes normally, and a read returns the value it read.
+The core-side read-data register is loaded only by a completed access and
+is not cleared by the core reset.
 Every other transfer that meets a core reset ends with ``apb_pslverr``, and
 a write in it may or may not have taken effect. The core side accepts a new
 transfer only after it has seen the APB request low, and the APB side
