@@ -172,63 +172,161 @@ M7         0.10        a third obstructed, free of cell pins
 3. Power grid
 =============
 
-3.1 Structure
+3.1 Requirement
+---------------
+
+The static drop must be at most 3% of the 0.7 V supply (21 mV) on each rail
+at the power of the sign-off workload. The chip feeds each rail from bumps
+on a 50 um pitch, VSS offset from VDD by half a pitch in both directions,
+and each bump feeds the M9 straps of its net under its whole 16 um pad. A
+bump whose centre lies on the die feeds over the part of its pad that lies
+on the die. The drop is solved on the placed grid before routing (``make
+ir``) and again on the routed layout. No workload power exists before
+routing, so the placed solve spreads 2.3 W/mm2 over the cells by area and
+gives the SRAMs the specification's 3.5 mW (fakeram7_64x256) and 1.2 mW
+(fakeregfile_128x64). The bump array's offset from the die is the chip's,
+and the integration notes must state the pitch and pad assumed here.
+
+3.2 Structure
 -------------
 
-The grid is built for 2.3 W/mm2 over the core at 0.7 V, which is 3.29 A/mm2
-or 141 mA a rail, with the SRAMs at 3.5 mW (64x256) and 1.2 mW (128x64). Its
-layers are given in the following table. Straps come in VSS and VDD pairs,
-evenly interleaved.
+The grid was sized for 2.3 W/mm2 over the core, which is 98 mW or 140 mA a
+rail on the core of run route-04. Its layers are given in the following
+table. Straps come in VSS and VDD pairs, evenly interleaved, so each net
+has one strap per pitch. The sheet resistance of a net is that of the layer
+(0.401 ohm a square on M8 and M9, 0.38 on M6, 0.463 on M5) times the pitch
+over the width.
 
-=====  ==========  ==========  ========  ======================================
-Layer  Direction   Width (um)  Pitch     Role
-=====  ==========  ==========  ========  ======================================
-M1     rail        0.018       0.54      cell rails
-M2     rail        0.018       0.54      cell rails, vias to M5
-M4     --          --          --        SRAM supply pins
-M5     vertical    0.12        5.4       rails to M6, crosses and joins the
-                                         SRAM M4 pins
-M6     horizontal  0.288       5.4       collects M5
-M8     horizontal  1.6         5.4       centred on each M6 strap of its net
-M9     vertical    1.6         8.0       top mesh and block pins
-=====  ==========  ==========  ========  ======================================
+=====  ==========  ==========  ==========  ==============  ====================
+Layer  Direction   Width (um)  Pitch (um)  Sheet (ohm/sq)  Role
+=====  ==========  ==========  ==========  ==============  ====================
+M1     rail        0.018       0.54        --              cell rails
+M2     rail        0.018       0.54        --              cell rails, vias to
+                                                           M5
+M4     --          --          --          --              SRAM supply pins
+M5     vertical    0.12        5.4         20.8            rails to M6, joins
+                                                           the SRAM M4 pins
+M6     horizontal  0.288       5.4         7.1             collects M5
+M8     horizontal  1.6         5.4         1.35            covers each M6
+                                                           strap of its net
+M9     vertical    1.6         8.0         2.0             top mesh and block
+                                                           pins
+=====  ==========  ==========  ==========  ==============  ====================
 
 M6 reaches M8 through via stacks of one V6 and one V7 cut with a 32 x 70 nm
 M7 pad, on the first free track after a reserved one. Stacks sit on one
-such track in ten (every 1.92 um) along each M6 strap, 7,751 in all, so M7
-routes lose one free track in twenty where they cross an M8 strap and
-nothing elsewhere. A stack carries about 36 uA, which drops 0.6 mV over its
-two cuts. The M8 to M9 vias use a cut pitch of 0.114 um.
+such track in ten (every 1.92 um) along each M6 strap, 7,751 in all (3,751
+on VDD, 4,000 on VSS), so M7 routes lose one free track in twenty where
+they cross an M8 strap and nothing elsewhere. A stack is 16.4 ohm at the
+kit's 8.2 ohm a cut. An M5 to M6 crossing has two V5 cuts and an SRAM pin
+to M5 crossing two V4 cuts, 5.9 ohm each at 11.8 ohm a cut. The M8 to M9
+vias use a cut pitch of 0.114 um, 196 cuts a crossing.
 
-3.2 Static drop
----------------
+3.3 Power and current
+---------------------
 
-The chip feeds each rail from bumps on a 50 um pitch, VSS offset from VDD by
-half a pitch in both directions, and each bump feeds the M9 straps over its
-16 um pad. A bump then carries 8.2 mA. With M9 straps every 8 um, two straps
-of its net lie under every pad, and M8 over every M6 strap keeps the current
-off the thin layers. The drop solved on the placed grid at the budget power
-is given in the following table. M8 and M9 are taken at 0.4 ohm a square,
-because the platform gives them no resistance.
+The sign-off workload gives 190.2 mW at TT (run signoff-02, commit
+4907f70), which is 272 mA a rail and 6.38 A/mm2 over the core, 1.94 times
+the current that sized the grid. Its parts are given in the following
+table.
 
-=====  =========  =========  =====
-Rail   Worst      Share      Limit
-=====  =========  =========  =====
-VDD    6.4 mV     0.92%      3%
-VSS    10.2 mV    1.45%      3%
-=====  =========  =========  =====
+=====================  ==========  =========  ============  =========
+Load                   Power (mW)  Current    Area (um2)    Density
+                                   (mA)                     (A/mm2)
+=====================  ==========  =========  ============  =========
+Standard cells         58.9        84.1       27,914 rows   3.0
+8 fakeram7_64x256      8 x 7.50    85.7       8 x 1,556     6.9
+8 fakeregfile_128x64   8 x 8.92    101.9      8 x 281       45.4
+Total                  190.2       271.7      42,610 core   6.38
+=====================  ==========  =========  ============  =========
 
-The figures rest on typical-only SRAM power figures and an even spread of the
-cell power by area, so they are estimates. The bump array's offset from the
-die is the chip's, and the integration notes must state the pitch and pad
-assumed here.
+The sign-off limits (``[power]`` of ``signoff/mim_top.limits.toml``) add the
+specification's full-rate access power to each SRAM instance, on top of the
+power that its timing view gives on the workload. Each fakeram7_64x256
+therefore carries 4.00 mW from the view and 3.5 mW from the specification,
+and each fakeregfile_128x64 7.72 mW from the view and 1.2 mW from the
+specification. The static drop is solved with these sums, 131.3 mW for the
+16 SRAMs, of which 93.7 mW come from the views. The views are typical-only,
+so every figure of sections 3.3 to 3.5 that rests on the workload power is
+an estimate.
 
-The sign-off command solved the drop again on the routed layout, with the
-same bumps, at the power of the workload run: 190.2 mW at TT, of which
-131.3 mW is what the SRAM views and the plan's per-macro figures give. That
-is about twice the 90 mW budget that sized the grid, yet the drop read
-2.05% on VDD and 2.10% on VSS (run signoff-01), within the 3% limit. These
-figures are estimates for the same reason.
+A histogram SRAM draws 7.4 times its budget current, and the eight of them
+draw 38% of the rail current on 5% of the core, along the north edge.
+
+3.4 Derived drop
+----------------
+
+The drop has two parts: the spread from each bump through the M9 and M8
+mesh, and the vertical path from M8 down to the cell rails and SRAM pins.
+
+A bump serves 2,500 um2 of core, which carries 15.9 mA at the average
+density, against 8.2 mA at the budget. With the M9 and M8 sheets of
+section 3.2 the mesh is about 1.65 ohm a square. For a pad of equivalent
+radius ``a`` = 9.0 um in a cell of equivalent radius ``R`` = 28.2 um drawing
+a uniform density ``J``, the spread drops
+``rho J / 2 x (R^2 ln(R / a) - (R^2 - a^2) / 2)``. That is 2.9 mV at the
+average density and 5.7 mV for a cell that holds two histogram SRAMs
+(31 mA). Two edges add to it. The VDD bumps of the row at y = 175 um keep
+only 9.3 um of their pads on the die, and the VSS column at x = 250 um lies
+off the 246.83 um die, so histogram copy 7 is fed from x = 200 um.
+
+Over one fakeregfile_128x64 each net has one or two M5 straps and six or
+seven M6 straps. At copy 6 the sign-off run's segment currents (signoff-02)
+show the 12.74 mA of VDD passing through 14 M5 to M6 crossings (0.89 mA
+each on average, 1.86 mA at most), 42 via stacks (0.27 mA, 0.43 mA at
+most) and 44 pin vias (0.29 mA, 0.62 mA at most). With the resistances of
+section 3.2 an average path loses 5.3, 4.5 and 1.7 mV in these vias, 11.5
+mV in all, before the M5 and M6 segments. At the budget power the same
+SRAM drew 1.7 mA and this path was not the limit.
+
+The solved drops are given in the following table. The sign-off check feeds
+each net over all of its M9 pin shapes along their whole length, so it
+solves the vertical path alone. The bump-fed solve of run review-01 reads
+the routed layout of route-04 with the per-instance power of signoff-02
+and feeds each net from the bumps of section 3.1, at the array offset used
+before routing (VDD bumps at x, y = 25 + 50k um). The routed figures are
+estimates.
+
+==========================  ====  =======  =====  ======  ==========  =======
+Solve                       Rail  Worst    Share  Place   Run         Commit
+==========================  ====  =======  =====  ======  ==========  =======
+Placed grid, budget, bumps  VDD   6.2 mV   0.89%  --      route-04    4907f70
+Placed grid, budget, bumps  VSS   9.7 mV   1.38%  --      route-04    4907f70
+Routed, workload, M9 fed    VDD   14.4 mV  2.05%  copy 6  signoff-02  4907f70
+Routed, workload, M9 fed    VSS   14.7 mV  2.10%  copy 5  signoff-02  4907f70
+Routed, workload, bumps     VDD   22.0 mV  3.14%  copy 6  review-01   4907f70
+Routed, workload, bumps     VSS   26.4 mV  3.77%  copy 7  review-01   4907f70
+==========================  ====  =======  =====  ======  ==========  =======
+
+The bump-fed solve lies 7.6 mV above sign-off at copy 6 on VDD, against
+the 5.7 mV spread estimated for an inner cell, and 13.0 mV above it at copy
+7 on VSS (13.4 mV in sign-off), where the bump column beyond the east edge
+is missing. Only the histogram SRAMs exceed 21 mV. The worst standard cell
+drops 16.0 mV on VDD and 20.4 mV on VSS.
+
+The drop moves with the bump array's offset from the die. Over eight
+offsets in steps of 12.5 um the worse rail reads 3.14% to 3.91%, and every
+offset misses 3% on at least one rail (run review-01).
+
+3.5 Headroom
+------------
+
+The headroom to 3% (21 mV) is given in the following table. It rests on the
+workload power, so it is an estimate.
+
+======  ==================  ==================  ==================
+Rail    M9 fed (sign-off)   Bumps, offset 0     Bumps, worst offset
+======  ==================  ==================  ==================
+VDD     6.6 mV              -1.0 mV             -5.9 mV
+VSS     6.3 mV              -5.4 mV             -6.4 mV
+======  ==================  ==================  ==================
+
+The grid meets 3% at the workload power only when the M9 straps are fed
+along their whole length. Fed from the bumps as section 3.1 requires, it
+misses on both rails at the histogram SRAMs. The trials of run review-01
+size a reinforcement over the histogram SRAMs and on M8 and M9, but the
+grid has not been changed, so this miss stays open. The placed solve still
+takes the budget power, so it cannot show the miss before routing.
 
 4. Clocking
 ===========

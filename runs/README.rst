@@ -35,6 +35,7 @@ route-t2     GDS         4907f70  +10.6     0         +7.3       476       0    
 signoff-01   sign-off    fc09c74  +15.9     0         +7.2       --        0      26,970
 signoff-02   sign-off    4907f70  +15.9     0         +7.2       --        0      26,970
 signoff-03   sign-off    6111f66  +15.9     0         +7.2       --        0      26,970
+review-01    IR drop     4907f70  --        --        --         --        --     --
 ===========  ==========  =======  ========  ========  =========  ========  =====  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -51,7 +52,9 @@ checks that were run on the routed layouts are recorded in
 ``make signoff`` from a clean clone in ``signoff-03.rst``. Runs
 route-t1 and route-t2 are trials against the last track of global-route
 overflow, each with one uncommitted change to the commit named
-(``overflow-trials.rst``).
+(``overflow-trials.rst``). Run review-01 solved the static drop of the
+routed layout of route-04 fed from the bumps at the workload power, with
+trial changes of the grid made only for the solve (``review-01.rst``).
 
 2. RTL freeze
 =============
