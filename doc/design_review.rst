@@ -1,25 +1,26 @@
 .. ===========================================================================
 .. design_review.rst
-.. Review findings on the plan and their cover
+.. Review findings of the design and their cover
 .. ===========================================================================
 
 ==============================
 Jonesboro-MIM design review
 ==============================
 
-The plan was checked by working concrete cases through it: ordinary traffic,
-limits, errors and mode changes, the floorplan areas and pin counts, and the
-timing, clock and power budgets. Every finding below comes with a case that
-fails on the plan as it stood.
+The design's rules were checked by working concrete cases through them:
+ordinary traffic, limits, errors and mode changes, the floorplan areas and
+pin counts, and the timing, clock and power budgets. Every finding below
+comes with a case that fails on the rules as they stood before its fix.
 
 1. Findings
 ===========
 
 Severity is high where the block would fail a requirement or give wrong
-results, and medium where a target is put at clear risk. Functional fixes are
-written into the Jonesboro-MIM monitor specification, and physical ones into
-the Jonesboro-MIM architecture plan, sections 5 to 7. The fix of C4 stands
-in the physical datasheet, section 4, and in the constraints. The findings
+results, and medium where a target is put at clear risk. Functional fixes
+stand in the Jonesboro-MIM monitor specification (the specification below),
+with their effect at the ports in the Jonesboro-MIM interface datasheet.
+Physical fixes stand in the Jonesboro-MIM physical design datasheet (the
+physical datasheet below) and, for C4, also in the constraints. The findings
 are listed in the following table.
 
 .. list-table::
@@ -39,7 +40,7 @@ are listed in the following table.
      - high
      - Forward from the write register and the last two written updates,
        compare one cycle ahead, youngest first. Only a 4:1 select and the
-       saturating increment stay in the loop (specification 3.7).
+       saturating increment stay in the loop (specification, section 3.7).
      - ``hist_repeat`` (spacings 1 to 4, other bins between, every copy).
        Loop timing report.
    * - R2
@@ -49,7 +50,7 @@ are listed in the following table.
        random traffic reads a BER of about 0.5.
      - high
      - One extra corrected-bit stage, used when the least significant bit of
-       D is 0 (specification 3.1).
+       D is 0 (specification, section 3.1).
      - ``delay`` (D = 2, 3, 127 and 128, and a change of D).
    * - R3
      - With errors on every odd lane, each beat ends 8 single-symbol runs per
@@ -57,7 +58,7 @@ are listed in the following table.
        SNAP_SHORT[0] reads one eighth of the true count.
      - high
      - Each counter adds the number of runs of its length that end in the
-       beat, up to 8, 6 and 4 (specification 3.6).
+       beat, up to 8, 6 and 4 (specification, section 3.6).
      - ``short_runs``. Model tests.
    * - R4
      - SNAP_METRIC[0] holds 0x3_FFFF_FFF8 and its low word is read. An
@@ -65,7 +66,7 @@ are listed in the following table.
        Software assembles 0x4_FFFF_FFF8, which is 2^32 too high.
      - high
      - The bank loads only after SNAP_RELEASE, and an end that finds it held
-       is skipped and counted in OVERRUN (specification 3.5).
+       is skipped and counted in OVERRUN (specification, section 3.5).
      - ``snapshot`` (end between the two reads of one word, overruns).
        Model tests.
    * - R5
@@ -73,7 +74,7 @@ are listed in the following table.
        32-bit sum returns 105,032,704.
      - high
      - Sum the four copies in 34 bits and saturate at 0xFFFFFFFF
-       (specification 3.8).
+       (specification, section 3.8).
      - ``saturation``. Model tests.
    * - R6
      - The accumulator gate opens only on a valid beat. With ``llr_valid``
@@ -84,7 +85,7 @@ are listed in the following table.
      - high
      - The synchronized reset is ORed into every gate enable and the interval
        end into the accumulator enable. Pipeline valid and write-enable flops
-       are not gated (architecture plan, section 5).
+       are not gated (specification, section 5).
      - ``reset_both`` from a random start state. Four-state reset
        simulation.
    * - R7
@@ -95,7 +96,8 @@ are listed in the following table.
      - high
      - The core-side read-data register is loaded only by a completed access
        and is not reset. Every unacknowledged transfer that meets a core
-       reset ends with ``apb_pslverr`` (specification 5).
+       reset ends with ``apb_pslverr`` (specification, section 5, and
+       interface datasheet, section 5.4).
      - ``reset_core`` (core reset at its minimum length in each cycle of an
        APB read and write).
    * - R8
@@ -105,7 +107,7 @@ are listed in the following table.
        3.72 x 10^8 beats (0.26 s) and no snapshot or alarm ever follows.
      - high
      - The interval also ends after CYCLE_LIMIT cycles (2^28 at reset), and
-       STATUS.SNAP_BY_LIMIT marks it (specification 3.4).
+       STATUS.SNAP_BY_LIMIT marks it (specification, section 3.4).
      - ``frames`` (lost marker, reduced CYCLE_LIMIT). Model tests.
    * - R9
      - Four groups of a 33.25 um SRAM stack and a 28 um channel fill the
@@ -116,7 +118,8 @@ are listed in the following table.
      - high
      - A logic row of about 20 um between the two SRAMs of each stack raises
        each group to about 3,850 um2 (51%). Each group is sized for at most
-       60% before growth, halos included (architecture plan, section 6).
+       60% before growth, halos included (physical datasheet, section
+       2.3).
      - Placement run with per-region utilization and congestion map.
    * - R10
      - About 90 mW at TT over 245 x 175 um is 2.1 W/mm2, and 2.3 W/mm2 over
@@ -126,8 +129,9 @@ are listed in the following table.
      - medium
      - Feed each bump over its pad footprint on the M9 straps, size the M8
        and M9 straps for 2.3 W/mm2, and check the drop before routing
-       (architecture plan, section 7).
-     - Early IR-drop analysis on the placed grid. Sign-off ir check.
+       (physical datasheet, section 3).
+     - Early drop on the placed grid. Sign-off ir check. Bump-fed drop
+       at the workload power (run review-01), which misses 3%.
    * - R11
      - The early SRAM clock branch was counted at 16 pins, but each
        fakeregfile_128x64 has ``rclk`` and ``wclk``, which makes 24. Left on
@@ -135,8 +139,8 @@ are listed in the following table.
        clock-to-output of 30 to 38 ps at FF against a 50 ps hold plus 8 ps
        of uncertainty, and miss by 20 to 28 ps.
      - medium
-     - All 24 SRAM clock pins are placed on the early branch (architecture
-       plan, section 7).
+     - All 24 SRAM clock pins are placed on the early branch (physical
+       datasheet, section 4).
      - Clock-tree report of the SRAM clock pins. Hold at FF.
    * - C1
      - Four long runs end in one beat only with correct symbols at lanes 0,
@@ -146,7 +150,8 @@ are listed in the following table.
        back-to-back test of every copy cannot be run.
      - high
      - A long run goes to the copy of the four-lane group that holds the
-       correct symbol ending it, copy 4p + lane / 4 (specification 3.6).
+       correct symbol ending it, copy 4p + lane / 4 (specification,
+       section 3.6).
      - ``hist_repeat`` (a run of 15 ending in one group every beat, for
        every copy). Model tests.
    * - C2
@@ -157,14 +162,14 @@ are listed in the following table.
      - high
      - Forward whole 64-bit words by word address, so no read from a
        same-word collision is used. The masked write changes only the bin's
-       half (specification 3.7).
+       half (specification, section 3.7).
      - ``hist_repeat`` (both bins of one word at spacings 1 to 4).
    * - C3
      - In cycle mode with INTERVAL = 0xFFFFFFFF and a limit only in frame
        mode, a metric accumulator at 756,384 per beat wraps after
        3.72 x 10^8 cycles, long before the 4.29 x 10^9-cycle interval ends.
      - high
-     - CYCLE_LIMIT applies in both modes (specification 3.4).
+     - CYCLE_LIMIT applies in both modes (specification, section 3.4).
      - ``saturation`` (cycle mode with INTERVAL above a reduced
        CYCLE_LIMIT). Model tests.
    * - C4
@@ -174,30 +179,37 @@ are listed in the following table.
        stage.
      - medium
      - Build the tree to 60 ps at SS, and check the slew at every clock-tree
-       pin at SS after the tree. The constraints limit clock-path slew to
-       60 ps in both modes.
+       pin at SS after the tree (physical datasheet, section 4). The
+       constraints limit clock-path slew to 60 ps in both modes.
      - Clock-tree stage slew report at SS. ``make check-clock-slew`` on the
        final layout at SS, TT and FF in both modes.
    * - C5
-     - The plan sends a long run to its bin without a rule. With an 8-bit
+     - No rule gave the bin of a long run. With an 8-bit
        run-length counter that wraps, a run of 272 symbols lands in bin 16
        and one of 256 in bin 0, which is never read as a burst.
      - medium
      - Bin = length, lengths of 255 and more in bin 255, and a run-length
-       counter that saturates at 255 (specification 3.6).
+       counter that saturates at 255 (specification, section 3.6).
      - ``saturation`` (runs of 254, 255, 256 and 272). Model tests.
 
 2. Status of the cover
 ======================
 
 Every bench run named in the table passes on the RTL, and on the
-synthesized and routed netlists from zero, all-ones and random starts
-(sign-off run signoff-01, with the saturation run's preload moved inside the
-reset as that record describes). The model tests (``python3
-tests/model/run_tests.py``) pass. The flow reports named for R9 to R11 and
-C4 come from run route-03: per-region utilization and congestion at
-placement, the static drop of 2.05% on VDD and 2.10% on VSS in sign-off,
-the clock report of all 24 SRAM clock pins with hold met at FF (+7.2 ps),
-clock slew of 51.8 ps at SS, and the loop timing report with +49.7 ps on
-the worst loop path. The drop and power figures rest on the SRAMs'
-typical-only views, so they are estimates.
+synthesized and final netlists from three random starts and from all ones
+(sign-off run signoff-02, on the layout of route-04, commit 4907f70). The
+model tests (``python3 tests/model/run_tests.py``) pass. The flow reports
+named for R9, R11 and C4 come from the build of route-04 and from
+signoff-02: 51.9% to 53.5% utilization in the four lane-group regions at
+placement, all 24 SRAM clock pins early by at least 41.5 ps at SS with hold
+met at FF (+7.2 ps), clock slew of at most 51.8 ps at SS, and +49.7 ps on
+the worst loop path of the loop timing report.
+
+R10 is met only in part. The placed grid drops 0.89% on VDD and 1.38% on
+VSS at the budget power, and sign-off reads 2.05% and 2.10% at the workload
+power of 190 mW with the M9 straps fed along their whole length. Fed from
+the bumps at that power, the routed grid drops 3.14% on VDD and 3.77% on
+VSS at the histogram SRAMs (run review-01), over the 3% limit (physical
+datasheet, sections 3.4 and 3.5). The grid change that this calls for is
+open. The drop and power figures rest on the SRAMs' typical-only views, so
+they are estimates.
