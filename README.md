@@ -50,7 +50,8 @@ from; runs are recorded in `runs/`.
 | Clock slew, every tree pin | 60 ps | 51.8 ps SS, 36.7 ps TT, 31.6 ps FF | route-04, 4907f70 |
 | Port registers against mean arrival | within 30 ps | +12.5 ps SS, +8.1 ps FF worst | route-04, 4907f70 |
 | Router violations | 0 | 0 | route-04, 4907f70 |
-| Static IR drop | at most 3% per rail | 2.05% VDD, 2.10% VSS at 190 mW (estimate) | signoff-02, 4907f70 |
+| Static IR drop, M9 straps fed | at most 3% per rail | 2.05% VDD, 2.10% VSS at 190 mW (estimate) | signoff-02, 4907f70 |
+| Static IR drop, fed from the bumps | at most 3% per rail | 3.14% VDD, 3.77% VSS at 190 mW (estimate), missed | review-01, 4907f70 |
 | Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-02, 4907f70 |
 | DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-02, 4907f70 |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-02, 4907f70 |
@@ -72,7 +73,11 @@ from; runs are recorded in `runs/`.
   given with `-through` or `-to`, so they are tighter than the block
   (`doc/physical.rst`, section 7).
 - Power at TT is 190 mW on the workload run, about twice the 90 mW that
-  sized the grid, mostly from the SRAM views. The drop still meets 3%.
+  sized the grid, mostly from the SRAM views. Sign-off's drop meets 3%
+  with the M9 straps fed along their whole length, but fed from the bumps
+  the routed grid drops 3.14% on VDD and 3.77% on VSS at the histogram
+  SRAMs, and up to 3.91% at other bump offsets (`runs/review-01.rst`,
+  `doc/physical.rst`, section 3). The grid has not been changed.
 
 ## Building and testing
 
@@ -107,5 +112,5 @@ applies.
 | `doc/plan.rst` | Specification: ports, data path, registers, clocks, resets, scan |
 | `doc/interface.rst` | What is seen at the ports and registers |
 | `doc/physical.rst` | Floorplan, grid, clocking, scan and hand-off views of the layout |
-| `doc/design_review.rst` | Review findings of the plan and their covering runs |
+| `doc/design_review.rst` | Review findings of the design and their covering runs |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
