@@ -191,11 +191,11 @@ and the integration notes must state the pitch and pad assumed here.
 -------------
 
 The grid was sized for 2.3 W/mm2 over the core, which is 98 mW or 140 mA a
-rail on the core of run route-04. Its layers are given in the following
-table. Straps come in VSS and VDD pairs, evenly interleaved, so each net
-has one strap per pitch. The sheet resistance of a net is that of the layer
-(0.401 ohm a square on M8 and M9, 0.38 on M6, 0.463 on M5) times the pitch
-over the width.
+rail on the core of run route-04 (commit 4907f70). Its layers are given in
+the following table. Straps come in VSS and VDD pairs, evenly interleaved,
+so each net has one strap per pitch. The sheet resistance of a net is that
+of the layer (0.401 ohm a square on M8 and M9, 0.38 on M6, 0.463 on M5)
+times the pitch over the width.
 
 =====  ==========  ==========  ==========  ==============  ====================
 Layer  Direction   Width (um)  Pitch (um)  Sheet (ohm/sq)  Role
@@ -281,11 +281,11 @@ SRAM drew 1.7 mA and this path was not the limit.
 
 The solved drops are given in the following table. The sign-off check feeds
 each net over all of its M9 pin shapes along their whole length, so it
-solves the vertical path alone. The bump-fed solve of run review-01 reads
-the routed layout of route-04 with the per-instance power of signoff-02
-and feeds each net from the bumps of section 3.1, at the array offset used
-before routing (VDD bumps at x, y = 25 + 50k um). The routed figures are
-estimates.
+solves the vertical path alone. The bump-fed solve of run review-01 (commit
+4907f70) reads the routed layout of route-04 with the per-instance power of
+signoff-02 and feeds each net from the bumps of section 3.1, at the array
+offset used before routing (VDD bumps at x, y = 25 + 50k um). The routed
+figures are estimates.
 
 ==========================  ====  =======  =====  ======  ==========  =======
 Solve                       Rail  Worst    Share  Place   Run         Commit
