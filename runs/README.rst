@@ -45,6 +45,7 @@ tb-race        testbench     f0fd9ba  --        --        --         --        -
 mutants        sign-off      376898e  --        --        --         --        --   --
 views-01       hand-off      1073a29  --        --        --         --        --   --
 clock-tree-01  clock tree    dd77287  --        --        --         --        --   --
+review-01      IR drop       4907f70  --        --        --         --        --   --
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -61,7 +62,9 @@ checks that were run on the routed layouts are recorded in
 ``make signoff`` from a clean clone in ``signoff-03.rst``. Runs
 route-t1 and route-t2 are trials against the last track of global-route
 overflow, each with one uncommitted change to the commit named
-(``overflow-trials.rst``).
+(``overflow-trials.rst``). Run review-01 solved the static drop of the
+routed layout of route-04 fed from the bumps at the workload power, with
+trial changes of the grid made only for the solve (``review-01.rst``).
 
 2. RTL freeze
 =============
