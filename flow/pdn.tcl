@@ -50,9 +50,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # -----------------------------------------------------------------------------
 
 # The core M5 straps cross every SRAM and join its M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
   -halo {0 0 0 0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A fakeregfile_128x64 draws about 45 A/mm2 on the workload, six times the
+# core's mean. Over each one the M5 straps come every quarter pitch instead
+# of every half, on the core's positions and midway between them, joined to
+# the SRAM's M4 supply pins and to the M6 straps. A macro grid with straps
+# of its own takes the place of the core's straps over the macro, and its
+# offset counts from the macro's edge.
+set core_x0  [microns [[$block getCoreArea] xMin]]
+set regfiles 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set x0     [microns [[$inst getBBox] xMin]]
+  set offset [expr {fmod($core_x0 + 0.300 - $x0, $m5_pitch / 4.0)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $m5_pitch / 4.0}]
+  }
+  set grid   regfile_[incr regfiles]
+  set name   [regsub -all {[][\\.^$*+?(){}|]} [$inst getName] {\\&}]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list "^$name\$"] \
+    -halo {0 0 0 0} -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 4.0 - $m5_width}] \
+    -pitch [expr {$m5_pitch / 2.0}] -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 
@@ -63,7 +90,8 @@ pdngen
 # A stack is a V6 and a V7 cut on the first free M7 track after a reserved
 # one, with an M7 pad for the layer's minimum area. One such track in ten
 # carries stacks, so M7 routes lose one free track in twenty where they
-# cross an M8 strap.
+# cross an M8 strap. Over a fakeregfile_128x64 every such track carries one,
+# for its current density.
 set m6     [$tech findLayer M6]
 set m7     [$tech findLayer M7]
 set m8     [$tech findLayer M8]
@@ -76,11 +104,26 @@ set m7_x   [[$block findTrackGrid $m7] getGridX]
 set stack_tracks {}
 set index 0
 foreach x $m7_x {
-  if {$index % $reserved_period == ($reserved_offset + 1) % $reserved_period
-      && ($index / $reserved_period) % $stack_every == 0} {
-    lappend stack_tracks $x
+  if {$index % $reserved_period == ($reserved_offset + 1) % $reserved_period} {
+    lappend stack_tracks $x [expr {($index / $reserved_period) % $stack_every == 0}]
   }
   incr index
+}
+
+set dense_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend dense_boxes [$inst getBBox]
+  }
+}
+
+proc over_dense {x y} {
+  foreach box $::dense_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc strap_boxes {net layer} {
@@ -107,8 +150,8 @@ foreach net_name {VDD VSS} {
       set y    [expr {([$lower yMin] + [$lower yMax]) / 2}]
       set x_lo [expr {max([$lower xMin], [$upper xMin]) + [dbu 0.1]}]
       set x_hi [expr {min([$lower xMax], [$upper xMax]) - [dbu 0.1]}]
-      foreach x $stack_tracks {
-        if {$x < $x_lo || $x > $x_hi} {
+      foreach {x sparse} $stack_tracks {
+        if {$x < $x_lo || $x > $x_hi || !($sparse || [over_dense $x $y])} {
           continue
         }
         odb::dbSBox_create $swire $via67 $x $y STRIPE
