@@ -51,7 +51,7 @@ signoff-early: place
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
 # the sign-off command, then the project's own checks. The own checks run
 # even when the command fails, and either failing fails the target.
-signoff: backend views route-gate equiv-final
+signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -61,6 +61,26 @@ signoff: backend views route-gate equiv-final
 # full size through detailed routing with its gate and equivalence proof,
 # the early sign-off of the placed design and the floorplan and scan checks
 ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan
+
+# -----------------------------------------------------------------------------
+# Bump feed points of the sign-off drop
+# -----------------------------------------------------------------------------
+
+# The feed points lie on the routed M9 straps, so they are generated from the
+# final DEF and committed beside the configuration that includes them.
+# bump-sources-check fails when the layout no longer gives the committed ones.
+BUMPS_TOML := signoff/$(TOP).bumps.toml
+
+.PHONY: bump-sources bump-sources-check
+bump-sources: $(LAYOUT)/11_finish.odb
+	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(TOP).def --settings $(FLOW_DIR)/settings.tcl --out $(BUMPS_TOML)
+
+bump-sources-check: $(LAYOUT)/11_finish.odb
+	@mkdir -p $(BLOCK)/checks
+	python3 scripts/bump_sources.py --def $(FINAL_DIR)/$(TOP).def --settings $(FLOW_DIR)/settings.tcl \
+	  --out $(BLOCK)/checks/$(TOP).bumps.toml
+	@cmp $(BUMPS_TOML) $(BLOCK)/checks/$(TOP).bumps.toml \
+	  || { echo "bump-sources-check: $(BUMPS_TOML) differs from the layout's, run make bump-sources"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # README picture

@@ -3,7 +3,9 @@
 # Sign-off configuration of the Jonesboro-MIM macro
 # -----------------------------------------------------------------------------
 
-include  = "signoff/mim_top.limits.toml"
+# The second file feeds the drop at the chip's bumps, as the physical
+# datasheet assumes, instead of along the whole length of the M9 straps
+include  = ["signoff/mim_top.limits.toml", "signoff/mim_top.bumps.toml"]
 design   = "design.json"
 patience = 3
 
