@@ -364,42 +364,55 @@ wires are estimated on M5 and routed on M4 to M7.
 4.1 Tree depth
 --------------
 
-The ``core_clk`` tree has 618 cells: 606 buffers and the 12 clock gates. Every
-register sits 12 or 13 stages below the port, and the SRAM clock pins 10. The
-stages, counted from the port on the routed layout of run route-04, are given
-in the following table.
+The ``core_clk`` tree of run route-06 (commit c3b2d8f) has 618 cells: 606
+buffers and the 12 clock gates. The registers sit 12 to 14 stages below the
+port and the SRAM clock pins 11. The stages, counted from the port on the
+routed layout, are given in the following table.
 
 =========  =====  ==========================================================
 Stages     Cells  Role
 =========  =====  ==========================================================
-1 to 3     3      Trunk from the north-edge port to the die centre, one
-                  buffer (BUFx8, BUFx12) about every 35 um
-4 to 11    193    Branches, fanout 2 to 4, mostly BUFx12 to BUFx24, with the
-                  clock gates at stages 6 to 11
-12, 13     422    Leaf buffers (BUFx10 and BUFx6f), 33 registers each on
-                  average and 64 at most
+1, 2       2      Trunk, two BUFx12f from the north-edge port toward the die
+                  centre, the root 39 um south of the port
+3 to 11    159    Branches, fanout 2 to 4, BUFx4 to BUFx24 with some BUFx2
+                  and hold cells, and the clock gates at stages 6, 10
+                  and 11
+12 to 14   457    Leaf buffers, mostly BUFx10 and BUFx6f, with the last
+                  branch buffers and one clock gate at stage 12
 =========  =====  ==========================================================
 
-The depth follows from four things. About 14,200 sinks in leaf clusters of
-about 33 give some 420 leaf nets, which a tree of fanout 2 to 4 reaches in
-eight branch levels. The slew aim of 48 ps at SS limits the load of each
-buffer, so the leaf clusters and the branch fanout stay small and even
-BUFx24 drives only a few branches. The port sits at the north edge, about 90 um
-from the die centre, and the clock wire is not buffered for more than
-50 um, so three trunk stages come ahead of the first branch. They take 111 ps
-of the 388 ps mean at SS. A clock gate stands in for one buffer level, so
-6,013 of the 6,341 gated registers see 11 buffers and a gate, like the 12
-buffers of the ungated ones. The other 328 lie one leaf level deeper.
+Of the 14,167 registers, 1,909 see 12 stages, 11,366 see 13 and 892 see
+14. About 14,200 sinks in leaf clusters of about 33 give some 430 leaf
+nets, which a tree of fanout 2 to 4 reaches in nine to eleven branch
+levels. The slew aim of 48 ps at SS limits the load of each buffer, so the
+leaf clusters and the branch fanout stay small. The two trunk stages reach
+the first split at 70 ps at SS. A clock gate stands in for one buffer
+level.
 
-A stage takes about 31 ps at SS, and the leaf stage 45 ps because of its
-load. The SRAM branch leaves the trunk nets four levels above the register
-leaves (stage 8) and adds a driver and a receiver buffer, so the SRAM clock
-pins arrive 10 buffers down, about 40 ps before the register mean at SS. The
-``pclk`` tree is a BUFx24 root and five BUFx24 leaf buffers for 92 registers.
+Most buffer stages take 26 to 31 ps at SS and the leaf stage about 41 ps.
+One HB1xp67 and three HB3xp67 at stages 6 and 7 and 25 buffers of BUFx2 to
+BUFx5 at stages 7 to 9 stand on short branches, where the tree builder
+used them to balance the arrivals. A hold cell takes 48 to 59 ps. The SRAM
+branch taps the nets below stage 9 and adds a driver and a receiver
+buffer, so the SRAM clock pins arrive 11 stages down, 30 ps before the
+register mean at SS. The ``pclk`` tree is a BUFx24 root and five BUFx24
+leaf buffers for 92 registers.
 
-Three branch buffers of stage 7 are hold cells (HB1xp67, HB2xp67) and a few
-are BUFx2 to BUFx5. The tree builder uses them on short branches to balance
-the arrivals.
+Route-04 had the same 618 cells in a different shape: three trunk stages
+that took 111 ps, eight branch levels, and registers at 12 or 13 stages.
+On route-06 most registers lie one level deeper, and the register skew at
+SS rose from 22.9 to 41.4 ps (run clock-tree-02). Which change of the
+placement added the level was not traced.
+
+A shallower tree was tried on the route-04 floorplan (run route-t6, the
+files of commit cf44c92 with a BUFx24 root buffer and a clock buffer
+distance of 100 um instead of 50). It cut the registers to 8 or 9 stages
+and their mean insertion at SS from 387.9 to 299.4 ps (289.3 to 314.9 ps),
+with the SRAM clock pins at 239.6 ps, and the routed setup and hold slack
+held (+11.8 and +7.5 ps against +11.2 and +7.3 ps). It was not kept,
+because the global route ended with 4 tracks of overflow on 4 edges
+against 2, the SLVT share rose from 20.9% to 25.5%, and the SRAM clock pins
+spread over 52 ps against 35 ps. It had 89,025 cells against 90,034.
 
 4.2 Insertion delay
 -------------------
@@ -415,24 +428,25 @@ given without derates, and its extremes also with the 5% OCV of the
 constraints (early and late).
 
 The following table was generated by ``make clock-report`` (run
-clock-tree-01) on the layout of run route-04, commit 4907f70. Times are in ps.
+clock-tree-02) on the layout of run route-06, commit c3b2d8f. Times are in
+ps.
 
 ======  ==================  ======  ======  =====  =====  =====  =====  =====
 Corner  Sinks               Pins    Stages  Min    Mean   Max    Early  Late
 ======  ==================  ======  ======  =====  =====  =====  =====  =====
-SS      core_clk registers  14,167  12, 13  377.2  387.9  400.1  347.1  420.1
-\       SRAM clock pins     24      10      313.6  335.6  348.4  290.2  365.9
-\       pclk registers      92      2       65.1   65.4   65.7   58.3   69.0
-TT      core_clk registers  14,167  12, 13  280.7  289.4  299.9  258.2  314.9
-\       SRAM clock pins     24      10      234.1  249.8  259.1  216.9  272.1
-\       pclk registers      92      2       49.1   49.4   49.8   44.1   52.3
-FF      core_clk registers  14,167  12, 13  220.8  232.6  243.1  203.4  255.2
-\       SRAM clock pins     24      10      187.8  200.2  207.3  174.1  217.7
-\       pclk registers      92      2       39.9   40.3   40.7   36.1   42.7
+SS      core_clk registers  14,167  12-14   386.4  400.5  427.8  354.7  449.2
+\       SRAM clock pins     24      11      341.8  357.5  370.2  315.4  388.8
+\       pclk registers      92      2       66.3   66.8   67.5   59.3   70.9
+TT      core_clk registers  14,167  12-14   286.3  297.8  317.2  263.2  333.0
+\       SRAM clock pins     24      11      251.4  265.6  276.3  231.9  290.1
+\       pclk registers      92      2       50.0   50.5   51.2   44.9   53.7
+FF      core_clk registers  14,167  12-14   228.5  239.3  254.4  210.4  267.1
+\       SRAM clock pins     24      11      199.3  213.1  223.3  184.3  234.4
+\       pclk registers      92      2       40.7   41.2   41.9   36.8   43.9
 ======  ==================  ======  ======  =====  =====  =====  =====  =====
 
-The register skew without derates is 22.9 ps at SS, 19.2 ps at TT and 22.3
-ps at FF. The SRAM clock pins arrive 39.5 ps (SS), 30.3 ps (TT) and 25.3 ps
+The register skew without derates is 41.4 ps at SS, 30.9 ps at TT and 25.9
+ps at FF. The SRAM clock pins arrive 30.3 ps (SS), 21.5 ps (TT) and 16.0 ps
 (FF) ahead of the register mean at their latest.
 
 5. Scan
