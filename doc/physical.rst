@@ -613,8 +613,10 @@ The setup and hold checks include the block's 5% OCV and no clock
 uncertainty. The clock-to-output arcs carry no derate, so the chip's timer
 must derate the macro's cell delays by the block's 5%
 (``set_timing_derate -early 0.95 -late 1.05 -cell_delay``). Without it the
-clock-to-output at SS reads up to 25 ps early for the latest change and
-24 ps late for the earliest. No check derate may be applied to the macro.
+clock-to-output at SS reads about 5% early for the latest change and as much
+late for the earliest, some 26 ps at the latest functional output of
+route-06 (``mon_interval_done``, 555 ps with the derate). No check derate
+may be applied to the macro.
 
 7.3 Reset inputs
 ----------------
@@ -663,10 +665,11 @@ of the tables, 0.01 ps each. Their tolerance is 0.1 ps. The 5 fF load falls
 between table points, and the view interpolates linearly between them. That
 error is at most h²/8 times the curvature of delay against load, where h is
 the interval, and the neighbouring intervals of each table bound the
-curvature. The largest bound over the six views is 3.4 ps
-(``scan_out[15]`` falling at SS, between 1.44 and 11.52 fF), so the
-tolerance of clock-to-output is 3.5 ps. A new layout changes the tables,
-and the bound must then be derived again.
+curvature. The tolerance of clock-to-output is 3.5 ps. On the views of
+run route-06 the largest bound is 3.49 ps (``scan_out[13]`` falling at SS,
+between 1.44 and 11.52 fF), so the tolerance holds with 0.01 ps to spare.
+A new layout changes the tables, and the bound must then be derived again,
+which the comparison does not do.
 
 The comparison fails on a pin count that differs from the netlist, a port
 or arc that the block times and the view lacks, a difference beyond its
@@ -675,6 +678,25 @@ wire that misses its bound, and a missing or unparsed table. Arcs that
 only the view has are counted by port and listed. Each view has its report
 (``views_func_ss.rpt`` and so on), and ``views_lib.rpt`` gives one row a
 view.
+
+The result on the layout of run route-06 (commit c3b2d8f, run views-02) is
+given in the following table, as the worst difference of view and block
+per kind of arc, in ps. Arcs counts the setup, hold and both
+clock-to-output arcs together.
+
+========  ====  =====  =====  =====  =====  =======  =========  ======
+View      Arcs  Setup  Hold   Max    Min    Missing  View only  Result
+========  ====  =====  =====  =====  =====  =======  =========  ======
+func SS   2484  +0.01  0.00   +0.75  -0.31  0        34         pass
+func TT   2484  +0.01  0.00   +0.67  -0.19  0        34         pass
+func FF   2484  +0.01  -0.01  +0.56  -0.14  0        34         pass
+shift SS  72    +0.01  0.00   +0.78  -0.37  0        72         pass
+shift TT  72    +0.01  0.00   +0.72  -0.29  0        72         pass
+shift FF  72    +0.01  0.00   +0.58  -0.25  0        72         pass
+========  ====  =====  =====  =====  =====  =======  =========  ======
+
+The reset wires meet their 709 ps bound with at least 626.9 ps of slack
+(``core_rst_n`` at SS).
 
 7.5 Hand-off folder
 -------------------
