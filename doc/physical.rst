@@ -192,11 +192,29 @@ on a 50 um pitch, VSS offset from VDD by half a pitch in both directions,
 and each bump feeds the M9 straps of its net under its whole 16 um pad. A
 bump whose centre lies on the die feeds over the part of its pad that lies
 on the die. The drop is solved on the placed grid before routing (``make
-ir``) and again on the routed layout. No workload power exists before
+ir``) and by sign-off on the routed layout. No workload power exists before
 routing, so the placed solve spreads 2.3 W/mm2 over the cells by area and
 gives the SRAMs the specification's 3.5 mW (fakeram7_64x256) and 1.2 mW
 (fakeregfile_128x64). The bump array's offset from the die is the chip's,
 and the integration notes must state the pitch and pad assumed here.
+
+Sign-off feeds each rail at these bumps. ``make bump-sources`` writes the
+feed points into ``signoff/mim_top.bumps.toml`` from the routed DEF: one
+point every 4 um along each M9 strap of the net under each pad, clipped to
+the die. The bumps and points of route-06 are given in the following table,
+counted from the lower-left corner of the die.
+
+=====  ====================  =====  =========  ============  ===========
+Rail   Bump centres (um)     Bumps  Pad (um)   Straps a pad  Feed points
+=====  ====================  =====  =========  ============  ===========
+VDD    (25 + 50i, 25 + 50j)  20     16 x 16    2, or 3 at    198
+                                               x = 175 um
+VSS    (50 + 50i, 50 + 50j)  12     16 x 16    2             120
+=====  ====================  =====  =========  ============  ===========
+
+The points lie on the routed straps, so ``make signoff`` fails when the
+layout no longer gives the committed file, and ``make bump-sources`` must
+then be run again.
 
 3.2 Structure
 -------------
@@ -217,6 +235,8 @@ M2     rail        0.018       0.54        --              cell rails, vias to
 M4     --          --          --          --              SRAM supply pins
 M5     vertical    0.12        5.4         20.8            rails to M6, joins
                                                            the SRAM M4 pins
+M5     vertical    0.12        2.7         10.4            over each
+                                                           fakeregfile_128x64
 M6     horizontal  0.288       5.4         7.1             collects M5
 M8     horizontal  1.6         5.4         1.35            covers each M6
                                                            strap of its net
@@ -224,31 +244,44 @@ M9     vertical    1.6         8.0         2.0             top mesh and block
                                                            pins
 =====  ==========  ==========  ==========  ==============  ====================
 
+A fakeregfile_128x64 draws 45.4 A/mm2 on the workload (section 3.3), seven
+times the core's mean, through a footprint only 8.36 um wide. Each one
+therefore has a macro grid of its own, whose M5 straps come every quarter
+pitch (1.35 um), on the core's strap positions and midway between them.
+Three straps of each net cross the macro instead of one or two, and each
+joins the SRAM's M4 supply pins and the M6 straps. The macro grid takes the
+place of the core's straps over the macro. Its offset counts from the
+macro's edge, so it is computed for each instance (``flow/pdn.tcl``) to
+keep the straps on the core's positions.
+
 M6 reaches M8 through via stacks of one V6 and one V7 cut with a 32 x 70 nm
 M7 pad, on the first free track after a reserved one. Stacks sit on one
-such track in ten (every 1.92 um) along each M6 strap, 7,751 in all (3,751
-on VDD, 4,000 on VSS), so M7 routes lose one free track in twenty where
-they cross an M8 strap and nothing elsewhere. A stack is 16.4 ohm at the
-kit's 8.2 ohm a cut. An M5 to M6 crossing has two V5 cuts and an SRAM pin
-to M5 crossing two V4 cuts, 5.9 ohm each at 11.8 ohm a cut. The M8 to M9
-vias use a cut pitch of 0.114 um, 196 cuts a crossing.
+such track in ten (every 1.92 um) along each M6 strap, and on every such
+track (every 0.192 um) over a fakeregfile_128x64. Route-06 has 11,681
+stacks (5,809 on VDD, 5,872 on VSS), against 7,751 on route-04. M7 routes
+lose one free track in twenty where they cross an M8 strap, one in two
+where they do so over a fakeregfile_128x64, and nothing elsewhere. The
+reserved tracks stay clear. A stack is 16.4 ohm at the kit's 8.2 ohm a
+cut. An M5 to M6 crossing has two V5 cuts and an SRAM pin to M5 crossing
+two V4 cuts, 5.9 ohm each at 11.8 ohm a cut. The M8 to M9 vias use a cut
+pitch of 0.114 um, 196 cuts a crossing.
 
 3.3 Power and current
 ---------------------
 
-The sign-off workload gives 190.2 mW at TT (run signoff-02, commit
-4907f70), which is 272 mA a rail and 6.38 A/mm2 over the core, 1.94 times
-the current that sized the grid. Its parts are given in the following
-table.
+The sign-off workload gives 190.3 mW at TT (run signoff-05, route-06,
+commit c3b2d8f), which is 271.9 mA a rail and 6.38 A/mm2 over the core,
+1.94 times the current that sized the grid. Its parts are given in
+the following table.
 
 =====================  ==========  =========  ============  =========
 Load                   Power (mW)  Current    Area (um2)    Density
                                    (mA)                     (A/mm2)
 =====================  ==========  =========  ============  =========
-Standard cells         58.9        84.1       27,914 rows   3.0
+Standard cells         59.0        84.3       27,914 rows   3.0
 8 fakeram7_64x256      8 x 7.50    85.7       8 x 1,556     6.9
-8 fakeregfile_128x64   8 x 8.92    101.9      8 x 281       45.4
-Total                  190.2       271.7      42,610 core   6.38
+8 fakeregfile_128x64   8 x 8.92    102.0      8 x 281       45.4
+Total                  190.3       271.9      42,610 core   6.38
 =====================  ==========  =========  ============  =========
 
 The sign-off limits (``[power]`` of ``signoff/mim_top.limits.toml``) add the
@@ -279,65 +312,79 @@ a uniform density ``J``, the spread drops
 average density and 5.7 mV for a cell that holds two histogram SRAMs
 (31 mA). Two edges add to it. The VDD bumps of the row at y = 175 um keep
 only 9.3 um of their pads on the die, and the VSS column at x = 250 um lies
-off the 246.83 um die, so histogram copy 7 is fed from x = 200 um.
+off the 246.83 um die, so the north-east corner of VSS is fed from the bump
+at (200, 150) um, about 40 um away.
 
-Over one fakeregfile_128x64 each net has one or two M5 straps and six or
-seven M6 straps. At copy 6 the sign-off run's segment currents (signoff-02)
-show the 12.74 mA of VDD passing through 14 M5 to M6 crossings (0.89 mA
-each on average, 1.86 mA at most), 42 via stacks (0.27 mA, 0.43 mA at
-most) and 44 pin vias (0.29 mA, 0.62 mA at most). With the resistances of
-section 3.2 an average path loses 5.3, 4.5 and 1.7 mV in these vias, 11.5
-mV in all, before the M5 and M6 segments. At the budget power the same
-SRAM drew 1.7 mA and this path was not the limit.
+The vertical path over a fakeregfile_128x64 is read from sign-off's segment
+currents at copy 6, where the 12.74 mA of VDD pass through the vias of the
+following table. The loss is that of a via at the mean current.
 
-The solved drops are given in the following table. The sign-off check feeds
-each net over all of its M9 pin shapes along their whole length, so it
-solves the vertical path alone. The bump-fed solve of run review-01 (commit
-4907f70) reads the routed layout of route-04 with the per-instance power of
-signoff-02 and feeds each net from the bumps of section 3.1, at the array
-offset used before routing (VDD bumps at x, y = 25 + 50k um). The routed
-figures are estimates.
+===============  ================  ========  ==============  ===============
+Via              route-04 count,   route-06  route-06 mean,  Loss at the
+                 mean (mA)         count     max (mA)        mean (mV),
+                                                             route-04 and
+                                                             route-06
+===============  ================  ========  ==============  ===============
+M5 to M6         14, 0.89          21        0.61, 0.86      5.3, 3.6
+Via stack        42, 0.27          308       0.035, 0.062    4.5, 0.6
+SRAM pin to M5   44, 0.29          132       0.097, 0.27     1.7, 0.6
+Total            --                --        --              11.5, 4.7
+===============  ================  ========  ==============  ===============
 
-==========================  ====  =======  =====  ======  ==========  =======
-Solve                       Rail  Worst    Share  Place   Run         Commit
-==========================  ====  =======  =====  ======  ==========  =======
-Placed grid, budget, bumps  VDD   6.2 mV   0.89%  --      route-04    4907f70
-Placed grid, budget, bumps  VSS   9.7 mV   1.38%  --      route-04    4907f70
-Routed, workload, M9 fed    VDD   14.4 mV  2.05%  copy 6  signoff-02  4907f70
-Routed, workload, M9 fed    VSS   14.7 mV  2.10%  copy 5  signoff-02  4907f70
-Routed, workload, bumps     VDD   22.0 mV  3.14%  copy 6  review-01   4907f70
-Routed, workload, bumps     VSS   26.4 mV  3.77%  copy 7  review-01   4907f70
-==========================  ====  =======  =====  ======  ==========  =======
+The route-04 figures come from signoff-02 and the route-06 figures from
+signoff-05. The denser M5 and stacks take 6.8 mV out of the path, and the
+M5 to M6 crossings now carry most of what is left. The worst SRAM now
+drops 11.0 mV on VDD (copy 6) and 17.0 mV on VSS (copy 7), and the worst
+point of each rail has moved to the die edges.
 
-The bump-fed solve lies 7.6 mV above sign-off at copy 6 on VDD, against
-the 5.7 mV spread estimated for an inner cell, and 13.0 mV above it at copy
-7 on VSS (13.4 mV in sign-off), where the bump column beyond the east edge
-is missing. Only the histogram SRAMs exceed 21 mV. The worst standard cell
-drops 16.0 mV on VDD and 20.4 mV on VSS.
+The solved drops are given in the following table. Every routed figure is
+sign-off's own check at the workload power, so it is an estimate. The
+placed solve was not repeated on the grid of route-06.
 
-The drop moves with the bump array's offset from the die. Over eight
-offsets in steps of 12.5 um the worse rail reads 3.14% to 3.91%, and every
-offset misses 3% on at least one rail (run review-01).
+===============================  ====  =======  =====  ==============  ==========  =======
+Solve                            Rail  Worst    Share  Place           Run         Commit
+===============================  ====  =======  =====  ==============  ==========  =======
+Placed grid, budget, bumps       VDD   6.2 mV   0.89%  --              route-04    4907f70
+Placed grid, budget, bumps       VSS   9.7 mV   1.38%  --              route-04    4907f70
+Routed route-05, M9 fed          VDD   14.4 mV  2.05%  --              signoff-04  b1c2355
+Routed route-05, M9 fed          VSS   14.7 mV  2.10%  --              signoff-04  b1c2355
+Routed route-05, bumps           VDD   20.4 mV  2.91%  copy 3          route-06    b1c2355
+Routed route-05, bumps           VSS   26.1 mV  3.73%  copy 7          route-06    b1c2355
+Routed route-06, bumps           VDD   14.6 mV  2.09%  (163.4, 1.35)   signoff-05  c3b2d8f
+Routed route-06, bumps           VSS   17.5 mV  2.50%  (232.3, 172.3)  signoff-05  c3b2d8f
+===============================  ====  =======  =====  ==============  ==========  =======
+
+The route-05 rows fed at the bumps were solved by sign-off's check with the
+feed points of commit 94c617e, during run route-06. On route-06 the worst
+VDD point is a port buffer of the capture band at the south edge, about
+24 um south of the bump row at y = 25 um, and the worst VSS point is the
+receiver buffer of the SRAM clock branch of histogram copy 7
+(``sram_clk_receiver7538``) in the north-east corner.
+
+The drop moves with the bump array's offset from the die. On route-04,
+over eight offsets in steps of 12.5 um, the worse rail read 3.14% to 3.91%
+(run review-01). The other offsets were not solved on route-06, where only
+the offset of section 3.1 was.
 
 3.5 Headroom
 ------------
 
-The headroom to 3% (21 mV) is given in the following table. It rests on the
-workload power, so it is an estimate.
+The headroom of route-06 to 3% (21 mV), fed at the bumps (signoff-05), is
+given in the following table. It rests on the workload power, so it is an
+estimate.
 
-======  ==================  ==================  ==================
-Rail    M9 fed (sign-off)   Bumps, offset 0     Bumps, worst offset
-======  ==================  ==================  ==================
-VDD     6.6 mV              -1.0 mV             -5.9 mV
-VSS     6.3 mV              -5.4 mV             -6.4 mV
-======  ==================  ==================  ==================
+======  ===============  ==========================  ==================
+Rail    Worst point      Worst histogram SRAM        Other bump offsets
+======  ===============  ==========================  ==================
+VDD     6.4 mV           10.0 mV (copy 6)            not solved
+VSS     3.5 mV           4.0 mV (copy 7)             not solved
+======  ===============  ==========================  ==================
 
-The grid meets 3% at the workload power only when the M9 straps are fed
-along their whole length. Fed from the bumps as section 3.1 requires, it
-misses on both rails at the histogram SRAMs. The trials of run review-01
-size a reinforcement over the histogram SRAMs and on M8 and M9, but the
-grid has not been changed, so this miss stays open. The placed solve still
-takes the budget power, so it cannot show the miss before routing.
+The grid meets 3% at the workload power fed from the bumps, with the least
+room on VSS in the north-east corner, where the missing bump column leaves
+the longest spread. An offset that moves a bump row or column off the die
+can take most of the 3.5 mV. The placed solve still takes the budget
+power, so it cannot show such a miss before routing.
 
 4. Clocking
 ===========
@@ -466,7 +513,7 @@ Chains     Clock       Length     Ports
 =========  ==========  =========  =============================
 0 to 14    core_clk    886        ``scan_in[k]``, ``scan_out[k]``
 15         core_clk    877        ``scan_in[15]``, ``scan_out[15]``
-16         pclk        90         ``scan_in[16]``, ``scan_out[16]``
+16         pclk        92         ``scan_in[16]``, ``scan_out[16]``
 =========  ==========  =========  =============================
 
 Each stage shifts from QN to SI, so every flip-flop inverts the data. The
