@@ -8,12 +8,13 @@ Jonesboro-MIM integration datasheet
 ===================================
 
 ``mim_top`` is the MI and BER monitor of one line channel, hardened as one
-flat ASAP7 macro and placed twice on the chip. It holds 90,034 standard cells
+flat ASAP7 macro and placed twice on the chip. It holds 91,647 standard cells
 and 16 SRAMs, runs ``core_clk`` at 1.41 GHz (709 ps) and ``pclk`` at 250 MHz,
 and takes its supply from bumps on its own M9 straps. The layout is that of
-run route-04 (commit 4907f70), and the whole sign-off of that layout,
-signoff-02, passed. Every figure below names the run it comes from. Figures
-of route-04 and clock-tree-01 were taken on the layout of commit 4907f70.
+run route-06 (commit c3b2d8f), and the whole sign-off of that layout,
+signoff-05, passed with 28 checks. Every figure below names the run it
+comes from. Figures of route-06, signoff-05, clock-tree-02 and views-02
+were taken on the layout of commit c3b2d8f.
 
 1. Views
 ========
@@ -59,12 +60,12 @@ first stage of its own two-stage synchronizer.
 2.1 Outline
 -----------
 
-The outline of run route-04 is given in the following table.
+The outline of run route-06 is given in the following table.
 
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-Size                            246.834 x 176.310 um (43,519.6 um2)
+Size                            246.834 x 176.310 um (43,519.3 um2)
 Aspect                          1.400:1, long edges north and south
 Core                            1.08 um inside the outline on every side
 Pins                            North, south and west edges, none east
@@ -112,7 +113,7 @@ halo has not been tried in a chip layout.
 =======
 
 All 1,284 signal pins are rectangles of 24 x 84 nm on the outline, 96 nm apart
-within a group, placed by edge as in the following table (route-04). North
+within a group, placed by edge as in the following table (route-06). North
 and south positions are x, west positions are y.
 
 =====  =================================  =====  ======================================
@@ -128,18 +129,18 @@ North  ``core_rst_n``                     M5     122.028
 North  ``cb_valid``, ``cb_frame``         M5     125.004, 125.100
 West   ``scan_in[k]``, ``scan_out[k]``    M4     9.132 to 167.244, one pair at each of
        k < 16                                    16 stripes, chain 0 at the south
-West   ``scan_in[16]``, ``scan_out[16]``  M4     147.084, 147.180
-West   ``scan_en``                        M4     147.276
-West   ``mon_alarm``,                     M4     147.372, 147.468
+West   ``scan_in[16]``, ``scan_out[16]``  M4     147.276, 147.372
+West   ``scan_en``                        M4     147.468
+West   ``mon_alarm``,                     M4     147.564, 147.660
        ``mon_interval_done``
-West   ``presetn``, ``pclk``              M4     147.564, 147.660
-West   ``apb_psel``, ``apb_penable``,     M4     147.756 to 147.948
+West   ``presetn``, ``pclk``              M4     147.756, 147.852
+West   ``apb_psel``, ``apb_penable``,     M4     147.948 to 148.140
        ``apb_pwrite``
-West   ``apb_paddr``, ``apb_pstrb``,      M4     148.044 to 149.772
+West   ``apb_paddr``, ``apb_pstrb``,      M4     148.236 to 149.964
        ``apb_pprot``
-West   ``apb_pwdata``                     M4     149.868 to 152.844
-West   ``apb_prdata``                     M4     152.940 to 155.916
-West   ``apb_pready``, ``apb_pslverr``    M4     156.012, 156.108
+West   ``apb_pwdata``                     M4     150.060 to 153.036
+West   ``apb_prdata``                     M4     153.132 to 156.108
+West   ``apb_pready``, ``apb_pslverr``    M4     156.204, 156.300
 =====  =================================  =====  ======================================
 
 Every input enters a port buffer and every output leaves one, so each pin
@@ -151,8 +152,8 @@ presents one buffer pin to the chip.
 One M7 track in three is kept free over the whole macro for the chip's
 buses. The M7 tracks lie at x = 0.016 + 0.064 k um, and the reserved ones are
 those with k a multiple of 3, which gives 1,286 tracks at x = 0.016 + 0.192 j
-um (j = 0 to 1,285), every one free over the full height (route-04). No power
-shape of the block touches them.
+um (j = 0 to 1,285). The abstract of route-06 opens all 1,286 (run views-02),
+and no power shape of the block touches them.
 
 In the abstract each reserved track is a slot of 96 nm in the M7 obstruction,
 which is a 32 nm wire with one 32 nm spacing on either side. The block's own
@@ -174,7 +175,7 @@ against the block.
 ----------
 
 VDD and VSS are pins on the block's M9 straps, and the chip joins each rail
-there. The straps are given in the following table (route-04).
+there. The straps are given in the following table (route-06).
 
 =====  ==============================  =====  ==========  =================
 Net    Strap centres x (um)            Count  Width (um)  y (um)
@@ -189,9 +190,12 @@ M8 and M9 carry no signal. The chip routes no signal on M9 over the macro.
 5.2 Bumps assumed for static drop
 ---------------------------------
 
-The flow's drop analysis feeds the block from the bump footprint of the
-following table, counted from the lower-left corner of the outline in N. Each bump
-feeds the M9 straps under its whole pad, which covers two straps of its net.
+Sign-off solves the block's drop with the bump footprint of the following
+table, counted from the lower-left corner of the outline in N. Each bump
+feeds the M9 straps of its net under its whole pad, at points 4 um apart
+along each strap, as far as the pad lies on the die. These points are part
+of the sign-off configuration (198 on VDD, 120 on VSS), so the bump
+assumption of this datasheet is the sign-off's own.
 
 =====  ================================  =====  ======  ============
 Rail   Bump centres (um)                 Count  Pitch   Pad
@@ -201,7 +205,8 @@ VSS    (50 + 50 i, 50 + 50 j)            12     50 um   16 x 16 um
 =====  ================================  =====  ======  ============
 
 A chip bump array with another pitch, pad or offset against the macro moves
-the worst drop, which must then be solved again.
+the worst drop, which must then be solved again. Only this offset was
+solved on route-06.
 
 5.3 Static drop budget
 ----------------------
@@ -215,24 +220,24 @@ table.
 Case                                              VDD      VSS      Run
 ================================================  =======  =======  ==========
 Placed grid, 98 mW budget, bumps of 5.2           0.89%    1.38%    route-04
-Routed layout, 190.2 mW at TT, fed along every    2.05%    2.10%    signoff-02
-M9 pin
+Routed route-06, 190.3 mW at TT, bumps of 5.2     2.09%    2.50%    signoff-05
 ================================================  =======  =======  ==========
 
-The macro takes 2.10% at the sign-off power, which leaves the chip 0.90%
-(6.3 mV) on each rail. The sign-off run fed each rail along all of its M9
-pins, because its configuration names no bump points, so that figure leaves
-out the spread from the bumps along M9. The bump-fed drop at 190.2 mW has not
-been solved. Scaled from the placed case by power, it would be about 1.7% on
-VDD and 2.7% on VSS, which leaves the chip only 0.3%. Both power figures rest
-on typical-only SRAM views (section 10).
+The macro takes 2.09% on VDD and 2.50% on VSS at the sign-off power, which
+leaves the chip 0.91% (6.4 mV) on VDD and 0.50% (3.5 mV) on VSS, from its
+supply to the bumps. The worst VSS point lies in the north-east corner of
+the macro, where no VSS bump of the footprint falls on the die east of
+x = 200 um or north of y = 150 um, and the worst VDD point at the south
+edge. The placed figures are those of the route-04 grid, before the
+histogram SRAMs were reinforced. The routed figures rest on typical-only
+SRAM views (section 10).
 
 6. Clocks
 =========
 
 The insertion delay of each clock, from its port to the rising edge at the
 sinks, is given in the following table. It was generated by ``make
-clock-report`` (run clock-tree-01) on the layout of run route-04, without
+clock-report`` (run clock-tree-02) on the layout of run route-06, without
 derates and with the constraints' BUFx4 driver on the port. Times are in ps.
 The physical design datasheet, section 4, gives the same figures with 5% OCV
 and the structure of the trees.
@@ -242,9 +247,9 @@ Clock     Sinks             SS                   TT                   FF
 --------  ----------------  -------------------  -------------------  -------------------
 \         \                 Min    Mean   Max    Min    Mean   Max    Min    Mean   Max
 ========  ================  =====  =====  =====  =====  =====  =====  =====  =====  =====
-core_clk  14,167 registers  377.2  387.9  400.1  280.7  289.4  299.9  220.8  232.6  243.1
-core_clk  24 SRAM pins      313.6  335.6  348.4  234.1  249.8  259.1  187.8  200.2  207.3
-pclk      92 registers      65.1   65.4   65.7   49.1   49.4   49.8   39.9   40.3   40.7
+core_clk  14,167 registers  386.4  400.5  427.8  286.3  297.8  317.2  228.5  239.3  254.4
+core_clk  24 SRAM pins      341.8  357.5  370.2  251.4  265.6  276.3  199.3  213.1  223.3
+pclk      92 registers      66.3   66.8   67.5   50.0   50.5   51.2   40.7   41.2   41.9
 ========  ================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The SRAM clock pins are ``clk`` of each fakeram7_64x256 and ``rclk`` and
@@ -252,6 +257,7 @@ The SRAM clock pins are ``clk`` of each fakeram7_64x256 and ``rclk`` and
 budgets of section 7 are counted from the mean register arrival, so the chip
 balances its launching and capturing registers against the macro's clock
 port with the mean register insertion delay as the latency of that port.
+The registers of route-06 spread over 41.4 ps at SS around that mean.
 
 7. Port budgets
 ===============
@@ -329,9 +335,9 @@ and 5.4).
 =======
 
 Scan is full, with every flip-flop in one of 17 chains stitched by location.
-The chains of run route-04 are given in the following table. Each stage
-shifts from QN to SI, so a chain inverts when it holds an odd number of
-inverting stages.
+The chains of run route-06 (``build/mim_top/scan/chains.txt``) are given in
+the following table. Each stage shifts from QN to SI, so a chain inverts
+when it holds an odd number of flip-flops.
 
 =========  ========  ======  =============  ===================================
 Chains     Clock     Length  Parity         Ports
@@ -344,11 +350,15 @@ Chains     Clock     Length  Parity         Ports
 Both clocks shift at 200 MHz with ``scan_en`` at 1, so a full load takes 886
 shift cycles (4.43 us). While ``scan_en`` is 1 the SRAM enables are held off
 and every clock gate is open. ``scan_out`` is defined only in shift. In the
-functional mode it shows the last flip-flop of its chain, and
-``scan_out[6:4]`` stay unknown after reset in a four-state simulation,
-because chains 4 to 6 end on bit-metric flip-flops without reset. The shift
-through all 17 chains of the routed netlist passed at zero delay, and the
-shift mode met timing at SS and FF (setup +88.9 ps, hold +7.3 ps, route-04).
+functional mode it shows the last flip-flop of its chain, so a chain that
+ends on a flip-flop without reset can leave its ``scan_out`` unknown after
+reset. On route-06 chains 0 to 9, 14 and 16 end on such flip-flops. On
+route-04 a four-state simulation showed ``scan_out[6:4]`` unknown, and the
+outputs of route-06 were not simulated that way. The shift through all 17
+chains of the routed netlist passed at zero delay on route-05 (run
+signoff-04), with the same chain lengths and parities, and was not repeated
+on route-06. The shift mode meets timing at SS and FF (setup +80.5 ps,
+hold +7.5 ps, signoff-05).
 
 10. Figures that rest on the SRAM views
 =======================================
@@ -361,7 +371,7 @@ Figure                                      How it rests on the SRAM views
 ==========================================  ====================================
 Setup and hold of paths into and out of     Typical SRAM timing at every corner,
 the SRAMs, at SS and FF                     with a 10% derate
-Power, 190.2 mW at TT (signoff-02)          131.3 mW of it from the SRAM views
+Power, 190.3 mW at TT (signoff-05)          131.3 mW of it from the SRAM views
                                             and the planned per-macro power
 Static drop (section 5.3)                   From that power
 Insertion delay at the SRAM clock pins      Typical pin capacitance at every
@@ -371,20 +381,25 @@ Insertion delay at the SRAM clock pins      Typical pin capacitance at every
 11. Known weaknesses
 ====================
 
-- The global route ends with one track of overflow on two gcell edges at the
-  pin column of histogram SRAM copy 3. Detailed routing completes it with no
-  violation (route-04).
 - Three mutants survive that no functional run can show, and one control
-  mutant survives undecided (signoff-02).
-- Power at TT is 190.2 mW on the workload run, about twice the 90 mW that
-  sized the grid, mostly from the SRAM views. The sign-off drop still meets
-  3%, but the bump-fed drop at that power has not been solved (section 5.3).
+  mutant survives undecided (signoff-05).
+- Power at TT is 190.3 mW on the workload run, about twice the 90 mW that
+  sized the grid, mostly from the SRAM views. Fed at the bumps of section
+  5.2 the drop meets 3%, but VSS leaves the chip only 0.50% (3.5 mV), and
+  other bump offsets were not solved on route-06 (section 5.3). On route-04
+  every offset tried missed 3%.
+- The register insertion of ``core_clk`` spreads over 41.4 ps at SS on
+  route-06, against 22.9 ps on route-04, because most registers lie one
+  branch level deeper (section 6).
+- The SLVT share is 25.4% of the standard cells on route-06 (run route-06),
+  2.6 points under the specification's 28%.
 - The abstract carries no SYMMETRY statement, so FS must be allowed by the
   chip (section 2.2).
 - Coupling from the chip's wires on the reserved M7 tracks onto the block's
   M7 wires one spacing away is not in the block's parasitics, so the block's
   timing and the chip's crossing buses have not been checked together.
-- ``scan_out[6:4]`` are unknown after reset in the functional mode
-  (section 9).
+- ``scan_out`` of a chain that ends on a flip-flop without reset can be
+  unknown after reset in the functional mode. Which outputs are unknown was
+  simulated on route-04 only (section 9).
 - The halo of section 2.3 and the orientation grid of section 2.2 are
   derived, not tried in a chip layout.
