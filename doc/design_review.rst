@@ -130,8 +130,8 @@ are listed in the following table.
      - Feed each bump over its pad footprint on the M9 straps, size the M8
        and M9 straps for 2.3 W/mm2, and check the drop before routing
        (physical datasheet, section 3).
-     - Early drop on the placed grid. Sign-off ir check. Bump-fed drop
-       at the workload power (run review-01), which misses 3%.
+     - Early drop on the placed grid. Sign-off ir check, fed at the
+       bumps of the physical datasheet, section 3.1 (run signoff-05).
    * - R11
      - The early SRAM clock branch was counted at 16 pins, but each
        fakeregfile_128x64 has ``rclk`` and ``wclk``, which makes 24. Left on
@@ -197,19 +197,24 @@ are listed in the following table.
 
 Every bench run named in the table passes on the RTL, and on the
 synthesized and final netlists from three random starts and from all ones
-(sign-off run signoff-02, on the layout of route-04, commit 4907f70). The
-model tests (``python3 tests/model/run_tests.py``) pass. The flow reports
-named for R9, R11 and C4 come from the build of route-04 and from
-signoff-02: 51.9% to 53.5% utilization in the four lane-group regions at
-placement, all 24 SRAM clock pins early by at least 41.5 ps at SS with hold
-met at FF (+7.2 ps), clock slew of at most 51.8 ps at SS, and +49.7 ps on
-the worst loop path of the loop timing report.
+(sign-off run signoff-05, on the layout of route-06, commit c3b2d8f). The
+model tests (``python3 tests/model/run_tests.py``) pass, 51 of 51. The flow
+reports named for R9, R11 and C4 come from the build of route-06 and from
+signoff-05: 52.2% to 58.1% utilization in the four lane-group regions at
+placement, all 24 SRAM clock pins early by at least 31.8 ps at SS and
+13.4 ps at FF with hold met at FF (+7.5 ps), clock slew of at most
+54.5 ps at SS, and +69.1 ps on the worst loop path of the loop timing
+report. The clock figures were read with ``make check-clocks`` and ``make
+check-clock-slew`` on a copy of the final layout of route-06.
 
-R10 is met only in part. The placed grid drops 0.89% on VDD and 1.38% on
-VSS at the budget power, and sign-off reads 2.05% and 2.10% at the workload
-power of 190 mW with the M9 straps fed along their whole length. Fed from
-the bumps at that power, the routed grid drops 3.14% on VDD and 3.77% on
-VSS at the histogram SRAMs (run review-01), over the 3% limit (physical
-datasheet, sections 3.4 and 3.5). The grid change that this calls for is
-open. The drop and power figures rest on the SRAMs' typical-only views, so
-they are estimates.
+R10 is met at the bump offset that the physical datasheet assumes. The
+placed grid dropped 0.89% on VDD and 1.38% on VSS at the budget power
+(route-04). Over each fakeregfile_128x64 the routed grid of route-06 has M5
+straps every quarter pitch and a via stack on every free M7 track after a
+reserved one, and sign-off feeds each rail at the bumps. At the workload
+power of 190.3 mW, signoff-05 reads 2.09% on VDD and 2.50% on VSS, against
+2.91% and 3.73% on route-05 with the same feed (physical datasheet, sections
+3.4 and 3.5). Only the bump offset of the physical datasheet, section 3.1,
+was solved on route-06. On route-04 every other offset tried missed 3% (run
+review-01), and those offsets have not been solved again. The drop and power
+figures rest on the SRAMs' typical-only views, so they are estimates.
