@@ -381,8 +381,9 @@ Insertion delay at the SRAM clock pins      Typical pin capacitance at every
 11. Known weaknesses
 ====================
 
-- Three mutants survive that no functional run can show, and one control
-  mutant survives undecided (signoff-05).
+- Four mutants survive that no legal run at the ports can show, one of them
+  in control logic (signoff-05). The project's run record of the mutant
+  check gives the reason for each.
 - Power at TT is 190.3 mW on the workload run, about twice the 90 mW that
   sized the grid, mostly from the SRAM views. Fed at the bumps of section
   5.2 the drop meets 3%, but VSS leaves the chip only 0.50% (3.5 mV), and

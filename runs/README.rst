@@ -46,6 +46,10 @@ mutants        sign-off      376898e  --        --        --         --        -
 views-01       hand-off      1073a29  --        --        --         --        --   --
 clock-tree-01  clock tree    dd77287  --        --        --         --        --   --
 review-01      IR drop       4907f70  --        --        --         --        --   --
+route-06       GDS           c3b2d8f  +10.2     0         +7.1       0         0    27,068
+signoff-05     sign-off      c3b2d8f  +14.3     0         +7.5       --        0    27,068
+clock-tree-02  clock tree    c3b2d8f  --        --        --         --        --   --
+views-02       hand-off      c3b2d8f  --        --        --         --        --   --
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -65,6 +69,19 @@ overflow, each with one uncommitted change to the commit named
 (``overflow-trials.rst``). Run review-01 solved the static drop of the
 routed layout of route-04 fed from the bumps at the workload power, with
 trial changes of the grid made only for the solve (``review-01.rst``).
+
+Runs route-t3 to route-t5 followed the cause of that overflow through the
+placed cells (``overflow-trials.rst``), and run route-05 removed it by
+pairing the histogram copies by readout slot and keeping their pin logic in
+the pairs' channels (``route-05.rst``). Run route-t6 tried a shallower
+clock tree on the floorplan of route-04 and was not kept
+(``clock-tree-02.rst``). Run route-06 reinforced the supply of the
+histogram SRAMs for the drop fed at the bumps, which sign-off now checks
+(``route-06.rst``). The whole sign-off runs of route-05 and route-06 are
+``signoff-04.rst`` and ``signoff-05.rst``. Runs tb-race, mutants, views-01
+and clock-tree-01 are records of the testbench's stimulus race, the
+surviving mutants, the hand-off views and the clock tree of route-04, and
+clock-tree-02 and views-02 those of route-06, the final layout.
 
 2. RTL freeze
 =============

@@ -1,15 +1,15 @@
 name,figure,value
 mim_top,bench_symbols_per_cycle,16
-mim_top,cell_area_um2,12349
+mim_top,cell_area_um2,12372.4
 mim_top,core_area_um2,42610
 mim_top,die_area_um2,43519.3
 mim_top,excepted_endpoints,2150
 mim_top,exceptions,14
-mim_top,hold_slack_ns,0.007473
+mim_top,hold_slack_ns,0.007456
 mim_top,max_delays_ns,0.709
 mim_top,period_ns,0.709
-mim_top,power_mw,190.706
-mim_top,setup_slack_ns,0.015768
+mim_top,power_mw,190.316
+mim_top,setup_slack_ns,0.0143
 mim_top,synth_cells,78989
 mim_top,timed_endpoints,62410
-mim_top,wire_length_um,570678
+mim_top,wire_length_um,566338

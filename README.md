@@ -13,21 +13,23 @@ fakeregfile_128x64 in the histogram copies).
 
 ![Routed mim_top, cells and macros](runs/layout.png)
 
-The picture shows the routed macro of run route-04 (commit 4907f70), cells
+The picture shows the routed macro of run route-06 (commit c3b2d8f), cells
 and macros only: the eight line-buffer SRAMs in two rows of four lane
-groups, the histogram SRAMs in pairs along the north edge, and the LLR
-capture band along the south edge.
+groups, the histogram SRAMs in four pairs along the north edge with their
+pipelines in the channels between them, and the LLR capture band along the
+south edge.
 
-**The macro is signed off.** The whole sign-off run of the layout of
-commit 4907f70, signoff-02, ended in `SIGNOFF PASS mim_top: 28 passed`
-(`runs/signoff-02.rst`), and the project's own checks passed on the same
-layout (`make own-checks`). `make signoff` from a clean clone of commit
-6111f66 rebuilt the same layout and passed again, and the release run
-(`signoff run --release`) passed with 29 checks (`runs/signoff-03.rst`).
-Power, IR drop and the paths through the SRAMs rest on the SRAMs'
-typical-only views, so those figures are estimates. The RTL is frozen at
-commit 2992e36: a later RTL change needs a reason from a report, a review or
-a failing test.
+**The macro is signed off.** The whole sign-off run of the final layout,
+signoff-05 on run route-06 (commit c3b2d8f, configuration of commit
+94c617e), ended in `SIGNOFF PASS mim_top: 28 passed` against the locked
+limits with the outline goal, and the project's own checks passed on the
+same layout (`runs/signoff-05.rst`). Every target below is met. Power, IR
+drop and the paths through the SRAMs rest on the SRAMs' typical-only views,
+so those figures are estimates. The RTL is frozen at commit 2992e36. What
+remains open is listed under Known weaknesses. The hand-off set and what
+the chip must provide are described in the integration datasheet
+(`doc/integration.rst`), and the tools that the flow runs in
+`tools/README.rst`.
 
 ## Targets
 
@@ -37,50 +39,57 @@ from; runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +15.9 ps sign-off, +11.2 ps flow | signoff-02, 4907f70 |
-| Hold at FF, routed | slack >= 0 | +7.2 ps sign-off (both modes) | signoff-02, 4907f70 |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | route-04, 4907f70 |
-| Shift mode, 200 MHz | slack >= 0 | +88.9 ps setup, +7.3 ps hold | route-04, 4907f70 |
-| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +49.7 ps worst | route-04, 4907f70 (`runs/loops.rst`) |
-| Cells | about 80,000 | 78,989 synthesized, 90,034 routed | route-04, 4907f70 |
-| SLVT share | at most 28% of cells | 20.9% routed | route-04, 4907f70 |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1 | route-04, 4907f70 |
-| Starting utilization | 62% | 62.03% | route-04, 4907f70 |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | route-04, 4907f70 |
-| Clock slew, every tree pin | 60 ps | 51.8 ps SS, 36.7 ps TT, 31.6 ps FF | route-04, 4907f70 |
-| Port registers against mean arrival | within 30 ps | +12.5 ps SS, +8.1 ps FF worst | route-04, 4907f70 |
-| Router violations | 0 | 0 | route-04, 4907f70 |
-| Static IR drop, M9 straps fed | at most 3% per rail | 2.05% VDD, 2.10% VSS at 190 mW (estimate) | signoff-02, 4907f70 |
-| Static IR drop, fed from the bumps | at most 3% per rail | 3.14% VDD, 3.77% VSS at 190 mW (estimate), missed | review-01, 4907f70 |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-02, 4907f70 |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-02, 4907f70 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-02, 4907f70 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff-02, 4907f70 |
-| Equivalence, final netlist to RTL | proved | equivalent | route-04, 4907f70 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-05, c3b2d8f |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-05, c3b2d8f |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-05, c3b2d8f |
+| Shift mode, 200 MHz | slack >= 0 | +80.5 ps setup, +7.5 ps hold | signoff-05, c3b2d8f |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.1 ps worst | route-06, c3b2d8f (`runs/loops.rst`) |
+| Cells | about 80,000 | 78,989 synthesized, 91,647 routed | route-06, c3b2d8f |
+| SLVT share | at most 28% of cells | 25.4% routed | route-06, c3b2d8f |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520) | signoff-05, c3b2d8f |
+| Starting utilization | 62% | 62.03% | route-06, c3b2d8f |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | route-06, c3b2d8f |
+| Clock slew, every tree pin | 60 ps | 54.5 ps SS, 38.0 ps TT, 31.2 ps FF | route-06, c3b2d8f |
+| Port registers against mean arrival | within 30 ps | +17.6 ps SS, +9.3 ps FF worst | route-06, c3b2d8f |
+| Global-route overflow, router violations | 0 | 0, 0 | route-06, c3b2d8f |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.3 mW (estimate) | signoff-05, c3b2d8f |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-05, c3b2d8f |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-05, c3b2d8f |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-05, c3b2d8f |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-05, c3b2d8f |
+| Equivalence, final netlist to RTL | proved | equivalent | route-06, c3b2d8f |
 
 ## Known weaknesses
 
-- The global route ends with one track of overflow on two gcell edges at
-  the pin column of histogram SRAM copy 3. Detailed routing completes it
-  with no violation, but two trials did not remove it
-  (`runs/overflow-trials.rst`).
-- Four mutants survive that no legal run can show (`runs/mutants.rst`): an
-  inverted clock on one line-buffer SRAM (the SRAM does the same operations
-  half a cycle early), the bridge's `armed` flag stuck at 1 (no legal reset
-  length reaches it), an inverted test enable on one clock gate (power
-  only) and, in control logic, an acknowledge that falls one core cycle
-  late (no wait state is added at the design's clocks).
+- Four mutants survive that no legal run at the ports can show
+  (`runs/mutants.rst`): an inverted clock on one line-buffer SRAM (the SRAM
+  does the same operations half a cycle early), the bridge's `armed` flag
+  stuck at 1 (no legal reset length reaches it), an inverted test enable on
+  one clock gate (power only) and, in control logic, an acknowledge that
+  falls one core cycle late (no wait state is added at the design's
+  clocks).
+- The SRAM power of the drop and power checks is the views' own power plus
+  the specification's 3.5 mW and 1.2 mW a macro, since the sign-off adds
+  the per-macro figures of the limits to what the views state. That gives
+  131.3 mW of SRAMs against 37.6 mW, so power (190.3 mW) and drop are
+  pessimistic estimates. The drop is solved at the bump offset of the
+  physical datasheet only, and it leaves the chip 0.50% of the 3% on VSS
+  (`doc/physical.rst`, section 3). On route-04 other offsets read up to
+  0.71 points worse on VDD and 0.14 on VSS (`runs/review-01.rst`).
+- The register insertion of `core_clk` spreads over 41.4 ps at SS on
+  route-06, against 22.9 ps on route-04, and the SLVT share is 2.6 points
+  under its limit (`runs/clock-tree-02.rst`, `runs/route-06.rst`).
 - The Liberty views leave out the exceptions given with `-to`, so they
   time `scan_out` in the functional mode and the functional outputs in the
   shift mode, which the block makes false paths. Their clock-to-output arcs
-  carry no derate, and the chip must derate the macro's cells by 5% (the
-  physical datasheet, section 7).
-- Power at TT is 190 mW on the workload run, about twice the 90 mW that
-  sized the grid, mostly from the SRAM views. Sign-off's drop meets 3%
-  with the M9 straps fed along their whole length, but fed from the bumps
-  the routed grid drops 3.14% on VDD and 3.77% on VSS at the histogram
-  SRAMs, and up to 3.91% at other bump offsets (`runs/review-01.rst`,
-  `doc/physical.rst`, section 3). The grid has not been changed.
+  carry no derate, so the chip must derate the macro's cells by 5%, and
+  their read-back comparison checks one point of each table (the physical
+  datasheet, section 7).
+- The sign-off's `rtl` check rests 52 of 46,101 compare points on random
+  cycles rather than a proof, and its DRC deck ran on 90 of the die's 450
+  windows (`runs/signoff-05.rst`).
+- The check of the drop before routing (`make ir`) uses the 98 mW budget,
+  not the workload's power, and is not in CI.
 
 ## Building and testing
 
