@@ -14,7 +14,7 @@ bit-metric units in four lane groups to the sums, accumulators and histograms
 in an upper band, with the corrected bits entering at the north edge. The
 floorplan follows that flow. The layout scripts (``flow/``) derive every size
 below from the synthesized netlist, so the figures quoted here are those of
-the current netlist (80,544 cells, 14,257 flip-flops) and move with it.
+the current netlist (78,989 cells, 14,259 flip-flops) and move with it.
 
 1. Outline
 ==========
@@ -27,14 +27,14 @@ and the resulting outline are given in the following table.
 ==================================  ======================================
 Item                                Value
 ==================================  ======================================
-Standard cells, DFFHQN as SDFH      11,932 um2
+Standard cells, DFFHQN as SDFH      11,734 um2
 Line-buffer SRAMs                   8 x 33.25 x 46.80 = 12,449 um2
 Histogram SRAMs                     8 x 8.36 x 33.60 = 2,247 um2
-Core area for 62%                   42,948 um2
+Core area for 62%                   42,628 um2
 Core margin                         1.08 um (four rows) on every side
-Core                                245.81 x 174.96 um
-Die                                 247.97 x 177.12 um, 1.400:1
-Starting utilization                61.92%
+Core                                244.67 x 174.15 um
+Die                                 246.83 x 176.31 um, 1.400:1
+Starting utilization                62.03%
 ==================================  ======================================
 
 With a margin ``m`` and a die aspect ``a``, the core height ``h`` solves
@@ -68,7 +68,7 @@ Band                y (um)               Contents
 Capture             1.08 to 17.28        LLR input and pairing registers
 Lane groups         19.44 to 133.20      Line buffer, bit metrics, partial
                                          level sums
-Upper               135.36 to 176.04     Level sums, accumulators, interval,
+Upper               135.36 to 175.23     Level sums, accumulators, interval,
                                          bursts, histograms, APB, corrected
                                          bits
 ==================  ===================  ===================================
@@ -79,7 +79,7 @@ grid point above 15 um plus the 2.16 um halo, which gives a band of 16.2 um.
 2.3 Lane groups
 ---------------
 
-The lane groups are four columns of 61.45 um, lanes 0 to 3 at the west. Each
+The lane groups are four columns of 61.17 um, lanes 0 to 3 at the west. Each
 group holds the two SRAMs of its lanes (SRAM ``s`` serves lanes ``2s`` and
 ``2s + 1``) stacked at its west side, mirrored so that their pins face the
 logic channel to the east. The group sizes are given in the following table.
@@ -87,15 +87,15 @@ logic channel to the east. The group sizes are given in the following table.
 ================================  =========================================
 Item                              Value
 ================================  =========================================
-Group width                       245.81 / 4 = 61.45 um
+Group width                       244.67 / 4 = 61.17 um
 SRAM column                       2.16 + 33.25 + 2.16 um (halos)
-Logic channel                     61.45 - 37.57 = 23.88 um of rows
+Logic channel                     61.17 - 37.57 = 23.60 um of rows
 Lower SRAM                        y 19.44 to 66.24
 Upper SRAM                        y 86.40 to 133.20
 SRAM spacing (logic row)          20.16 um, 15.84 um of rows
-Group logic before growth         1,572 to 1,593 um2
-Free row area of a group          3,407 um2
-Local utilization                 46.6% at most (limit 60%)
+Group logic before growth         1,544 to 1,547 um2
+Free row area of a group          3,383 um2
+Local utilization                 45.8% at most (limit 60%)
 ================================  =========================================
 
 The group logic is the bit-metric flip-flops of the group's lanes, the read
@@ -107,7 +107,7 @@ histogram row: the upper SRAM must end two halos below it.
 2.4 Upper band
 --------------
 
-The eight histogram SRAMs stand at the east end of the upper band, 4.2 um
+The eight histogram SRAMs stand at the east end of the upper band, 3.4 um
 below the core top, in four pairs. Pair ``k`` holds copy ``k`` of the first
 polarization, mirrored, and copy ``k + 4`` of the second, not mirrored, so
 both face one channel of 20.52 um, which leaves 16.2 um of rows between the
@@ -116,7 +116,7 @@ halos. The readout's first stage takes slot ``k`` from copy ``k`` or copy
 register sit in the channel and only the count leaves it. Rows narrower than 14 um beside a macro get
 no tap and are dropped, so the channel cannot be narrower than 18.32 um. A
 pair is 37.24 um wide and the pairs stand 2.16 um apart, so the row spans
-x 89.26 to 244.72. The west 88 um of the band holds the APB slave, bridge and
+x 88.13 to 243.58. The west 88 um of the band holds the APB slave, bridge and
 registers next to their pins and, east of them, the final level sums and the
 accumulators. The corrected-bit registers are placed along the north edge by
 their pins.
