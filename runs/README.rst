@@ -50,6 +50,7 @@ route-06       GDS           c3b2d8f  +10.2     0         +7.1       0         0
 signoff-05     sign-off      c3b2d8f  +14.3     0         +7.5       --        0    27,068
 clock-tree-02  clock tree    c3b2d8f  --        --        --         --        --   --
 views-02       hand-off      c3b2d8f  --        --        --         --        --   --
+release-1.0    sign-off      9540449  +14.3     0         +7.5       0         0    27,068
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -81,7 +82,10 @@ histogram SRAMs for the drop fed at the bumps, which sign-off now checks
 ``signoff-04.rst`` and ``signoff-05.rst``. Runs tb-race, mutants, views-01
 and clock-tree-01 are records of the testbench's stimulus race, the
 surviving mutants, the hand-off views and the clock tree of route-04, and
-clock-tree-02 and views-02 those of route-06, the final layout.
+clock-tree-02 and views-02 those of route-06, the final layout. Run
+release-1.0 is release 1.0 of the macro, commit 9540449: ``make signoff``
+from a fresh clone and ``signoff run --release``, both passing
+(``release-1.0.rst``).
 
 2. RTL freeze
 =============

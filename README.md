@@ -19,11 +19,13 @@ groups, the histogram SRAMs in four pairs along the north edge with their
 pipelines in the channels between them, and the LLR capture band along the
 south edge.
 
-**The macro is signed off.** The whole sign-off run of the final layout,
-signoff-05 on run route-06 (commit c3b2d8f, configuration of commit
-94c617e), ended in `SIGNOFF PASS mim_top: 28 passed` against the locked
-limits with the outline goal, and the project's own checks passed on the
-same layout (`runs/signoff-05.rst`). Every target below is met. Power, IR
+**The macro is signed off and released as mim_top 1.0, commit 9540449.**
+On that commit `make signoff` from a fresh clone, with an empty build
+folder and home folder, rebuilt the final layout (run route-06) and ended
+in `SIGNOFF PASS mim_top: 28 passed`, with the project's own checks and
+`make handoff` passing, and `signoff run --release` in the checkout ended
+in `SIGNOFF PASS mim_top: 29 passed` against the locked limits with the
+outline goal (`runs/release-1.0.rst`). Every target below is met. Power, IR
 drop and the paths through the SRAMs rest on the SRAMs' typical-only views,
 so those figures are estimates. The RTL is frozen at commit 2992e36. What
 remains open is listed under Known weaknesses. The hand-off set and what
@@ -35,28 +37,30 @@ the chip must provide are described in the integration datasheet
 
 The targets of the specification are compared with the measured figures in
 the following table. Each figure names the run and the commit it comes
-from; runs are recorded in `runs/`.
+from; runs are recorded in `runs/`. The release run, release-1.0 on commit
+9540449, rebuilt the layout of route-06 byte for byte and repeated every
+sign-off figure of signoff-05.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-05, c3b2d8f |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-05, c3b2d8f |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-05, c3b2d8f |
-| Shift mode, 200 MHz | slack >= 0 | +80.5 ps setup, +7.5 ps hold | signoff-05, c3b2d8f |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.0, 9540449 |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.0, 9540449 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.0, 9540449 |
+| Shift mode, 200 MHz | slack >= 0 | +80.5 ps setup, +7.5 ps hold | release-1.0, 9540449 |
 | Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.1 ps worst | route-06, c3b2d8f (`runs/loops.rst`) |
 | Cells | about 80,000 | 78,989 synthesized, 91,647 routed | route-06, c3b2d8f |
 | SLVT share | at most 28% of cells | 25.4% routed | route-06, c3b2d8f |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520) | signoff-05, c3b2d8f |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520) | release-1.0, 9540449 |
 | Starting utilization | 62% | 62.03% | route-06, c3b2d8f |
 | Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | route-06, c3b2d8f |
 | Clock slew, every tree pin | 60 ps | 54.5 ps SS, 38.0 ps TT, 31.2 ps FF | route-06, c3b2d8f |
 | Port registers against mean arrival | within 30 ps | +17.6 ps SS, +9.3 ps FF worst | route-06, c3b2d8f |
 | Global-route overflow, router violations | 0 | 0, 0 | route-06, c3b2d8f |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.3 mW (estimate) | signoff-05, c3b2d8f |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-05, c3b2d8f |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-05, c3b2d8f |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-05, c3b2d8f |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-05, c3b2d8f |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.3 mW (estimate) | release-1.0, 9540449 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.0, 9540449 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.0, 9540449 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.0, 9540449 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.0, 9540449 |
 | Equivalence, final netlist to RTL | proved | equivalent | route-06, c3b2d8f |
 
 ## Known weaknesses
