@@ -112,8 +112,10 @@ floorplan and scan check. The layout stages are make targets of their own
 and the hand-off views, runs the whole sign-off and then the project's own
 checks (`make own-checks`). `make handoff` collects the macro's layout,
 abstract, timing views of both modes, netlist, parasitics, constraints and
-loop report in `build/mim_top/handoff/` with a manifest. The build folder is
-`build/`.
+loop report in `build/mim_top/handoff/` with a manifest. The sign-off
+drop is fed at the bump points of `signoff/mim_top.bumps.toml`, which
+`make bump-sources` writes from the routed layout and `make signoff` checks
+against it. The build folder is `build/`.
 
 The project needs these tools on the path: the machine's `signoff` command
 (the project's sign-off), the synthesis, layout, simulation and equivalence
