@@ -146,8 +146,13 @@ answered. Until it does, a testbench must not depend on these cases.
 ----------------
 
 The register map, fields, reset values and clamps are given in section 4 of
-the specification. A written ``DELAY`` or ``CYCLE_LIMIT`` is clamped as a
-whole word, so 0x101 written to ``DELAY`` gives 128. The snapshot registers
+the specification, for revision 1.1 (``ID`` reads 0x4D494D11). A written
+``DELAY`` or ``CYCLE_LIMIT`` is clamped as a whole word, so 0x101 written to
+``DELAY`` gives 128. ``ERR_THRESH`` is changed as one 48-bit value by a write
+to ``ERR_THRESH_LO``, which only loads the held word, and a write to
+``ERR_THRESH_HI``, which commits both halves (specification section 3.10). A
+read of ``ERR_THRESH_LO`` returns the low half in force, so it does not show
+a held word that is not yet committed. The snapshot registers
 hold one interval from load to release, so their words can be read in any
 order.
 
@@ -254,8 +259,18 @@ during an interval                            interval.
 ``CTRL.ACC_EN`` cleared near an end           Order free. The end is taken
                                               first or the partial interval
                                               is discarded.
-``ERR_THRESH`` or ``BURST_THRESH`` written    Order free. The old or the new
-near an event                                 value is compared.
+``BURST_THRESH`` written near a long run      Order free. The old or the new
+                                              value is compared.
+``ERR_THRESH_HI`` written near an interval    Order free. The whole old or
+end                                           the whole new threshold is
+                                              compared, never a mix of
+                                              halves. An end before the
+                                              access phase of the write
+                                              starts uses the old one, and
+                                              an end after ``apb_pready``
+                                              rises uses the new one.
+``ERR_THRESH_LO`` written near an interval    No effect on the alarm. Only
+end                                           the held word changes.
 ``SNAP_RELEASE`` in the cycle of an end       The bank is freed first, and the
                                               end loads.
 ``SNAP_RELEASE`` near an end                  Order free. The end loads, or it
@@ -275,9 +290,10 @@ ports, a write to ``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT`` near an interval
 end therefore applies to the interval that starts there or to the one after
 it. A testbench checks that each interval used one value throughout.
 
-Note that ``ERR_THRESH`` is written as two words, and an interval end between
-them compares against a mix of old and new halves. Software should clear
-``CTRL.ERR_ALARM_EN`` while it changes the threshold.
+Inside the core, the commit of ``ERR_THRESH`` is one register write, and an
+interval end in the cycle of the commit is judged against the old threshold
+(specification section 3.10). Software can change the threshold with
+``CTRL.ERR_ALARM_EN`` set.
 
 5.3 Delay change
 ----------------
@@ -328,8 +344,11 @@ Both resets together                        As for each alone. A transfer
                                             rises.
 ==========================================  ==================================
 
-An APB reset leaves every core register, count and snapshot as it was. A
-core reset returns them to their reset values but keeps the histogram SRAM
-contents. Neither side starts a transfer from a state that the other reset
+An APB reset leaves every core register, count and snapshot as it was, the
+held word of ``ERR_THRESH`` included. A core reset returns them to their
+reset values but keeps the histogram SRAM contents. A core reset between the
+writes of ``ERR_THRESH_LO`` and ``ERR_THRESH_HI`` therefore discards the held
+word, and the write of ``ERR_THRESH_HI`` after it commits 0xFFFFFFFF as the
+low half. Neither side starts a transfer from a state that the other reset
 cleared, so a transfer that follows a reset never completes with data from
 before it.

@@ -284,14 +284,63 @@ use.
 judged at every interval end, also one skipped by an overrun, and the
 ``ALARM`` bit and ``mon_alarm`` rise two cycles after the accumulator cycle
 of the end. The burst alarm rises one cycle after the run is seen.
-``ERR_THRESH`` takes two writes, so ``ERR_ALARM_EN`` should be 0 while it is
-changed.
+The 48-bit ``ERR_THRESH`` is changed as one value in two writes, described
+below.
 
 - Error alarm: set at an interval end when the completed interval's total
   error count exceeds the 48-bit ``ERR_THRESH`` and ``CTRL.ERR_ALARM_EN``
   is 1.
 - Burst alarm: set when a long run's bin exceeds ``BURST_THRESH`` and
   ``CTRL.BURST_ALARM_EN`` is 1.
+
+3.10 Threshold update
+---------------------
+
+From revision 1.1 the error threshold has a threshold in force, which the
+error alarm compares against, and a 32-bit held low word. The rules are
+given in the following table.
+
+==========================================  ==================================
+Event                                       Effect
+==========================================  ==================================
+Write to ``ERR_THRESH_LO``                  The strobed bytes of the held
+                                            word take the write data. The
+                                            threshold in force is unchanged.
+Write to ``ERR_THRESH_HI``                  The threshold in force becomes the
+                                            held word in bits [31:0] and, in
+                                            bits [47:32], the strobed bytes of
+                                            the write data over the current
+                                            bits [47:32], all in one core
+                                            cycle (the commit). This happens
+                                            on every accepted write, whatever
+                                            its strobes.
+Write to ``ERR_THRESH_HI`` with no write    The held word equals bits [31:0]
+to ``ERR_THRESH_LO`` since the last         in force, so only bits [47:32]
+commit or core reset                        change.
+Read of ``ERR_THRESH_LO``                   Bits [31:0] of the threshold in
+                                            force. The held word cannot be
+                                            read.
+Read of ``ERR_THRESH_HI``                   Bits [47:32] of the threshold in
+                                            force.
+Core reset                                  The threshold in force and the
+                                            held word return to all ones, so
+                                            a held word written before the
+                                            reset is lost.
+APB reset                                   Neither changes. A held word
+                                            written before the reset stays
+                                            held.
+Interval end in the cycle of the commit     Judged against the whole old
+                                            threshold. An end in any later
+                                            cycle is judged against the whole
+                                            new one.
+==========================================  ==================================
+
+The commit takes place in the core cycle in which the write to
+``ERR_THRESH_HI`` reaches the register file, like every other register
+write, so an interval end is never judged against a threshold made of one
+old and one new half. The held word's reset value is 0xFFFFFFFF. Revision
+1.0 wrote each half directly and relied on software clearing
+``CTRL.ERR_ALARM_EN`` during the change.
 
 4. Registers
 ============
@@ -308,7 +357,8 @@ its strobes. ``apb_pprot`` is ignored.
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
 ==========  =================  ====  ===========  ==============================
-0x000       ID                 RO    0x4D494D10   Identification
+0x000       ID                 RO    0x4D494D11   Identification,
+                                                  revision 1.1
 0x004       CTRL               RW    0            [0] ACC_EN, [1] FRAME_MODE,
                                                   [2] HIST_EN, [3] ERR_ALARM_EN,
                                                   [4] BURST_ALARM_EN
@@ -322,8 +372,10 @@ Address     Name               Type  Reset        Fields
 0x01C       OVERRUN            RW    0            [31:0] skipped ends; a write
                                                   clears
 0x020       ALARM              W1C   0            [0] error, [1] burst
-0x024       ERR_THRESH_LO      RW    0xFFFFFFFF   Threshold [31:0]
-0x028       ERR_THRESH_HI      RW    0xFFFF       [15:0] threshold [47:32]
+0x024       ERR_THRESH_LO      RW    0xFFFFFFFF   Held word; reads
+                                                  threshold [31:0]
+0x028       ERR_THRESH_HI      RW    0xFFFF       [15:0] threshold [47:32];
+                                                  a write commits
 0x02C       BURST_THRESH       RW    0xFF         [7:0] bin threshold
 0x030       HIST_CLEAR         WO    --           Any write starts a clear
 0x034       INTERVAL_COUNT     RO    0            [31:0] interval ends
