@@ -57,13 +57,18 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST).sha256: content-check
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
+# $(1) synthesis folder, $(2) RTL files
+define synth_job
+	@mkdir -p $(1)
+	rm -f $(1)/$(TOP).v
+	SYNTH_DIR=$(1) $(SYNTH) tools/synth.tcl $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(1)/synth.log || true
+	@cat $(1)/vt_share.txt
+endef
+
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
-	@mkdir -p $(SYNTH_DIR)
-	rm -f $@
-	$(SYNTH) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/vt_share.txt
+	$(call synth_job,$(SYNTH_DIR),$(RTL_FILES))
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -88,24 +93,29 @@ equiv: $(SYNTH_NETLIST)
 # The final netlist carries the scan chains, so its scan outputs are taken
 # off both sides and the functional mode is compared. It is judged as the
 # layout left it: a prerequisite would rerun the layout stages.
+# $(1) job folder, $(2) final netlist, $(3) synthesis folder, $(4) RTL files
+define equiv_final_job
+	test -f $(2)
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(3)/liberty.txt) --remove-port scan_out \
+	  -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+	python3 scripts/strip_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/$(TOP).v
+	cp -r $(3)/stages $(1)/in/stages
+	{ cat tools/equiv.yaml; printf 'liberty_files: [%s]\n' \
+	  "$$(sed "s/.*/'&'/" $(3)/liberty.txt | paste -sd, -)"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 20 run.log; exit 1; }
+	@grep -h 'Verdict' $(1)/run.log
+endef
+
 EQUIV_FINAL_DIR := $(BLOCK)/equiv_final
 FINAL_NETLIST   := $(BLOCK)/final/$(TOP).v
 
 .PHONY: equiv-final
 equiv-final: $(SYNTH_NETLIST)
-	test -f $(FINAL_NETLIST)
-	rm -rf $(EQUIV_FINAL_DIR)
-	mkdir -p $(EQUIV_FINAL_DIR)/in
-	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) --remove-port scan_out \
-	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 \
-	  || { tail -n 20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
-	python3 scripts/strip_ports.py --top $(TOP) --port scan_out $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
-	{ cat tools/equiv.yaml; printf 'liberty_files: [%s]\n' \
-	  "$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)"; } > $(EQUIV_FINAL_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	  || { tail -n 20 run.log; exit 1; }
-	@grep -h 'Verdict' $(EQUIV_FINAL_DIR)/run.log
+	$(call equiv_final_job,$(EQUIV_FINAL_DIR),$(FINAL_NETLIST),$(SYNTH_DIR),$(RTL_FILES))
 
 # -----------------------------------------------------------------------------
 # Simulations
