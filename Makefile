@@ -25,6 +25,9 @@ include flow/flow.mk
 # Project checks of the final layout
 -include scripts/checks.mk
 
+# Revision 1.1 as an ECO on the routed 1.0 database
+-include eco/eco.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BLOCK)
