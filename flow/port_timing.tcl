@@ -3,6 +3,39 @@
 # Port setup, hold and clock-to-output of one mode
 # =============================================================================
 
+# Ports that the mode makes false as a whole, from each set_false_path that
+# names ports alone after -from or -to. The port query is evaluated as the
+# constraints write it. A false path of another form that ends at a port is
+# refused, because the model drops it and the views would keep its arcs.
+proc false_ports {sdc_files} {
+  set ports {}
+  foreach sdc $sdc_files {
+    set in [open $sdc]
+    set lines [split [string map [list "\\\n" " "] [read $in]] \n]
+    close $in
+    foreach line $lines {
+      set line [string trim $line]
+      if {![regexp {^set_false_path\s+(.*)$} $line -> arguments]} {
+        continue
+      }
+      set partial [regexp {(^|\s)-(setup|hold|rise|fall)\M} $arguments]
+      if {!$partial && [regexp {^-(?:from|to)\s+\[(get_ports\s[^][]*)\]$} $arguments -> query]} {
+        set matched [uplevel #0 $query]
+        if {![llength $matched]} {
+          error "no port matches the false path $query in [file tail $sdc]"
+        }
+        foreach port $matched {
+          lappend ports [get_full_name $port]
+        }
+      } elseif {[regexp {(^|\s)-to\s+\[get_ports\M} $arguments] \
+                  || (!$partial && [string match *get_ports* $arguments])} {
+        error "false path not taken into the views in [file tail $sdc]: $line"
+      }
+    }
+  }
+  return [lsort -unique -dictionary $ports]
+}
+
 # An unbounded slack stands for no timed path
 proc port_slack {value} {
   if {![string is double -strict $value] || abs($value) > 1e6} {

@@ -52,7 +52,8 @@ $(VIEW_LEF): $(VIEW_INPUTS) $(call stamps,$(FLOW_DIR)/views_lef.tcl)
 
 # $(1) mode, $(2) corner
 define timing_view
-$(FINAL_DIR)/$(TOP)_$(1)_$(2).lib: $$(VIEW_INPUTS) $$(call stamps,$(FLOW_DIR)/views_lib.tcl) $$(VIEW_SDC_COPIES)
+$(FINAL_DIR)/$(TOP)_$(1)_$(2).lib: $$(VIEW_INPUTS) $$(call stamps,$(FLOW_DIR)/views_lib.tcl $(FLOW_DIR)/port_timing.tcl) \
+  $$(VIEW_SDC_COPIES)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "views: timing $(1) $(2) -> $$(notdir $$@)"
 	@VIEW_MODE=$(1) VIEW_CORNER=$(2) FLOW_SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc \
@@ -100,13 +101,50 @@ $(FINAL_REPORTS)/views_lef.rpt: $(call stamps,$(VIEW_LEF) $(FLOW_DIR)/views_chec
 	@$(FLOW_PIN) openroad -no_init -exit $(FLOW_DIR)/views_check_lef.tcl > $(FLOW_LOGS)/views_check_lef.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOW_LOGS)/views_check_lef.log; exit 1; }
 
+# One row a view. The table fails unless every view passes with no arc
+# missing and none in the view only.
 $(FINAL_REPORTS)/views_lib.rpt: $(VIEW_REPORTS)
-	@{ printf '%-12s %-8s %8s %8s %8s %8s %8s %8s  %s\n' view result arcs setup hold max min \
-	    missing "view only"; \
-	  for name in $(VIEW_NAMES); do cat $(FINAL_REPORTS)/views_$$name.row; done; } > $@
+	@{ printf '%-12s %-8s %8s %8s %8s %8s %8s %8s %8s  %s\n' view result arcs setup hold max min \
+	    false missing "view only"; \
+	  for name in $(VIEW_NAMES); do cat $(FINAL_REPORTS)/views_$$name.row; done; } > $@.new
+	@awk 'NR > 1 { rows++; if ($$2 != "pass" || $$9 != 0 || $$10 != 0) bad++ } \
+	  END { exit !(rows == $(words $(VIEW_NAMES)) && !bad) }' $@.new \
+	  || { cat $@.new; rm -f $@ $@.new; echo "views: a timing view fails its comparison"; exit 1; }
+	@mv -f $@.new $@
 
-.PHONY: views views-compare
+.PHONY: views views-compare views-trial
 views-compare: $(FINAL_REPORTS)/views_lib.rpt
 
 views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_MODE_SDC) $(FINAL_REPORTS)/views_lef.rpt $(FINAL_REPORTS)/views_lib.rpt
 	@cat $(FINAL_REPORTS)/views_lef.rpt $(FINAL_REPORTS)/views_lib.rpt
+
+# -----------------------------------------------------------------------------
+# Trial of the comparison on bad views
+# -----------------------------------------------------------------------------
+
+# Each case copies one view with a single edit, and the comparison must fail
+# on the copy with the given line in its report. A copy that passes, or a
+# check that ends without a report, fails the trial.
+VIEW_TRIAL_DIR := $(BLOCK)/views_trial
+VIEW_BUILDER   := tests/cases/gen_bad_views.py
+
+# $(1) case, $(2) view, $(3) edit for the builder, $(4) line of the report
+define view_trial
+	@mkdir -p $(VIEW_TRIAL_DIR)/$(1)
+	@python3 $(VIEW_BUILDER) $(3) --view $(FINAL_DIR)/$(TOP)_$(2).lib --out $(VIEW_TRIAL_DIR)/$(1)/$(TOP)_$(2).lib
+	@VIEW_MODE=$(firstword $(subst _, ,$(2))) VIEW_CORNER=$(lastword $(subst _, ,$(2))) \
+	  VIEW_LIB=$(VIEW_TRIAL_DIR)/$(1)/$(TOP)_$(2).lib VIEW_BLOCK_PORTS=$(VIEWS_DIR)/ports_$(2).block.tsv \
+	  VIEW_CHECK_DIR=$(VIEW_TRIAL_DIR)/$(1) \
+	  $(FLOW_PIN) sta -no_init -exit $(FLOW_DIR)/views_check_lib.tcl > $(VIEW_TRIAL_DIR)/$(1)/check.log 2>&1 \
+	  && { echo "views-trial: $(1) passed the comparison"; exit 1; } || true
+	@grep -q '^result  *FAIL' $(VIEW_TRIAL_DIR)/$(1)/views_$(2).rpt \
+	  && grep -qF '$(4)' $(VIEW_TRIAL_DIR)/$(1)/views_$(2).rpt \
+	  || { echo "views-trial: $(1) did not fail with $(4)"; tail -n 30 $(VIEW_TRIAL_DIR)/$(1)/check.log; exit 1; }
+	@printf '%-10s %-10s %s\n' $(1) $(2) "$$(grep -F '$(4)' $(VIEW_TRIAL_DIR)/$(1)/views_$(2).rpt | head -n 1 | sed 's/^ *//')"
+endef
+
+views-trial: $(VIEW_REPORTS)
+	@rm -rf $(VIEW_TRIAL_DIR)
+	$(call view_trial,false-func,func_ss,restore --model $(VIEWS_DIR)/$(TOP)_func_ss.lib --pin 'scan_out[0]' --group 1,in the view only: scan_out[0] core_clk max)
+	$(call view_trial,false-shift,shift_ss,restore --model $(VIEWS_DIR)/$(TOP)_shift_ss.lib --pin mon_alarm --group 1,in the view only: mon_alarm core_clk max)
+	$(call view_trial,removed-func,func_ss,remove --pin 'llr_data[5]' --group 1,missing in the view: llr_data[5] core_clk setup)

@@ -15,8 +15,18 @@ set view_lib   $::env(VIEW_LIB)
 set block_tsv  $::env(VIEW_BLOCK_PORTS)
 set name       ${mode}_$corner
 
+# A trial of the check on another view writes its files elsewhere, so that
+# the reports of the build stay as they are
+if {[info exists ::env(VIEW_CHECK_DIR)]} {
+  set report_dir $::env(VIEW_CHECK_DIR)
+  set work_dir   $::env(VIEW_CHECK_DIR)
+} else {
+  set work_dir   $views_dir
+}
+file mkdir $report_dir $work_dir
+
 # Largest difference between view and block in ps, by kind (the physical
-# datasheet, section 7.3)
+# datasheet, section 7.4)
 set tolerance  {setup 0.1 hold 0.1 max 3.5 min 3.5}
 
 source $flow_dir/port_timing.tcl
@@ -40,7 +50,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-set shell $views_dir/${top}_shell_$name.v
+set shell $work_dir/${top}_shell_$name.v
 set out [open $shell w]
 puts $out "module ${top}_shell ([join $names {, }]);"
 puts $out [join $declarations \n]
@@ -87,7 +97,11 @@ foreach sdc [glob $views_dir/$top.*.sdc] {
 }
 set_propagated_clock [all_clocks]
 
-set view_tsv $views_dir/ports_$name.view.tsv
+# Ports that the mode makes false, found in the shell with the queries of
+# the constraints
+set false_list [false_ports [list $views_dir/$top.$mode.sdc $views_dir/$top.common.sdc]]
+
+set view_tsv $work_dir/ports_$name.view.tsv
 write_port_timing $view_tsv $async
 
 # -----------------------------------------------------------------------------
@@ -149,6 +163,16 @@ dict for {key view_ps} $view {
   }
 }
 
+# Arcs of the false ports on either side
+set false_view  [llength [lmap key [dict keys $view] {
+  if {[lindex $key 0] ni $false_list} continue
+  set key
+}]]
+set false_block [lmap key [dict keys $block] {
+  if {[lindex $key 0] ni $false_list} continue
+  set key
+}]
+
 # Asynchronous inputs: no check in the view, and the block's bound met
 set async_rows {}
 foreach port $async {
@@ -178,8 +202,18 @@ if {!$applied} {
 if {![dict size $block]} {
   lappend failures "no port timing of the block"
 }
+foreach key $false_block {
+  lappend failures "false port timed in the block: [join $key { }]"
+}
 foreach key $missing {
   lappend failures "missing in the view: [join $key { }]"
+}
+foreach key $extra {
+  if {[lindex $key 0] in $false_list} {
+    lappend failures "in the view only: [join $key { }], a false port"
+  } else {
+    lappend failures "in the view only: [join $key { }]"
+  }
 }
 foreach row $beyond {
   lassign $row key block_ps view_ps
@@ -214,6 +248,7 @@ set groups [dict create]
 foreach key $extra {
   dict lappend groups "[port_group [lindex $key 0]] [lrange $key 1 2]" [lindex $key 0]
 }
+puts $out [format "%-28s %d, %d arcs in the view" "false ports" [llength $false_list] $false_view]
 puts $out [format "%-28s %d" "missing in the view" [llength $missing]]
 puts $out [format "%-28s %d" "in the view only" [llength $extra]]
 dict for {group ports} $groups {
@@ -230,10 +265,10 @@ close $out
 puts [exec cat $report_dir/views_$name.rpt]
 
 set out [open $report_dir/views_$name.row w]
-puts $out [format "%-12s %-8s %8d %8.2f %8.2f %8.2f %8.2f %8d %8d" $name \
+puts $out [format "%-12s %-8s %8d %8.2f %8.2f %8.2f %8.2f %8d %8d %8d" $name \
   [expr {[llength $failures] ? "FAIL" : "pass"}] \
   [tcl::mathop::+ {*}[dict values $count]] {*}[lmap kind $kinds {dict get $worst $kind}] \
-  [llength $missing] [llength $extra]]
+  [llength $false_list] [llength $missing] [llength $extra]]
 close $out
 
 if {[llength $failures]} {

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] backend.tcl]
+source $flow_dir/port_timing.tcl
 
 set corner [string toupper $::env(VIEW_CORNER)]
 set mode   $::env(VIEW_MODE)
@@ -109,6 +110,29 @@ foreach port $::env(VIEW_ASYNC_INPUTS) {
   set text [string replace $text $start $end $body]
   puts [format "%-24s %s" "asynchronous input" $port]
 }
+
+# -----------------------------------------------------------------------------
+# False ports of the mode
+# -----------------------------------------------------------------------------
+
+# The model also drops the false paths given with -to, so the outputs that
+# the mode never samples come out with clock-to-output arcs. Every false port
+# of the mode loses its timing groups and keeps its pin group. Inputs made
+# false with -from come out without groups, but their pins must be there.
+set sdc_dir     [file dirname $::env(FLOW_SDC)]
+set false_list  [false_ports [list $::env(FLOW_SDC) $sdc_dir/$top.common.sdc]]
+set false_drops 0
+foreach port $false_list {
+  lassign [pin_span $text $port] start end
+  set body   [string range $text $start $end]
+  set groups [regexp -all {\n[ \t]*timing\(\)[ \t]*\{} $body]
+  if {$groups} {
+    set text [string replace $text $start $end [drop_timing_groups $body]]
+    puts [format "%-24s %-24s %d timing groups" "false path" $port $groups]
+    incr false_drops $groups
+  }
+}
+puts [format "%-24s %d ports, %d timing groups removed" "false paths" [llength $false_list] $false_drops]
 
 set out [open $final_dir/$view.lib w]
 puts -nonewline $out $text

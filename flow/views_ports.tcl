@@ -24,4 +24,24 @@ read_stage_constraints 0
 set_propagated_clock [all_clocks]
 read_spef $final_dir/$top.spef
 
-write_port_timing $block_dir/views/ports_${mode}_[string tolower $corner].block.tsv $::env(VIEW_ASYNC_INPUTS)
+set table $block_dir/views/ports_${mode}_[string tolower $corner].block.tsv
+write_port_timing $table $::env(VIEW_ASYNC_INPUTS)
+
+# A false port timed here would make the view that leaves it out read as one
+# that lacks an arc, so the table is refused
+set sdc_dir    [file dirname $::env(FLOW_SDC)]
+set false_list [false_ports [list $::env(FLOW_SDC) $sdc_dir/$top.common.sdc]]
+set timed      {}
+set in [open $table]
+gets $in
+while {[gets $in line] >= 0} {
+  set port [lindex [split $line \t] 0]
+  if {$port in $false_list} {
+    lappend timed $port
+  }
+}
+close $in
+puts [format "%-24s %d ports, %d arcs in the block" "false paths" [llength $false_list] [llength $timed]]
+if {[llength $timed]} {
+  error "false ports timed in the block: [join [lsort -unique -dictionary $timed] {, }]"
+}
