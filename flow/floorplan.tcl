@@ -61,15 +61,18 @@ foreach lib [$db getLibs] {
 set site_w     [microns [$site getWidth]]
 set row_h      [microns [$site getHeight]]
 
-# Die of the given aspect around a core of the target area, with an even margin
-set core_goal  [expr {($cell_area + $macro_area) / $target_utilization}]
+# Released die with an even margin around the core
 set m          $core_margin
-set a          $die_aspect
-set core_h     [expr {(-($a - 1.0) * 2.0 * $m + sqrt(pow(($a - 1.0) * 2.0 * $m, 2) + 4.0 * $a * $core_goal)) / (2.0 * $a)}]
-set core_h     [snap $core_h $row_h]
-set core_w     [snap [expr {$a * ($core_h + 2.0 * $m) - 2.0 * $m}] $site_w]
-set die_w      [expr {$core_w + 2.0 * $m}]
-set die_h      [expr {$core_h + 2.0 * $m}]
+set die_w      $die_width
+set die_h      $die_height
+set core_w     [expr {$die_w - 2.0 * $m}]
+set core_h     [expr {$die_h - 2.0 * $m}]
+
+set start_util [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+if {abs($start_util - $target_utilization) > $utilization_tolerance} {
+  error [format "floorplan: starting utilization %.2f %% is outside %.1f +- %.1f %% of the released outline" \
+    [expr {100.0 * $start_util}] [expr {100.0 * $target_utilization}] [expr {100.0 * $utilization_tolerance}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_w $die_h] \

@@ -49,6 +49,11 @@ set tap_master  TAPCELL_ASAP7_75t_L
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# The released outline is fixed, because the chip has placed it. Its
+# derivation from the cell area stays in the physical datasheet, and the
+# floorplan stops when the netlist no longer fills it to the target.
+set die_width          246.834
+set die_height         176.31
 set target_utilization 0.62
 set utilization_tolerance 0.005
 set die_aspect         1.4
