@@ -184,7 +184,8 @@ Result                     Meaning
 ``HIST_Y[n]``              clear, and of 255 or more in bin 255. Bins 0 to 3
                            read 0 after a clear.
 ``ALARM[0]``               An interval end found the total error count above
-                           ``ERR_THRESH`` with ``CTRL.ERR_ALARM_EN`` set.
+                           the threshold in force with ``CTRL.ERR_ALARM_EN``
+                           set.
 ``ALARM[1]``               A long run fell in a bin above ``BURST_THRESH`` with
                            ``CTRL.BURST_ALARM_EN`` set.
 =========================  =====================================================
@@ -264,8 +265,9 @@ during an interval                            interval.
 ``ERR_THRESH_HI`` written near an interval    Order free. The whole old or
 end                                           the whole new threshold is
                                               compared, never a mix of
-                                              halves. An end before the
-                                              access phase of the write
+                                              halves, and the outcome
+                                              changes once. An end before
+                                              the access phase of the write
                                               starts uses the old one, and
                                               an end after ``apb_pready``
                                               rises uses the new one.
@@ -290,10 +292,10 @@ ports, a write to ``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT`` near an interval
 end therefore applies to the interval that starts there or to the one after
 it. A testbench checks that each interval used one value throughout.
 
-Inside the core, the commit of ``ERR_THRESH`` is one register write, and an
-interval end in the cycle of the commit is judged against the old threshold
-(specification section 3.10). Software can change the threshold with
-``CTRL.ERR_ALARM_EN`` set.
+Inside the core, the commit of ``ERR_THRESH`` is one register write, and the
+cycles in which it takes effect are given once, in section 3.10 of the
+specification. Software can change the threshold with ``CTRL.ERR_ALARM_EN``
+set, provided that it writes ``ERR_THRESH_LO`` before ``ERR_THRESH_HI``.
 
 5.3 Delay change
 ----------------
@@ -349,6 +351,8 @@ held word of ``ERR_THRESH`` included. A core reset returns them to their
 reset values but keeps the histogram SRAM contents. A core reset between the
 writes of ``ERR_THRESH_LO`` and ``ERR_THRESH_HI`` therefore discards the held
 word, and the write of ``ERR_THRESH_HI`` after it commits 0xFFFFFFFF as the
-low half. Neither side starts a transfer from a state that the other reset
+low half. An APB reset during a write to ``ERR_THRESH_LO`` leaves the held
+word with or without that write, and no read shows which, so software writes
+``ERR_THRESH_LO`` again before it commits. Neither side starts a transfer from a state that the other reset
 cleared, so a transfer that follows a reset never completes with data from
 before it.

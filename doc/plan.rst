@@ -288,8 +288,8 @@ The 48-bit ``ERR_THRESH`` is changed as one value in two writes, described
 below.
 
 - Error alarm: set at an interval end when the completed interval's total
-  error count exceeds the 48-bit ``ERR_THRESH`` and ``CTRL.ERR_ALARM_EN``
-  is 1.
+  error count exceeds the 48-bit threshold in force (section 3.10) and
+  ``CTRL.ERR_ALARM_EN`` is 1.
 - Burst alarm: set when a long run's bin exceeds ``BURST_THRESH`` and
   ``CTRL.BURST_ALARM_EN`` is 1.
 
@@ -333,13 +333,30 @@ Interval end in the cycle of the commit     Judged against the whole old
                                             threshold. An end in any later
                                             cycle is judged against the whole
                                             new one.
+APB reset during a write to                 The held word may or may not have
+``ERR_THRESH_LO``                           taken the write, and a read cannot
+                                            tell. Software writes
+                                            ``ERR_THRESH_LO`` again before the
+                                            next write to ``ERR_THRESH_HI``.
 ==========================================  ==================================
 
-The commit takes place in the core cycle in which the write to
-``ERR_THRESH_HI`` reaches the register file, like every other register
-write, so an interval end is never judged against a threshold made of one
-old and one new half. The held word's reset value is 0xFFFFFFFF. Revision
-1.0 wrote each half directly and relied on software clearing
+A write is accepted when it reaches the register file, so a write that
+ends with ``apb_pslverr`` changes neither the held word nor the threshold.
+The write to ``ERR_THRESH_HI`` reaches the register file in a core cycle C,
+the commit cycle, and the new threshold is in force from cycle C + 1. An
+interval that ends in cycle C or earlier is judged against the old
+threshold, and one that ends in C + 1 or later against the new one, so the
+outcome changes once and an interval end is never judged against a
+threshold made of one old and one new half. The held word's reset value is
+0xFFFFFFFF.
+
+Software writes ``ERR_THRESH_LO`` first and ``ERR_THRESH_HI`` second. A
+write to ``ERR_THRESH_LO`` takes effect only at the next write to
+``ERR_THRESH_HI``, so a write of the low half alone changes nothing in
+force, and a write to ``ERR_THRESH_HI`` with ``apb_pstrb`` at 0 commits a
+new low half alone. Written in the other order, the new high half goes in
+force with the old low half until the next write to ``ERR_THRESH_HI``.
+Revision 1.0 wrote each half directly and relied on software clearing
 ``CTRL.ERR_ALARM_EN`` during the change.
 
 4. Registers
@@ -352,7 +369,12 @@ unlisted or unaligned address ends with ``apb_pslverr``. Writes to
 read-only registers, ``HIST`` included, are ignored, and reads of
 ``SNAP_RELEASE`` and ``HIST_CLEAR`` return 0; both end with OKAY.
 ``SNAP_RELEASE``, ``OVERRUN`` and ``HIST_CLEAR`` act on any write whatever
-its strobes. ``apb_pprot`` is ignored.
+its strobes, and so does the commit of a write to ``ERR_THRESH_HI``.
+``ERR_THRESH_LO`` is written and read differently (type W/R below): a write
+goes to the held word, and a read returns bits [31:0] of the threshold in
+force, which a write to ``ERR_THRESH_HI`` changes. ``ID`` holds 0x4D494D
+("MIM") in bits [31:8], the major revision in bits [7:4] and the minor
+revision in bits [3:0]. ``apb_pprot`` is ignored.
 
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
@@ -372,8 +394,8 @@ Address     Name               Type  Reset        Fields
 0x01C       OVERRUN            RW    0            [31:0] skipped ends; a write
                                                   clears
 0x020       ALARM              W1C   0            [0] error, [1] burst
-0x024       ERR_THRESH_LO      RW    0xFFFFFFFF   Held word; reads
-                                                  threshold [31:0]
+0x024       ERR_THRESH_LO      W/R   0xFFFFFFFF   Write: held word.
+                                                  Read: threshold [31:0]
 0x028       ERR_THRESH_HI      RW    0xFFFF       [15:0] threshold [47:32];
                                                   a write commits
 0x02C       BURST_THRESH       RW    0xFF         [7:0] bin threshold
