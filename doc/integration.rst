@@ -54,6 +54,15 @@ In the timing views the reset inputs ``core_rst_n`` and ``presetn`` are
 asynchronous inputs with no setup or hold check, since each drives only the
 first stage of its own two-stage synchronizer.
 
+The timing views also carry no arcs for the ports that a mode makes false.
+The functional views have none for ``scan_in`` and ``scan_out``, and the
+shift views none for ``llr_*``, ``cb_*``, ``mon_*`` and the APB ports, so
+the chip's timer needs no false paths of its own for them. Each of these
+pins keeps its direction, capacitance and slew limit, and an output also
+its maximum capacitance (run views-03, on the layout of route-06). The
+clock-to-output arcs carry no derate, so the chip's timer derates the
+macro's cell delays by the block's 5% (the physical datasheet, section 7.2).
+
 2. Outline and placement
 ========================
 
@@ -404,3 +413,9 @@ Insertion delay at the SRAM clock pins      Typical pin capacitance at every
   simulated on route-04 only (section 9).
 - The halo of section 2.3 and the orientation grid of section 2.2 are
   derived, not tried in a chip layout.
+- The timing views carry no arcs for the ports that a mode makes false
+  (section 1), so the chip's timer reports no path to or from ``scan_in``
+  and ``scan_out`` in the functional mode, nor through the functional ports
+  in shift. Their clock-to-output arcs carry no derate (section 1), and
+  their read-back compares one point of each table, at no input slew and
+  5 fF (the physical datasheet, section 7.4).

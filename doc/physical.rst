@@ -640,21 +640,34 @@ would add the input driver into every arc from the clock port. The area of
 the cell is the die area, since the chip places the macro by its outline.
 
 The functional views hold the arcs of the functional ports at 709 ps
-(``core_clk``) and 4 ns (``pclk``). ``scan_in`` has no arcs there and
-``scan_en`` is held at 0. The shift views hold ``scan_in`` setup and hold
-and ``scan_out`` clock-to-output against the chain's clock at 200 MHz, and
-``scan_en`` setup and hold against both clocks. The shift copy leaves
-``scan_en`` free, because a port held by case analysis gets no arcs. Every
-other pin of a shift view is the same with ``scan_en`` held at 1 or left
-free. Functional inputs have no arcs in the shift views.
+(``core_clk``) and 4 ns (``pclk``), and ``scan_en`` is held at 0. The shift
+views hold ``scan_in`` setup and hold and ``scan_out`` clock-to-output
+against the chain's clock at 200 MHz, and ``scan_en`` setup and hold
+against both clocks. The shift copy leaves ``scan_en`` free, because a port
+held by case analysis gets no arcs. Every other pin of a shift view is the
+same with ``scan_en`` held at 1 or left free.
+
+The views carry no arcs for the ports that a mode makes false, which are
+given in the following table. Each such pin keeps its direction,
+capacitance and slew limit, and an output also its maximum capacitance.
+
+=====  ====================================================  =====
+Mode   Ports without arcs                                    Pins
+=====  ====================================================  =====
+func   ``scan_in``, ``scan_out``                             34
+shift  ``llr_*``, ``cb_*``, APB inputs, ``mon_*``,           1,245
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+=====  ====================================================  =====
 
 The model keeps the exceptions given with ``-from`` and drops those given
 with ``-through`` or ``-to``. The crossing bounds do not reach a port, so
-two kinds of arc remain tighter than the block. ``scan_out`` has
-clock-to-output arcs in the functional views, and ``mon_*``, ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` have them in the shift views, where the
-block's constraints make these outputs false paths. The chip must carry the
-same false paths.
+dropping them changes no arc. The false paths to outputs do, and the model
+gives those outputs clock-to-output arcs. Each view session therefore finds
+the false ports of its mode with the ``get_ports`` queries of the mode's
+``set_false_path`` lines and removes every timing group of those pins. A
+query that matches no port, a false port without a pin in the model, or a
+false path of another form that ends at a port stops the view. The chip
+needs no false paths of its own for these ports.
 
 The setup and hold checks include the block's 5% OCV and no clock
 uncertainty. The clock-to-output arcs carry no derate, so the chip's timer
@@ -718,29 +731,33 @@ between 1.44 and 11.52 fF), so the tolerance holds with 0.01 ps to spare.
 A new layout changes the tables, and the bound must then be derived again,
 which the comparison does not do.
 
-The comparison fails on a pin count that differs from the netlist, a port
-or arc that the block times and the view lacks, a difference beyond its
+The block side applies the mode's false paths, so it times no false port,
+and a block table that times one is refused. An arc that the view still
+has for a false port is then an arc in the view only. The comparison fails
+on a pin count that differs from the netlist, an arc that the block times
+and the view lacks, an arc that only the view has, a difference beyond its
 tolerance, a setup or hold check on a reset input in the view, a reset
-wire that misses its bound, and a missing or unparsed table. Arcs that
-only the view has are counted by port and listed. Each view has its report
-(``views_func_ss.rpt`` and so on), and ``views_lib.rpt`` gives one row a
-view.
+wire that misses its bound, and a missing or unparsed table. Each view has
+its report (``views_func_ss.rpt`` and so on), and ``views_lib.rpt`` gives
+one row a view and fails unless every view passes. ``make views-trial``
+runs the comparison on copies of two views with one false arc put back or
+one real arc removed, and passes only when each copy fails.
 
-The result on the layout of run route-06 (commit c3b2d8f, run views-02) is
-given in the following table, as the worst difference of view and block
-per kind of arc, in ps. Arcs counts the setup, hold and both
-clock-to-output arcs together.
+The result on the layout of run route-06 (run views-03, flow of commit
+b85fb88) is given in the following table, as the worst difference of view
+and block per kind of arc, in ps. Arcs counts the setup, hold and both
+clock-to-output arcs together, and False the ports without arcs.
 
-========  ====  =====  =====  =====  =====  =======  =========  ======
-View      Arcs  Setup  Hold   Max    Min    Missing  View only  Result
-========  ====  =====  =====  =====  =====  =======  =========  ======
-func SS   2484  +0.01  0.00   +0.75  -0.31  0        34         pass
-func TT   2484  +0.01  0.00   +0.67  -0.19  0        34         pass
-func FF   2484  +0.01  -0.01  +0.56  -0.14  0        34         pass
-shift SS  72    +0.01  0.00   +0.78  -0.37  0        72         pass
-shift TT  72    +0.01  0.00   +0.72  -0.29  0        72         pass
-shift FF  72    +0.01  0.00   +0.58  -0.25  0        72         pass
-========  ====  =====  =====  =====  =====  =======  =========  ======
+========  ====  =====  =====  =====  =====  =====  =======  =========  ======
+View      Arcs  Setup  Hold   Max    Min    False  Missing  View only  Result
+========  ====  =====  =====  =====  =====  =====  =======  =========  ======
+func SS   2484  +0.01  0.00   +0.75  -0.31  34     0        0          pass
+func TT   2484  +0.01  0.00   +0.67  -0.19  34     0        0          pass
+func FF   2484  +0.01  -0.01  +0.56  -0.14  34     0        0          pass
+shift SS  72    +0.01  0.00   +0.78  -0.37  1245   0        0          pass
+shift TT  72    +0.01  0.00   +0.72  -0.29  1245   0        0          pass
+shift FF  72    +0.01  0.00   +0.58  -0.25  1245   0        0          pass
+========  ====  =====  =====  =====  =====  =====  =======  =========  ======
 
 The reset wires meet their 709 ps bound with at least 626.9 ps of slack
 (``core_rst_n`` at SS).

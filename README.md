@@ -83,11 +83,11 @@ sign-off figure of signoff-05.
 - The register insertion of `core_clk` spreads over 41.4 ps at SS on
   route-06, against 22.9 ps on route-04, and the SLVT share is 2.6 points
   under its limit (`runs/clock-tree-02.rst`, `runs/route-06.rst`).
-- The Liberty views leave out the exceptions given with `-to`, so they
-  time `scan_out` in the functional mode and the functional outputs in the
-  shift mode, which the block makes false paths. Their clock-to-output arcs
-  carry no derate, so the chip must derate the macro's cells by 5%, and
-  their read-back comparison checks one point of each table (the physical
+- The Liberty views carry no arcs for the ports that a mode makes false
+  (`scan_in` and `scan_out` in the functional mode, the functional ports in
+  the shift mode, run views-03). Their clock-to-output arcs carry no
+  derate, so the chip must derate the macro's cells by 5%, and their
+  read-back comparison checks one point of each table (the physical
   datasheet, section 7).
 - The sign-off's `rtl` check rests 52 of 46,101 compare points on random
   cycles rather than a proof, and its DRC deck ran on 90 of the die's 450
