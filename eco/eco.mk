@@ -11,6 +11,10 @@ ECO_COPIED    := $(sort $(RTL_FILES) $(wildcard tb/* sim/models/*)) design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_DESIGN    := $(ECO_BLOCK)/design.json
 
+# The ECO is built from the 1.0 block only. The inner make of the ECO's own
+# folder (ECO_MAKE) sees none of these rules.
+ifeq ($(BLOCK),$(BUILD)/$(TOP))
+
 # -----------------------------------------------------------------------------
 # Patched sources
 # -----------------------------------------------------------------------------
@@ -33,3 +37,63 @@ $(ECO_DESIGN): $(ECO_BLOCK)/src.sha256 scripts/eco_design.py
 
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
+
+# -----------------------------------------------------------------------------
+# Make of the ECO's own block
+# -----------------------------------------------------------------------------
+
+# The targets of the layout, views and checks run again on the ECO's folder,
+# with the patched RTL. Its final database is made here and never by the
+# layout stages, so the inner make takes it as it lies.
+ECO_FINAL_DB := $(ECO_BLOCK)/layout/11_finish.odb
+ECO_MAKE      = $(MAKE) --no-print-directory BLOCK=$(ECO_BLOCK) RTL_FILES='$(ECO_RTL_FILES)' -o $(ECO_FINAL_DB)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) synth
+
+# -----------------------------------------------------------------------------
+# ECO stages on the routed 1.0 database
+# -----------------------------------------------------------------------------
+
+ECO_COMMON = $(call stamps,eco/common.tcl $(FLOW_COMMON) $(BACKEND_TCL))
+
+# $(1) script, $(2) stage database
+define eco_stage
+	@mkdir -p $(ECO_BLOCK)/layout $(ECO_BLOCK)/logs
+	@echo "eco: $(1) -> $(2)"
+	@BLOCK=$(ECO_BLOCK) ECO_START=$(FINAL_DB) ECO_START_CHAINS=$(SCAN_SHIFT_CHAINS) \
+	  $(FLOW_PIN) $(PNR) eco/$(1).tcl > $(ECO_BLOCK)/logs/$(2).log 2>&1 \
+	  || { rm -f $(ECO_BLOCK)/layout/$(2).odb; tail -n 30 $(ECO_BLOCK)/logs/$(2).log; exit 1; }
+endef
+
+# The ECO keeps the 1.0 floorplan, whose DEF the cell check reads
+$(ECO_BLOCK)/layout/12_eco_edit.odb: $(ECO_COMMON) $(call stamps,eco/edit.tcl $(FINAL_DB) $(SCAN_SHIFT_CHAINS) \
+  $(FLOW_SDC_FILES))
+	$(call eco_stage,edit,12_eco_edit)
+	cp $(LAYOUT)/1_floorplan.def $(ECO_BLOCK)/layout/1_floorplan.def
+
+$(ECO_BLOCK)/layout/13_eco_repair.odb: $(ECO_COMMON) $(call stamps,eco/repair.tcl $(ECO_BLOCK)/layout/12_eco_edit.odb)
+	$(call eco_stage,repair,13_eco_repair)
+
+$(ECO_BLOCK)/layout/14_eco_scan_hold.odb: $(ECO_COMMON) \
+  $(call stamps,eco/scan_hold.tcl $(ECO_BLOCK)/layout/13_eco_repair.odb $(SHIFT_SDC))
+	$(call eco_stage,scan_hold,14_eco_scan_hold)
+
+$(ECO_FINAL_DB): $(ECO_COMMON) $(call stamps,eco/finish.tcl $(ECO_BLOCK)/layout/14_eco_scan_hold.odb $(FLOW_DIR)/gds.py)
+	$(call eco_stage,finish,11_finish)
+
+.PHONY: eco-layout eco-timing eco-route-gate eco-equiv
+eco-layout: $(ECO_FINAL_DB)
+
+eco-timing: eco-layout
+	$(ECO_MAKE) final-timing loops
+
+eco-route-gate: eco-timing
+	$(ECO_MAKE) route-gate
+
+# The ECO's netlist against the patched RTL, synthesized as the reference
+eco-equiv: eco-layout eco-synth
+	$(ECO_MAKE) equiv-final
+
+endif
