@@ -120,6 +120,52 @@ class Settings:
         )
 
 
+# Revision 1.1 changes ERR_THRESH as one value: a write of the low half goes
+# to a held word, and a write of the high half commits both. Revision 1.0
+# wrote each half in place. A core reset returns both to all ones.
+ID_VALUES = {"1.0": 0x4D494D10, "1.1": 0x4D494D11}
+
+
+def strobe_merge(old, data, strobes, width):
+    mask = 0
+    for byte in range(4):
+        if strobes >> byte & 1:
+            mask |= 0xFF << (8 * byte)
+    mask &= (1 << width) - 1
+    return (old & ~mask) | (data & mask)
+
+
+class ThresholdRegisters:
+
+    def __init__(self, revision="1.1"):
+        if revision not in ID_VALUES:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.core_reset()
+
+    def core_reset(self):
+        self.in_force = ACC_MASK
+        self.held = 0xFFFFFFFF
+
+    def write_low(self, data, strobes=0xF):
+        if self.revision == "1.0":
+            low = strobe_merge(self.in_force & 0xFFFFFFFF, data, strobes, 32)
+            self.in_force = (self.in_force & ~0xFFFFFFFF) | low
+        else:
+            self.held = strobe_merge(self.held, data, strobes, 32)
+
+    def write_high(self, data, strobes=0xF):
+        high = strobe_merge(self.in_force >> 32, data, strobes, 16)
+        low = self.in_force & 0xFFFFFFFF if self.revision == "1.0" else self.held
+        self.in_force = (high << 32) | low
+
+    def read_low(self):
+        return self.in_force & 0xFFFFFFFF
+
+    def read_high(self):
+        return self.in_force >> 32
+
+
 # Every cycle below is an accumulator cycle. A write listed at cycle c is
 # seen by the core from cycle c on. DELAY is fixed for the whole run.
 @dataclass
