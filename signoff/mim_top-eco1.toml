@@ -83,3 +83,45 @@ reason = "request fields are loaded in the APB setup phase and held while the re
 scheme = "qualified"
 from   = ["u_apb_bridge.xfer_rdata", "u_apb_bridge.xfer_err"]
 reason = "response fields are loaded before the acknowledge rises and held until the request falls; the APB side reads them only after the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Frozen 1.0 layout
+# -----------------------------------------------------------------------------
+
+# The ECO starts from the rebuilt 1.0 final layout. Ports, pins, outline and
+# every placed cell stay, the clock tree keeps its cells and places and
+# gains only the new registers as sinks, and the grid above M7 is untouched.
+[frozen]
+start  = "build/mim_top/final/mim_top.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_regs.thresh_held*"]
+reason = "the 32 held-word registers of revision 1.1 are new sinks of the core clock tree"
+
+# -----------------------------------------------------------------------------
+# ECO figures
+# -----------------------------------------------------------------------------
+
+# The change needs 77 cells (32 registers, 32 commit gates, 13 decode gates),
+# and repair may add a quarter as many buffers. Rerouted nets are bounded at
+# twice the nets that reach a new cell, 181 in the first ECO run, so that
+# the router may rip up as many neighbours as it reroutes own nets.
+[[goal]]
+figure = "cells_added"
+max    = 96
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 362
