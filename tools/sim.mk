@@ -55,7 +55,8 @@ scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CELLS) $(SCAN_SHIFT_TABLE)
 # Four-state reset on the RTL
 # -----------------------------------------------------------------------------
 
-RESET_X_DIR := $(BLOCK)/reset_x
+RESET_X_DIR  := $(BLOCK)/reset_x
+RESET_X_ARGS ?=
 
 .PHONY: reset-x
 reset-x:
@@ -63,8 +64,30 @@ reset-x:
 	printf '%s\n' '--timescale 1ns/1ps' $(RTL_FILES) $(SRAM_MODELS) $(ICG_MODEL) \
 	  scripts/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	@start=$$(date +%s.%N); \
-	$(SIM) -f $(RESET_X_DIR)/files.f --top reset_x_tb --seed $(SIM_SEED) \
+	$(SIM) -f $(RESET_X_DIR)/files.f --top reset_x_tb --seed $(SIM_SEED) $(RESET_X_ARGS) \
 	  > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; \
 	grep -E '^(unknown|read|reset|presetn|core_rst_n|mon_alarm|PASS|FAIL)' $(RESET_X_DIR)/sim.log; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "reset-x: %.1f s\n", end - start }'; \
 	test $$status -eq 0 && grep -qx 'PASS' $(RESET_X_DIR)/sim.log
+
+# -----------------------------------------------------------------------------
+# Four-state reset on the final netlist
+# -----------------------------------------------------------------------------
+
+# The same testbench on the netlist and cell models of the finished
+# database's shift run, which scan-shift-final writes
+RESET_X_NETLIST_DIR := $(BLOCK)/reset_x_netlist
+RESET_X_NETLIST_SRC ?= $(BLOCK)/scan_shift_final
+
+.PHONY: reset-x-netlist
+reset-x-netlist:
+	@mkdir -p $(RESET_X_NETLIST_DIR)
+	test -f $(RESET_X_NETLIST_SRC)/$(TOP).v && test -f $(RESET_X_NETLIST_SRC)/cells.v
+	printf '%s\n' -nospecify '--timescale 1ns/1ps' $(RESET_X_NETLIST_SRC)/cells.v $(ICG_MODEL) $(SRAM_MODELS) \
+	  $(RESET_X_NETLIST_SRC)/$(TOP).v scripts/reset_x/reset_x_tb.sv > $(RESET_X_NETLIST_DIR)/files.f
+	@start=$$(date +%s.%N); \
+	$(SIM) -f $(RESET_X_NETLIST_DIR)/files.f --top reset_x_tb --seed $(SIM_SEED) $(RESET_X_ARGS) +netlist \
+	  > $(RESET_X_NETLIST_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(unknown|read|reset|presetn|core_rst_n|mon_alarm|PASS|FAIL)' $(RESET_X_NETLIST_DIR)/sim.log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "reset-x-netlist: %.1f s\n", end - start }'; \
+	test $$status -eq 0 && grep -qx 'PASS' $(RESET_X_NETLIST_DIR)/sim.log
