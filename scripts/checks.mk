@@ -10,7 +10,7 @@ FINAL_DEF     := $(BLOCK)/final/$(TOP).def
 FINAL_NETLIST := $(BLOCK)/final/$(TOP).v
 FINAL_SPEF    := $(BLOCK)/final/$(TOP).spef
 SHIFT_FINAL   := $(BLOCK)/scan_shift_final
-OWN_CHECKS    := check-clocks check-clock-slew check-cells check-final scan-shift-final reset-x
+OWN_CHECKS    := check-clocks check-clock-slew check-cells check-final scan-shift-final reset-x reset-x-netlist
 
 # The final views are taken as they lie, like the placed database of the
 # shift simulation, so that no check reruns a layout stage

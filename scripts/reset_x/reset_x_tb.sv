@@ -27,6 +27,19 @@ module reset_x_tb;
   endfunction
 
   localparam int IDLE_CORE_CYCLES = 300;
+
+  // ID of the revision under test, and whether scan_out is judged. On a
+  // netlist scan_out is the last register of each chain, which holds data
+  // that no reset clears, so it is judged only on the RTL.
+  logic [31:0] id_value = 32'h4D49_4D10;
+  bit          judge_scan_out = 1'b1;
+
+  initial begin
+    void'($value$plusargs("id_value=%h", id_value));
+    if ($test$plusargs("netlist")) begin
+      judge_scan_out = 1'b0;
+    end
+  end
   localparam int APB_TIMEOUT      = 64;
 
   // --------------------------------------------------------------------------
@@ -163,7 +176,7 @@ module reset_x_tb;
       samples++;
       if ($isunknown(mon_alarm))         report_unknown("mon_alarm", mon_alarm, "core_clk");
       if ($isunknown(mon_interval_done)) report_unknown("mon_interval_done", mon_interval_done, "core_clk");
-      if ($isunknown(scan_out))          report_unknown("scan_out", scan_out, "core_clk");
+      if (judge_scan_out && $isunknown(scan_out)) report_unknown("scan_out", scan_out, "core_clk");
     end
   end
 
@@ -175,7 +188,7 @@ module reset_x_tb;
       if (apb_pready !== 1'b0 && $isunknown(apb_prdata)) begin
         report_unknown("apb_prdata", apb_prdata, "pclk");
       end
-      if ($isunknown(scan_out))    report_unknown("scan_out", scan_out, "pclk");
+      if (judge_scan_out && $isunknown(scan_out)) report_unknown("scan_out", scan_out, "pclk");
     end
   end
 
@@ -246,7 +259,7 @@ module reset_x_tb;
     repeat (8) @(posedge pclk);
 
     // Reset values of the register table
-    apb_read(12'h000, 32'h4D49_4D10, 1'b0);
+    apb_read(12'h000, id_value, 1'b0);
     apb_read(12'h004, 32'h0000_0000, 1'b0);
     apb_read(12'h008, 32'h0000_0080, 1'b0);
     apb_read(12'h00C, 32'h0010_0000, 1'b0);
