@@ -52,18 +52,24 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
-# the sign-off command, then the project's own checks. The own checks run
-# even when the command fails, and either failing fails the target.
+# the sign-off command, then the project's own checks, for release 1.0 and
+# then for the revision 1.1 ECO on its database. Every part runs even when
+# an earlier one fails, and any failure fails the target.
 signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # The test command of the README: the function checks, then the layout at
 # full size through detailed routing with its gate and equivalence proof,
-# the early sign-off of the placed design and the floorplan and scan checks
-ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan
+# the early sign-off of the placed design and the floorplan and scan checks,
+# and the same for the revision 1.1 ECO: its patched design's function
+# checks, the ECO through detailed routing, its gate, its proof and its
+# shift simulation
+ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan \
+  eco-signoff-function eco-route-gate eco-equiv eco-scan-shift
 
 # -----------------------------------------------------------------------------
 # Bump feed points of the sign-off drop

@@ -46,7 +46,9 @@ eco-src: $(ECO_DESIGN)
 # with the patched RTL. Its final database is made here and never by the
 # layout stages, so the inner make takes it as it lies.
 ECO_FINAL_DB := $(ECO_BLOCK)/layout/11_finish.odb
-ECO_MAKE      = $(MAKE) --no-print-directory BLOCK=$(ECO_BLOCK) RTL_FILES='$(ECO_RTL_FILES)' -o $(ECO_FINAL_DB)
+ECO_ID       := 4D494D11
+ECO_MAKE      = $(MAKE) --no-print-directory BLOCK=$(ECO_BLOCK) RTL_FILES='$(ECO_RTL_FILES)' \
+  RESET_X_ARGS=+id_value=$(ECO_ID) -o $(ECO_FINAL_DB)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DESIGN)
@@ -96,4 +98,41 @@ eco-route-gate: eco-timing
 eco-equiv: eco-layout eco-synth
 	$(ECO_MAKE) equiv-final
 
+# Shift simulation through every chain at its new length, then the
+# four-state reset on the ECO's netlist and on its RTL
+.PHONY: eco-scan-shift eco-reset-x eco-own-checks
+eco-scan-shift: eco-layout
+	$(ECO_MAKE) scan-shift-final
+
+eco-reset-x: eco-scan-shift
+	$(ECO_MAKE) reset-x-netlist
+
+eco-own-checks: eco-layout eco-synth
+	$(ECO_MAKE) own-checks
+# -----------------------------------------------------------------------------
+# Views, bump feed points and sign-off of the ECO
+# -----------------------------------------------------------------------------
+
+ECO_CONFIG := signoff/$(ECO_NAME).toml
+
+.PHONY: eco-views eco-bump-sources-check eco-signoff-function eco-signoff eco-handoff
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+# The ECO leaves the grid as it was, so the committed feed points hold
+eco-bump-sources-check: eco-layout
+	$(ECO_MAKE) bump-sources-check
+
+eco-signoff-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO_NAME)-function
+
+eco-signoff: eco-views eco-route-gate eco-equiv eco-bump-sources-check
+	status=0; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/$(ECO_NAME) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# The revision 1.1 hand-off set, from the ECO's database
+eco-handoff: eco-views
+	$(ECO_MAKE) handoff
 endif

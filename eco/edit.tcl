@@ -136,46 +136,46 @@ puts "eco: core reset taken from [$reset getName]"
 # enable also carries the valid transfer and the inactive reset.
 foreach {name a b c} {0 11 10 9  1 8 7 6  2 4 1 0} {
   set zeros($name) [add_net eco1_address_zeros_$name]
-  wire_cell [add_cell eco1_address_zeros_$name NOR3x1_ASAP7_75t_L $near_threshold] \
+  wire_cell [add_cell eco1_address_zeros_${name}_gate NOR3x1_ASAP7_75t_L $near_threshold] \
     [list A $address($a) B $address($b) C $address($c) Y $zeros($name)]
 }
 
 set valid_live [add_net eco1_valid_live]
-wire_cell [add_cell eco1_valid_live NOR2x1_ASAP7_75t_L $near_threshold] \
+wire_cell [add_cell eco1_valid_live_gate NOR2x1_ASAP7_75t_L $near_threshold] \
   [list A $valid_n B $reset Y $valid_live]
 
 set register_access [add_net eco1_register_access]
-wire_cell [add_cell eco1_register_access AND4x1_ASAP7_75t_L $near_threshold] \
+wire_cell [add_cell eco1_register_access_gate AND4x1_ASAP7_75t_L $near_threshold] \
   [list A $zeros(0) B $zeros(1) C $zeros(2) D $valid_live Y $register_access]
 
 # ERR_THRESH_HI at 0x028: bits 5 and 3 set, bit 2 clear
 set address_2_n [add_net eco1_address_2_n]
-wire_cell [add_cell eco1_address_2_n INVx1_ASAP7_75t_L $near_threshold] \
+wire_cell [add_cell eco1_address_2_n_gate INVx1_ASAP7_75t_L $near_threshold] \
   [list A $address(2) Y $address_2_n]
 
 set commit [add_net eco1_commit]
-wire_cell [add_cell eco1_commit AND5x1_ASAP7_75t_L $near_threshold] \
+wire_cell [add_cell eco1_commit_gate AND5x1_ASAP7_75t_L $near_threshold] \
   [list A $register_access B $write C $address(5) D $address(3) E $address_2_n Y $commit]
 
 set keep [add_net eco1_keep]
-wire_cell [add_cell eco1_keep NOR2x1_ASAP7_75t_L $near_threshold] \
+wire_cell [add_cell eco1_keep_gate NOR2x1_ASAP7_75t_L $near_threshold] \
   [list A $commit B $reset Y $keep]
 
 # ID at 0x000 on a read, unless the readout's answer takes the cycle
 set write_n [add_net eco1_write_n]
-wire_cell [add_cell eco1_write_n INVx1_ASAP7_75t_L $near_read] \
+wire_cell [add_cell eco1_write_n_gate INVx1_ASAP7_75t_L $near_read] \
   [list A $write Y $write_n]
 
 set id_zeros [add_net eco1_id_zeros]
-wire_cell [add_cell eco1_id_zeros NOR3x1_ASAP7_75t_L $near_read] \
+wire_cell [add_cell eco1_id_zeros_gate NOR3x1_ASAP7_75t_L $near_read] \
   [list A $address(5) B $address(3) C $address(2) Y $id_zeros]
 
 set readout_idle [add_net eco1_readout_idle]
-wire_cell [add_cell eco1_readout_idle OR2x2_ASAP7_75t_L $near_read] \
+wire_cell [add_cell eco1_readout_idle_gate OR2x2_ASAP7_75t_L $near_read] \
   [list A $pending_n B $done_n Y $readout_idle]
 
 set id_read [add_net eco1_id_read]
-wire_cell [add_cell eco1_id_read AND4x1_ASAP7_75t_L $near_read] \
+wire_cell [add_cell eco1_id_read_gate AND4x1_ASAP7_75t_L $near_read] \
   [list A $register_access B $write_n C $id_zeros D $readout_idle Y $id_read]
 
 # -----------------------------------------------------------------------------
@@ -188,7 +188,7 @@ set data_pin [$read_data_0 findITerm D]
 set data_old [$data_pin getNet]
 set data_new [add_net eco1_read_data_0]
 move_pin $data_pin $data_new
-wire_cell [add_cell eco1_read_data_0 OR2x2_ASAP7_75t_L $near_read] \
+wire_cell [add_cell eco1_read_data_0_gate OR2x2_ASAP7_75t_L $near_read] \
   [list A $data_old B $id_read Y $data_new]
 
 # -----------------------------------------------------------------------------
@@ -302,7 +302,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   # otherwise. Both selects are low in reset, so the AOI gives 1, the reset
   # value, from the complements on QN.
   set next [add_net eco1_thresh_next_$bit]
-  wire_cell [add_cell eco1_thresh_next_$bit AOI22x1_ASAP7_75t_L $near] \
+  wire_cell [add_cell eco1_thresh_next_${bit}_gate AOI22x1_ASAP7_75t_L $near] \
     [list A1 $commit A2 $held_out B1 $keep B2 [pin_net $threshold QN] Y $next]
   wire_cell $threshold [list D $next]
 

@@ -82,7 +82,7 @@ foreach line [split [read $in] \n] {
   }
   set source [scan_source $inst]
   if {$source ne "" && [dict exists $new [$source getName]]} {
-    lappend chain_lines [$source getName]
+    lappend chain_lines [string map {\\ ""} [$source getName]]
     dict unset new [$source getName]
     incr joined
   }
