@@ -69,11 +69,13 @@ define eco_stage
 	  || { rm -f $(ECO_BLOCK)/layout/$(2).odb; tail -n 30 $(ECO_BLOCK)/logs/$(2).log; exit 1; }
 endef
 
-# The ECO keeps the 1.0 floorplan, whose DEF the cell check reads
+# The ECO keeps the 1.0 floorplan and M7 reservation, whose DEF and report
+# the cell check and the abstract's check read
 $(ECO_BLOCK)/layout/12_eco_edit.odb: $(ECO_COMMON) $(call stamps,eco/edit.tcl $(FINAL_DB) $(SCAN_SHIFT_CHAINS) \
   $(FLOW_SDC_FILES))
 	$(call eco_stage,edit,12_eco_edit)
 	cp $(LAYOUT)/1_floorplan.def $(ECO_BLOCK)/layout/1_floorplan.def
+	cp $(FINAL_REPORTS)/reserve.rpt $(ECO_BLOCK)/reports/reserve.rpt
 
 $(ECO_BLOCK)/layout/13_eco_repair.odb: $(ECO_COMMON) $(call stamps,eco/repair.tcl $(ECO_BLOCK)/layout/12_eco_edit.odb)
 	$(call eco_stage,repair,13_eco_repair)
