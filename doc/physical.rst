@@ -12,9 +12,11 @@ the line buffer and eight fakeregfile_128x64 in the histogram copies. Data
 flows from the LLR pins on the south edge through the line buffer and the
 bit-metric units in four lane groups to the sums, accumulators and histograms
 in an upper band, with the corrected bits entering at the north edge. The
-floorplan follows that flow. The layout scripts (``flow/``) derive every size
-below from the synthesized netlist, so the figures quoted here are those of
-the current netlist (78,989 cells, 14,259 flip-flops) and move with it.
+floorplan follows that flow. The layout scripts (``flow/``) derive the sizes
+below from the synthesized netlist of release 1.0 (78,989 cells, 14,259
+flip-flops). Revision 1.1 is an ECO on the routed 1.0 layout (section 8),
+which keeps every figure of sections 1 to 7 unless that section says
+otherwise.
 
 1. Outline
 ==========
@@ -42,6 +44,15 @@ With a margin ``m`` and a die aspect ``a``, the core height ``h`` solves
 rounded to the 0.27 um row and the width to the 0.054 um site, with the width
 taken from the aspect of the die. The check holds the aspect to 0.5% and the
 starting utilization to 0.5 points.
+
+The chip has placed the released outline, so the floorplan settings hold it
+as fixed figures, a die of 246.834 by 176.31 um (the 246.83 um of the table
+is rounded), instead of deriving it from each netlist. The floorplan stops
+when a netlist fills the fixed core to a starting utilization outside
+62 +- 0.5%, since the outline would then need to be derived again. A
+netlist with 5% more area is refused (59.59% for a die 10 um wider, tried
+on the 1.0 netlist), and the 1.0 layout rebuilds from the fixed figures to
+the same stage DEFs, final database, netlist and SPEF as before.
 
 2. Floorplan
 ============
@@ -789,3 +800,108 @@ The constraint files are written with both corners loaded, as the final
 timing reads them, so each port budget names the reference pin that the
 layout was timed with. They name cells and pins inside the block and serve
 flat timing of the block with its netlist and SPEF.
+
+8. Revision 1.1 ECO
+===================
+
+Revision 1.1 makes the update of ``ERR_THRESH`` atomic (specification,
+section 3.10). It is built as a functional ECO on the routed 1.0 database,
+so that the outline, pins, power grid and every placed cell of the macro
+that the chip has placed stay as they are. The 1.0 RTL, testbench and
+layout scripts are not changed, and make still rebuilds the 1.0 database.
+The RTL and testbench changes are patches in ``eco/``, which make applies
+to a copy of the sources in ``build/mim_top-eco1/src/``. The patched RTL is
+synthesized with the 1.0 synthesis script as the reference of the ECO's
+equivalence proof.
+
+8.1 Logic change
+----------------
+
+The change at the registers is given in the following table.
+
+=====================================  ========================================
+Register                               Revision 1.1
+=====================================  ========================================
+``u_regs.thresh_held[31:0]``           New. Loaded by a write to
+                                       ``ERR_THRESH_LO`` with its strobes
+``u_regs.err_threshold[31:0]``         Loaded with the held word by a write to
+                                       ``ERR_THRESH_HI``, else held
+``u_regs.err_threshold[47:32]``        Unchanged
+``u_regs.reg_rdata[0]``                Also set by a read of ``ID``, which
+                                       reads 0x4D494D11
+=====================================  ========================================
+
+The 1.0 next-state logic of each low threshold bit merges the low write into
+the bit itself. The ECO moves that logic onto the new held bit by taking its
+feedback from the held bit, after checking for each bit that every cell on
+the feedback path serves that bit alone. Each threshold bit then gets one
+AOI22 that selects the held bit on a commit and keeps its own value
+otherwise. Both selects are low in reset, so the gate gives the reset value
+of 1. The commit decode (address 0x028, a write, a valid transfer and no
+reset) and the keep select are built from the request fields' named nets,
+which the crossing constraints bound, and from the complements on the QN
+outputs of the valid, readout and reset registers. Bit 0 of the read data
+gets an OR with a decode of a read of address 0x000. The change takes 77
+cells, 32 of them registers.
+
+8.2 Stages
+----------
+
+Each ECO stage is one script under ``eco/`` that writes its database to
+``build/mim_top-eco1/layout/``. The stages are given in the following
+table.
+
+================  ==================  ==========================================
+Target            Database            Work
+================  ==================  ==========================================
+``eco-layout``    12_eco_edit         new cells and connections, legal places,
+                                      clock leaves, scan order, incremental
+                                      global and detailed route
+                  13_eco_repair       slew, capacitance, setup and hold repair
+                                      of the functional mode, rerouted
+                  14_eco_scan_hold    hold repair of the shift mode, rerouted
+                  11_finish           fill, chains, final DEF, netlist, SDC,
+                                      SPEF and GDS in ``build/mim_top-eco1/final/``
+================  ==================  ==========================================
+
+New cells start at the place of the register that they serve and are
+legalized into free sites by the detailed placer, with every cell of the
+start locked. A stage stops when a start cell has moved. Each new register
+hangs on the nearest ungated leaf of ``core_clk`` that has room under 53
+sinks, the fullest leaf of the 1.0 tree, and shifts in just ahead of its
+threshold bit in that bit's scan chain, so chains 13 and 14 grow to 900
+and 904 flops. The repair stages hold every start cell and every net that
+no new cell reaches, so that sizing and buffering act on the ECO's own
+nets only. The fillers are removed before the edit and laid again at the
+end.
+
+The targets of the ECO's own block (``eco-timing``, ``eco-route-gate``,
+``eco-equiv``, ``eco-scan-shift``, ``eco-reset-x``, ``eco-views``,
+``eco-own-checks``, ``eco-signoff``) rerun the 1.0 flow's timing, gate,
+proof, simulation, view and check targets on the ECO's folder with the
+patched RTL. ``make handoff`` builds the revision 1.1 hand-off set from the
+ECO's database in ``build/mim_top-eco1/handoff/``, and ``make handoff-1.0``
+builds the 1.0 set.
+
+8.3 Frozen aspects
+------------------
+
+The ECO's sign-off configuration (``signoff/mim_top-eco1.toml``) includes
+the locked limits of ``mim_top`` and compares the ECO's final layout with
+the rebuilt 1.0 final layout. The aspects that it holds are given in the
+following table.
+
+==============  ================================================================
+Aspect          Held
+==============  ================================================================
+ports           Every port, direction and name
+pins            Every pin shape
+pin_order       Edge and order of the pins
+outline         Die and core
+placement       Every placed cell of 1.0 in its place, none removed
+clock_tree      Tree cells and places; the 32 held-word registers are the only
+                new sinks
+M8, M9, V7, V8  Wires and vias of the grid above M7
+==============  ================================================================
+
+The netlist and logic aspects are not held, since the change is functional.

@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="hand-off folder")
 parser.add_argument("--layout", required=True, help="finished layout database")
 parser.add_argument("--run", default="", help="name of the run, as in the run history")
+parser.add_argument("--revision", required=True, help="revision of the design, as ID states it")
 parser.add_argument("--spef-note", required=True)
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
@@ -51,6 +52,7 @@ def stamp(path):
 lines = [
     "mim_top hand-off",
     "",
+    "%-12s %s" % ("revision", args.revision),
     "%-12s %s" % ("commit", commit),
     "%-12s %s" % ("tree", "clean" if not changes else "modified, %d paths differ from the commit" % len(changes)),
 ]
