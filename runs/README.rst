@@ -52,6 +52,7 @@ clock-tree-02  clock tree    c3b2d8f  --        --        --         --        -
 views-02       hand-off      c3b2d8f  --        --        --         --        --   --
 release-1.0    sign-off      9540449  +14.3     0         +7.5       0         0    27,068
 views-03       hand-off      b85fb88  --        --        --         --        --   --
+bench-1.1      testbench     7d5335f  --        --        --         --        --   --
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and

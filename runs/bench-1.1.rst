@@ -1,0 +1,256 @@
+.. ===========================================================================
+.. bench-1.1.rst
+.. Testbench of revision 1.1 and its results
+.. ===========================================================================
+
+=============================================
+bench-1.1: testbench of revision 1.1
+=============================================
+
+Revision 1.1 of ``mim_top`` changes ``ERR_THRESH`` into a threshold in
+force and a held low word. A write to ``ERR_THRESH_LO`` loads the held
+word, and a write to ``ERR_THRESH_HI`` commits both halves in one core
+cycle (the specification, section 3.10). ``ID`` reads 0x4D494D11. The
+testbench of the revision is ``eco/rev-1.1-tb.patch`` (commit 7d5335f),
+which ``make eco-src`` applies to the copy of the frozen sources after the
+RTL patch. Every expected value was taken from the specification and the
+interface datasheet, and the patched RTL was only run.
+
+1. Existing checks
+==================
+
+The checks of release 1.0 were brought to the revision as listed in the
+following table. No check was removed or widened.
+
+==============================  ============================================
+Check                           Change
+==============================  ============================================
+``ID`` in every run             Reads 0x4D494D11.
+alarm run, four threshold       A write of ``ERR_THRESH_HI`` follows every
+changes                         low write, and the 2^32 case writes the low
+                                half first, so each change commits the
+                                value that the run expects.
+hist_ctrl run, strobed low      A low write with pstrb 1000 leaves the
+write                           read-back at 0xFFFFFFFF. After the next high
+                                write it reads 0x01FFFFFF.
+==============================  ============================================
+
+The bench model holds the held word beside the threshold in force. A
+core reset sets both to all ones, and an APB reset changes neither.
+
+2. The thresh test
+==================
+
+The new test runs the steps given in the following table, with a read of
+both threshold registers after every write. The error alarm is checked in
+every cycle against the model except in the commit sweep, which judges its
+own ends. Outside the sweep, intervals are 250 cycles long and carry 250
+errors, and a high write is made just after an end, so that no end falls
+in the transfer.
+
+==================================  ==========================================
+Step                                Checked
+==================================  ==========================================
+High write alone after reset        Commits 0xFFFFFFFF as the low half. No
+                                    alarm against 0xFFFFFFFF.
+Commit sweep, 88 commits            Described below.
+Low writes of 0x12345678, then      The read-back keeps the low half in force
+0x00C3A5F9 with pstrb 1001 and      until the high write, which commits
+0x5A000000 with pstrb 0110          0x000000F9. The alarm follows 249.
+High writes of 1, then 0, with no   Each commits the committed low half again
+low write between                   (no alarm against 0x1000000F9, the alarm
+                                    against 249).
+High write with pstrb 0000 after a  Commits the held 0x400 with the high half
+low write of 0x400                  unchanged. No alarm.
+APB reset of minimum length         The held 200 survives and is committed.
+between the two writes              The alarm follows 200.
+Core reset of minimum length        The held 100 is lost, and the high write
+between the two writes              commits 0xFFFFFFFF as the low half. No
+                                    alarm.
+==================================  ==========================================
+
+In the sweep ``INTERVAL`` is 1, which ends an interval in every cycle, and
+``CTRL.ERR_ALARM_EN`` stays set. Each commit sits in 160 planned beats,
+which carry 12 errors (mid) or 25 (high) each, and the low write and then
+the high write are made inside them. The commits alternate between 0x12
+and 0x1_00000006. Against 0x12 only high beats alarm, against the mix
+0x6 both kinds do, and against 0x1_00000006 or 0x1_00000012 neither does.
+In a commit from 0x12, mid beats after the low write show a low write that
+acts at once, and in either direction mid beats during the high write show
+a mix in the commit. The beats turn
+high from a point that moves from trial to trial, every second beat
+around the high write and every eighth elsewhere. Trials are also shifted
+by 0 to 10 pclk cycles, because with equal lengths they met only two
+phases of the clocks.
+
+Because the alarm is sticky, the first alarm of a trial fixes the verdict
+of every end up to it. A trial passes when one switch cycle explains those
+verdicts, with the ends before it judged against the old threshold and
+the rest against the new one, and the switch lies from the cycle in which
+the access phase of the high write starts to the cycle after
+``apb_pready`` rises (the interface datasheet, section 5.2). A failing
+trial names the end that no switch explains and, where only a mix of
+halves gives its verdict, that mix. The alarm is taken to rise exactly two
+cycles after the end (the specification, section 3.9), and
+``mon_interval_done`` must be high for every end of the trial.
+
+Error counts stay far below 2^32, and a mix whose high half is 1 cannot be
+told from the other threshold with a high half of 1. The commit from 0x12
+to 0x1_00000006 shows the mix of the old high half and the new low half,
+and the commit back shows the mix of the new high half and the old low
+half. Each kind of mix is therefore checked in one direction.
+
+3. Runs and times
+=================
+
+The sign-off's design check allows a bench 12 runs, and release 1.0 has
+12. A thirteenth run was refused (``fail bench/runs: 13 runs (at most
+12)``). The bench now takes several tests in one run, named with commas
+between them, and holds both resets between two tests. The new test runs
+after the alarm test as ``+test=alarm,thresh``, in ``tb/run_bench.sh`` and
+in the bench plusargs of ``design.json`` alike. ``+test=thresh`` alone also
+passes (40,767 cycles).
+
+The runs of ``tb/run_bench.sh`` on the patched sources are given in the
+following table, with the bench of release 1.0 on the 1.0 RTL for
+comparison.
+
+===========================  ==============  =======  ==============  =======
+Run                          1.0 cycles      1.0 s    1.1 cycles      1.1 s
+===========================  ==============  =======  ==============  =======
+workload                     44,470          0.69     44,470          0.71
+hist_repeat                  26,597          0.44     26,597          0.42
+delay                        35,482          0.65     35,482          0.64
+short_runs                   11,618          0.22     11,618          0.24
+snapshot                     20,611          0.38     20,611          0.40
+saturation                   9,779           0.19     9,779           0.18
+reset_core                   32,047          0.55     32,047          0.52
+reset_apb                    12,927          0.25     12,927          0.25
+reset_both                   14,140          0.28     14,140          0.28
+frames                       25,547          0.42     25,547          0.41
+alarm (1.1: alarm,thresh)    11,482          0.21     52,316          0.79
+hist_ctrl                    70,958          0.98     70,992          0.97
+Total                        --              5.26     --              5.81
+===========================  ==============  =======  ==============  =======
+
+The sign-off's bench check gave ``rtl_simulation_s`` 5.23 for all runs,
+against 40 s. The bench now takes 44 s to build instead of 30 s.
+
+4. Results on revision 1.1
+==========================
+
+All 12 runs passed with ``tb/run_bench.sh`` in the patched copy, and
+``make eco-src`` applied both patches cleanly. The sign-off of the ECO
+printed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        16 of 16 items passed, 44 s
+
+The sweep printed the line below. In the 18 trials that pin the switch to
+one cycle, all commits back to 0x12 whose high beats start before it, the
+first end judged against the new threshold lies 9 or 10 cycles after the
+start of the access phase and 13 cycles before ``apb_pready`` rises.
+
+.. code-block:: text
+
+   INFO thresh: 88 commits, 8753 ends judged, 0 commits failed; switch pinned in 18, 9 to 10 cycles after the access phase started, 13 to 13 before apb_pready rose
+
+The coverage check, run alone, gave 99.3% of lines and 97.6% of branches,
+as for release 1.0.
+
+5. Seen to fail
+===============
+
+The patched testbench was applied alone to a copy of the frozen 1.0 RTL.
+Five runs failed there (workload, reset_core, reset_both, alarm,thresh and
+hist_ctrl) and seven passed. Every failing run reads the old ``ID``. In
+the thresh test 40 of the 88 commits failed, all from 0x12 to
+0x1_00000006, because the low write acted at once and the mid beats before
+the high write alarmed against the mix 0x6. Lines from the log of the
+alarm,thresh run:
+
+.. code-block:: text
+
+   ERROR cycle 11663: ID (0x000) reads 0x4d494d10, expected 0x4d494d11
+   ERROR cycle 17026: threshold trial 8, 0x000000000012 to 0x000100000006: the first alarm, from the end in cycle 16886 with 12 errors, fits no single switch from the old to the new threshold between the access phase (cycle 16916) and apb_pready (cycle 16938)
+       only a mix of halves gives that alarm (0x000100000012 does not, 0x000000000006 does)
+   INFO thresh: 88 commits, 4990 ends judged, 40 commits failed; switch pinned in 19, 9 to 10 cycles after the access phase started, 12 to 13 before apb_pready rose
+   BENCH FAIL (432 errors)
+
+The bench prints only its first 40 errors, and the read-back errors of the
+strobed low writes in that run are counted but not shown. The hist_ctrl
+run shows the same fault:
+
+.. code-block:: text
+
+   ERROR cycle 53615: ERR_THRESH_LO after a held write with pstrb 1000 (0x024) reads 0x01ffffff, expected 0xffffffff
+
+The alarm,thresh run was also made on scratch copies of the 1.1 RTL with
+one change each in ``mim_regs.v``. Each failed, as given in the following
+table.
+
+==============================================  ==============================
+Change                                          First failure
+==============================================  ==============================
+Low half committed a cycle after the high half  25 of 88 commits, a mix 0x6
+High half committed a cycle after the low half  25 of 88 commits, a mix 0x6
+No reset of the held word                       Read-back after the lone high
+                                                write since reset
+No commit for a high write with pstrb 0000      Read-back and alarm after it
+Held word written without strobes               Read-back after the two
+                                                strobed low writes
+Low write merged over the low half in force     As above (0x12000078)
+Commit keeps the low half in force              Alarm run and 56 commits
+==============================================  ==============================
+
+6. Mutants
+==========
+
+The mutant check of the ECO's configuration was run with ``--only
+mutants``. Its scores are given in the following table.
+
+=================  ======================  ==========
+Draw               Caught                  Bar
+=================  ======================  ==========
+All modules        27 of 30 (90%)          26 of 30
+Control logic      19 of 20 (95%)          14 of 20
+=================  ======================  ==========
+
+The survivors are 5, 15, 17 and 105, the four of release 1.0
+(``mutants.rst``). None lies in the new logic. One mutant of the draw lies
+in the new lines, and the alarm,thresh run caught it:
+
+.. code-block:: text
+
+   110,control,caught,"test=alarm,thresh","rtl/mim_regs.v:243: the case match for 'ADDR_ERR_THRESH_LO: thresh_held <= held_merged;' inverted ..."
+
+No mutant fell on the commit of ``ERR_THRESH_HI`` or on ``ID``. A second
+configuration was tried that keeps every module but ``mim_regs`` free of
+mutants, so that the whole draw falls in the register file. ``signoff
+validate`` accepted it, with an include of the ECO's configuration, but the
+run refused it:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 0 s
+           error run: [[mutants.keep]] cannot name the top
+
+The top, ``mim_top``, is one of the modules to keep, and the draw cannot be
+confined to ``mim_regs`` without it. The configuration was not kept, and
+the new lines were not scored by a draw of their own.
+
+7. Not checked
+==============
+
+- The commit cycle itself cannot be seen at the ports. The sweep checks the
+  port bounds of the interface datasheet, section 5.2, and one switch, but
+  not that an end in the commit cycle is judged against the old threshold.
+- A mix with a high half of 1 is not told apart from the threshold
+  0x1_00000006, for the reason given in section 2.
+- The sweep takes the alarm two cycles after the end, as the specification
+  gives it. The interface datasheet, section 2, calls that delay
+  unspecified.
+- The gate simulations of the sign-off were not run on this bench.
+- The runs used the design's clocks only (0.709 ns and 4.0 ns).
