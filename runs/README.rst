@@ -53,6 +53,7 @@ views-02       hand-off      c3b2d8f  --        --        --         --        -
 release-1.0    sign-off      9540449  +14.3     0         +7.5       0         0    27,068
 views-03       hand-off      b85fb88  --        --        --         --        --   --
 bench-1.1      testbench     7d5335f  --        --        --         --        --   --
+eco-01         ECO to GDS    23386ba  +10.2     0         +7.1       --        0    27,087
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -89,6 +90,13 @@ release-1.0 is release 1.0 of the macro, commit 9540449: ``make signoff``
 from a fresh clone and ``signoff run --release``, both passing
 (``release-1.0.rst``).
 
+Run views-03 took the arcs of the ports that each mode makes false out of
+the timing views (``views-03.rst``). Revision 1.1 is an ECO on the routed
+1.0 layout: run bench-1.1 is its testbench (``bench-1.1.rst``), and run
+eco-01 the ECO on the 1.0 database rebuilt with the outline pinned, from
+edit to GDS with its proof and checks (``eco-01.rst``). Its WNS, hold and
+area are those of the ECO's final layout in the flow's timing.
+
 2. RTL freeze
 =============
 
@@ -96,4 +104,6 @@ The RTL is frozen at commit 2992e36, the last change to ``rtl/``, which
 kept APB transfers failing for 4 pclk cycles after a core reset as the
 reset rules require. Every run from route-02 on uses this RTL. A later RTL
 change needs a reason from a report, a review or a failing test, and CI
-checks coverage from the freeze on.
+checks coverage from the freeze on. The RTL of 1.0 stays frozen under
+revision 1.1, whose RTL change is the patch ``eco/rev-1.1-rtl.patch`` on a
+copy.
