@@ -69,7 +69,7 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # checks, the ECO through detailed routing, its gate, its proof and its
 # shift simulation
 ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan \
-  eco-signoff-function eco-route-gate eco-equiv eco-scan-shift
+  eco-signoff-function eco-mutants-registers eco-route-gate eco-equiv eco-scan-shift
 
 # -----------------------------------------------------------------------------
 # Bump feed points of the sign-off drop

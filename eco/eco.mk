@@ -117,7 +117,7 @@ eco-own-checks: eco-layout eco-synth
 
 ECO_CONFIG := signoff/$(ECO_NAME).toml
 
-.PHONY: eco-views eco-bump-sources-check eco-signoff-function eco-signoff eco-handoff
+.PHONY: eco-views eco-bump-sources-check eco-signoff-function eco-mutants-registers eco-signoff eco-handoff
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
@@ -127,6 +127,11 @@ eco-bump-sources-check: eco-layout
 
 eco-signoff-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(ECO_NAME)-function
+
+# A draw of mutants in the registers and the top alone, where the revision
+# 1.1 logic lies, scored under the same bars
+eco-mutants-registers: $(ECO_DESIGN)
+	signoff run signoff/$(ECO_NAME)-regs.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(ECO_NAME)-regs
 
 eco-signoff: eco-views eco-route-gate eco-equiv eco-bump-sources-check
 	status=0; \
