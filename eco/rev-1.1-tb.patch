@@ -107,7 +107,7 @@
      m_err_thresh = 10;
      ctrl_write(ACC_EN | FRAME_MODE | ERR_ALARM_EN);
      wait_pulses(2);
-@@ -3129,6 +3175,361 @@
+@@ -3129,6 +3175,445 @@
      serve_until(cyc + 10);
    endtask
  
@@ -346,7 +346,46 @@
 +    end
 +  endtask
 +
++  // An APB reset of the minimum length from pclk cycle pclk_edge of a low
++  // write. The held word may or may not have taken that write, so the low
++  // half is written again before the commit, and only the threshold in
++  // force is judged.
++  task automatic thresh_reset_in_write(input int pclk_edge, input logic [31:0] aborted, input logic [31:0] low,
++                                       input logic [15:0] high, output bit dropped);
++    logic [31:0] data;
++    bit          error;
++    bit          done;
++
++    @(posedge pclk);
++    fork
++      apb_transfer(1'b1, A_ERR_THRESH_LO, aborted, 4'b1111, 1'b1, data, error, done);
++      begin
++        repeat (pclk_edge) @(posedge pclk);
++        #0.7;
++        presetn = 1'b0;
++        repeat (apb_min) @(posedge pclk);
++        #0.9;
++        presetn = 1'b1;
++      end
++    join
++    dropped = !done;
++    if (done && error) begin
++      fail($sformatf("low write with an APB reset from pclk cycle %0d ended with apb_pslverr", pclk_edge));
++    end
++
++    thresh_expect($sformatf("after an APB reset from pclk cycle %0d of a low write", pclk_edge));
++    thresh_lo(low);
++    thresh_hi({16'b0, high});
++    thresh_expect($sformatf("after the low write again and the commit, APB reset in pclk cycle %0d", pclk_edge));
++  endtask
++
 +  task automatic test_thresh();
++    logic [31:0] data;
++    bit          error;
++    bit          done;
++    int          length;
++    int          abandoned;
++
 +    bring_up(40, 6);
 +    check_reset_values();
 +
@@ -433,6 +472,32 @@
 +    wait_pulses(2);
 +    reg_expect(A_ALARM, 32'h0, "ALARM with 250 errors against 1024");
 +
++    // High half written first: it goes in force with the old low half, and
++    // only the next high write commits the new low half. The high writes
++    // set reserved bits, so a commit that took its low half from the write
++    // data would show.
++    thresh_hi(32'hA5A5_0001);
++    thresh_expect("after a high write of 1 ahead of its low write");
++    thresh_lo(32'h0000_00F9);
++    thresh_expect("after a low write of 249 that follows the high write");
++    thresh_hi(32'hA5A5_0001);
++    thresh_expect("after a second high write of 1, which commits 249");
++
++    thresh_hi(32'h5A5A_0000);
++    thresh_expect("after a high write of 0 ahead of its low write");
++    wait_pulses(2);
++    reg_expect(A_ALARM, 32'h1, "ALARM with 250 errors against the new high half 0 over the old 249");
++    thresh_lo(32'h0000_0400);
++    alarm_clear_error();
++    thresh_expect("after a low write of 0x400 that follows the high write");
++    wait_pulses(2);
++    reg_expect(A_ALARM, 32'h1, "ALARM with 250 errors against 249 while 1024 is held");
++    thresh_hi(32'h5A5A_0000);
++    alarm_clear_error();
++    thresh_expect("after a second high write of 0, which commits 0x400");
++    wait_pulses(2);
++    reg_expect(A_ALARM, 32'h0, "ALARM with 250 errors against 1024 once committed");
++
 +    // APB reset between the two writes: the held word stays
 +    thresh_lo(32'h0000_00C8);
 +    thresh_expect("after a low write of 200");
@@ -464,12 +529,31 @@
 +    wait_pulses(3);
 +    reg_expect(A_ALARM, 32'h0, "ALARM with 250 errors after a core reset dropped a held 100");
 +    ctrl_write(0);
++
++    // APB reset in each pclk cycle of a low write
++    @(posedge pclk);
++    apb_transfer(1'b1, A_ERR_THRESH_LO, 32'h0000_0800, 4'b1111, 1'b1, data, error, done);
++    if (!done || error) begin
++      fail("write of ERR_THRESH_LO before the APB resets did not complete normally");
++    end
++    m_err_held = 32'h0000_0800;
++    length = $rtoi(($realtime - apb_setup_time) / 4.0 + 0.5);
++    abandoned = 0;
++    /*verilator unroll_disable*/
++    for (int pclk_edge = 0; pclk_edge <= length + 1; pclk_edge++) begin
++      bit dropped;
++      thresh_reset_in_write(pclk_edge, 32'hA000_0000 | 32'(pclk_edge), 32'h0000_1000 + 32'(16 * pclk_edge),
++                            16'(16'h0100 + pclk_edge), dropped);
++      abandoned += int'(dropped);
++    end
++    $display("INFO thresh: APB reset from pclk cycle 0 to %0d of a low write of %0d cycles, %0d writes abandoned",
++             length + 1, length, abandoned);
 +  endtask
 +
    task automatic test_hist_ctrl();
      logic [31:0] data;
      int          clear_from;
-@@ -3200,9 +3601,10 @@
+@@ -3200,9 +3685,10 @@
      reg_expect(A_INTERVAL, 32'h55BB_77DD, "INTERVAL after a write with pstrb 1010");
      m_interval = 32'h55BB_77DD;
      reg_write(A_ERR_THRESH_LO, 32'h0102_0304, 4'b1000);
@@ -481,7 +565,7 @@
      reg_write(A_ERR_THRESH_HI, 32'h0000_1234, 4'b0001);
      reg_expect(A_ERR_THRESH_HI, 32'h0000_FF34, "ERR_THRESH_HI after a write with pstrb 0001");
      reg_write(A_BURST_THRESH, 32'h0000_1234);
-@@ -3328,6 +3730,62 @@
+@@ -3328,6 +3814,62 @@
    // Main sequence
    // --------------------------------------------------------------------------
  
@@ -544,7 +628,7 @@
    initial begin
      int seed;
  
-@@ -3397,25 +3855,7 @@
+@@ -3397,25 +3939,7 @@
        test_seed = 1;
      end
  
@@ -571,7 +655,7 @@
  
      for (int i = 0; i < RING; i++) begin
        llrv_ring[i] = 1'b0;
-@@ -3467,21 +3907,21 @@
+@@ -3467,21 +3991,21 @@
      end
  
      $display("INFO test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);

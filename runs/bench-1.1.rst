@@ -11,9 +11,10 @@ Revision 1.1 of ``mim_top`` changes ``ERR_THRESH`` into a threshold in
 force and a held low word. A write to ``ERR_THRESH_LO`` loads the held
 word, and a write to ``ERR_THRESH_HI`` commits both halves in one core
 cycle (the specification, section 3.10). ``ID`` reads 0x4D494D11. The
-testbench of the revision is ``eco/rev-1.1-tb.patch`` (commit 7d5335f),
-which ``make eco-src`` applies to the copy of the frozen sources after the
-RTL patch. Every expected value was taken from the specification and the
+testbench of the revision is ``eco/rev-1.1-tb.patch`` (commit 7d5335f,
+with two more cases of the thresh test in the commit of this record), which
+``make eco-src`` applies to the copy of the frozen sources after the RTL
+patch. Every expected value was taken from the specification and the
 interface datasheet, and the patched RTL was only run.
 
 1. Existing checks
@@ -62,11 +63,20 @@ low write between                   (no alarm against 0x1000000F9, the alarm
                                     against 249).
 High write with pstrb 0000 after a  Commits the held 0x400 with the high half
 low write of 0x400                  unchanged. No alarm.
+Halves in the other order, to       The new high half goes in force with the
+0x1_000000F9 and back to 0x400      old low half, and the next high write
+                                    commits the held word. The alarm follows
+                                    249 under the high half 0 until 0x400 is
+                                    committed.
 APB reset of minimum length         The held 200 survives and is committed.
 between the two writes              The alarm follows 200.
 Core reset of minimum length        The held 100 is lost, and the high write
 between the two writes              commits 0xFFFFFFFF as the low half. No
                                     alarm.
+APB reset of minimum length in      The threshold in force is unchanged after
+each pclk cycle of a low write,     the reset. After the low write is made
+counting stopped                    again, the high write commits exactly that
+                                    low half with the new high half.
 ==================================  ==========================================
 
 In the sweep ``INTERVAL`` is 1, which ends an interval in every cycle, and
@@ -100,6 +110,17 @@ to 0x1_00000006 shows the mix of the old high half and the new low half,
 and the commit back shows the mix of the new high half and the old low
 half. Each kind of mix is therefore checked in one direction.
 
+In the case of the other order, the high writes are 0xA5A50001 and
+0x5A5A0000, whose reserved bits [31:16] are set, so a commit that took its
+low half from the write data would show in the read-back and in the alarm.
+The APB reset case first times one low write (6 pclk cycles). ``presetn``
+then falls in each pclk cycle from the setup phase to two cycles past the
+end of the write. Each trial reads both registers after the reset, makes
+the low write again with a new value, commits it with a new high half and
+reads both registers once more. The held word may or may not take an
+abandoned write and no read shows which, so the case judges the threshold
+in force only.
+
 3. Runs and times
 =================
 
@@ -109,7 +130,7 @@ The sign-off's design check allows a bench 12 runs, and release 1.0 has
 between them, and holds both resets between two tests. The new test runs
 after the alarm test as ``+test=alarm,thresh``, in ``tb/run_bench.sh`` and
 in the bench plusargs of ``design.json`` alike. ``+test=thresh`` alone also
-passes (40,767 cycles).
+passes (46,083 cycles).
 
 The runs of ``tb/run_bench.sh`` on the patched sources are given in the
 following table, with the bench of release 1.0 on the 1.0 RTL for
@@ -118,23 +139,27 @@ comparison.
 ===========================  ==============  =======  ==============  =======
 Run                          1.0 cycles      1.0 s    1.1 cycles      1.1 s
 ===========================  ==============  =======  ==============  =======
-workload                     44,470          0.69     44,470          0.71
-hist_repeat                  26,597          0.44     26,597          0.42
+workload                     44,470          0.69     44,470          0.70
+hist_repeat                  26,597          0.44     26,597          0.47
 delay                        35,482          0.65     35,482          0.64
-short_runs                   11,618          0.22     11,618          0.24
-snapshot                     20,611          0.38     20,611          0.40
-saturation                   9,779           0.19     9,779           0.18
+short_runs                   11,618          0.22     11,618          0.21
+snapshot                     20,611          0.38     20,611          0.36
+saturation                   9,779           0.19     9,779           0.19
 reset_core                   32,047          0.55     32,047          0.52
-reset_apb                    12,927          0.25     12,927          0.25
+reset_apb                    12,927          0.25     12,927          0.23
 reset_both                   14,140          0.28     14,140          0.28
-frames                       25,547          0.42     25,547          0.41
-alarm (1.1: alarm,thresh)    11,482          0.21     52,316          0.79
+frames                       25,547          0.42     25,547          0.42
+alarm (1.1: alarm,thresh)    11,482          0.21     57,626          0.86
 hist_ctrl                    70,958          0.98     70,992          0.97
-Total                        --              5.26     --              5.81
+Total                        --              5.26     --              5.85
 ===========================  ==============  =======  ==============  =======
 
-The sign-off's bench check gave ``rtl_simulation_s`` 5.23 for all runs,
-against 40 s. The bench now takes 44 s to build instead of 30 s.
+The two added cases lengthen the alarm,thresh run from 52,316 to 57,626
+cycles, and from 0.80 s to 0.86 s as the median of five runs of each build
+on the same machine. The sign-off's bench check gave ``rtl_simulation_s``
+4.84 for all runs, against 40 s (5.23 before the two cases, in an earlier
+run under another load). The bench takes 40 to 45 s to build, against 30 s
+for release 1.0.
 
 4. Results on revision 1.1
 ==========================
@@ -145,20 +170,26 @@ printed:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 26 s
-   PASS  bench        16 of 16 items passed, 44 s
+   PASS  design       14 of 14 items passed, 22 s
+   PASS  bench        16 of 16 items passed, 40 s
 
-The sweep printed the line below. In the 18 trials that pin the switch to
-one cycle, all commits back to 0x12 whose high beats start before it, the
-first end judged against the new threshold lies 9 or 10 cycles after the
-start of the access phase and 13 cycles before ``apb_pready`` rises.
+The sweep printed the first line below, and the APB reset case the
+second. In the 18 trials that pin the switch to one cycle, all commits back
+to 0x12 whose high beats start before it, the first end judged against the
+new threshold lies 9 or 10 cycles after the start of the access phase and
+13 cycles before ``apb_pready`` rises.
 
 .. code-block:: text
 
    INFO thresh: 88 commits, 8753 ends judged, 0 commits failed; switch pinned in 18, 9 to 10 cycles after the access phase started, 13 to 13 before apb_pready rose
+   INFO thresh: APB reset from pclk cycle 0 to 7 of a low write of 6 cycles, 6 writes abandoned
 
-The coverage check, run alone, gave 99.3% of lines and 97.6% of branches,
-as for release 1.0.
+A scratch copy of the bench that printed the held word after each APB
+reset showed it without the abandoned write in cycle 0 and with it in
+cycles 1 to 5, so the case meets both outcomes.
+
+The coverage check, run alone before the two cases were added, gave 99.3%
+of lines and 97.6% of branches, as for release 1.0.
 
 5. Seen to fail
 ===============
@@ -204,6 +235,38 @@ Held word written without strobes               Read-back after the two
 Low write merged over the low half in force     As above (0x12000078)
 Commit keeps the low half in force              Alarm run and 56 commits
 ==============================================  ==============================
+
+The two added cases were then run on four more scratch copies, with a copy
+of the bench that prints every error instead of the first 40. The outcome
+of each case is given in the following table.
+
+============================================  ==============  ================
+Change                                        Other order     APB reset case
+============================================  ==============  ================
+High write takes the low half from the write  Fails           Fails in all 8
+data                                                          cycles
+Low write also writes the low half in force   Fails           Fails in all 8
+                                                              cycles
+Held word loaded from the fields of the       Passes          Passes
+setup phase, without the request
+APB side keeps its request through            Passes          Fails in cycles
+``presetn``                                                   1 and 2
+============================================  ==============  ================
+
+The first change also fails the alarm test and 68 of the 88 sweep commits,
+and the second fails 40 commits, as the 1.0 RTL does. The fourth also fails
+the reset_apb run (``BURST_THRESH reads 0x00 after an APB reset, expected
+0x11 or 0x45``). The third passes all 12 runs. Two lines from the log of
+each of the first, second and fourth copies, in that order:
+
+.. code-block:: text
+
+   ERROR cycle 50377: ERR_THRESH_LO after a high write of 1 ahead of its low write (0x024) reads 0xa5a50001, expected 0x00000400
+   ERROR cycle 51336: ALARM with 250 errors against the new high half 0 over the old 249 (0x020) reads 0x00000000, expected 0x00000001
+   ERROR cycle 52047: ALARM with 250 errors against 249 while 1024 is held (0x020) reads 0x00000000, expected 0x00000001
+   ERROR cycle 56690: ERR_THRESH_LO after an APB reset from pclk cycle 1 of a low write (0x024) reads 0xa0000001, expected 0x00001000
+   ERROR cycle 55630: ERR_THRESH_LO after an APB reset from pclk cycle 1 of a low write (0x024) reads 0x00000000, expected 0x00001000
+   ERROR cycle 55889: ERR_THRESH_LO after an APB reset from pclk cycle 2 of a low write (0x024) reads 0x00000000, expected 0x00001010
 
 6. Mutants
 ==========
@@ -252,5 +315,14 @@ the new lines were not scored by a draw of their own.
 - The sweep takes the alarm two cycles after the end, as the specification
   gives it. The interface datasheet, section 2, calls that delay
   unspecified.
+- A held word loaded from the setup phase's fields alone is not seen by any
+  run. The specification leaves the held word open after an APB reset in
+  mid-write, so the APB reset case cannot show it, and the bench makes no
+  low write that ends with ``apb_pslverr``, none during an APB reset and no
+  core reset right after a low write, where such a load would differ.
+- The APB reset case was shown to fail only through a fault of the APB
+  side, which the reset_apb run also finds.
+- The coverage and mutant checks were not run again after the two cases
+  were added.
 - The gate simulations of the sign-off were not run on this bench.
 - The runs used the design's clocks only (0.709 ns and 4.0 ns).
