@@ -89,7 +89,8 @@ are listed in the following table.
      - ``reset_both`` from a random start state. Four-state reset
        simulation.
    * - R7
-     - The core acknowledges a read of ID (0x4D494D10), and a core reset one
+     - The core acknowledges a read of ID (0x4D494D10 in release 1.0), and a
+       core reset one
        cycle later clears the acknowledge and the read data. If the pclk
        synchronizer catches the acknowledge before the reset flag, the read
        ends with OKAY and 0x00000000.
@@ -192,7 +193,101 @@ are listed in the following table.
        counter that saturates at 255 (specification, section 3.6).
      - ``saturation`` (runs of 254, 255, 256 and 272). Model tests.
 
-2. Status of the cover
+2. Revision 1.1
+===============
+
+The change of revision 1.1 (specification, section 3.10) was worked through
+by a reviewer who had no part in it, with the specification, the 1.0 RTL and
+the intended register change. The cases were a commit in the cycle of an
+interval end and one cycle either side, a core reset between and during the
+two writes, partial strobes, an APB reset between and during the writes, a
+high write with no low write before it, and the reads at each step. The
+reviewer also simulated the crossing, the register file and the alarm
+compare with the change applied, over 400 phases of the two clocks. The
+findings, and what was done about each, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 1.1 RTL under the 1.0 testbench: ``alarm`` changes the threshold
+       with a low write alone, which no longer takes effect, and 224 checks
+       fail; ``reset_core`` reads ID 0x4d494d11 against 0x4d494d10.
+     - high
+     - A testbench patch for revision 1.1 in ``eco/``, with every threshold
+       change written low then high and the 1.1 ID, and a reference model
+       of both revisions' threshold registers.
+     - Every bench run of the patched design (run bench-1.1). Model tests
+       of the threshold registers.
+   * - E2
+     - High half written first, then the low half: the threshold in force
+       becomes the new high half with the old low half, 0x0001_56785555,
+       and stays so until the next high write. A low write alone, the usual
+       change in 1.0 when bits [47:32] are 0, changes nothing.
+     - medium
+     - The specification states the write order, that a low write takes
+       effect only at the next high write, and what the reversed order
+       leaves in force (section 3.10).
+     - ``alarm,thresh`` (reversed order). Model test of the reversed order.
+   * - E3
+     - An APB reset 4 ns or more into a low write's transfer leaves the new
+       held word, and one in its first 3 ns the old, while a read of the low
+       half shows neither. A later high write alone then commits either.
+     - medium
+     - The specification states that the held word is unknown after an APB
+       reset during a low write, and that software writes the low half
+       again before the next commit (section 3.10, interface datasheet
+       section 5.4).
+     - ``alarm,thresh`` (APB reset in each of eight pclk cycles of a low
+       write, then the low half rewritten and committed). Both outcomes
+       occur, so the check accepts either and checks the rewrite.
+   * - E4
+     - A register model built from a read-write ``ERR_THRESH_LO`` expects a
+       write of 0x10 to read back; it reads 0xFFFFFFFF until the commit.
+     - medium
+     - ``ERR_THRESH_LO`` is typed W/R: a write goes to the held word and a
+       read returns the low half in force (specification, section 4).
+     - ``alarm,thresh`` and the register test's read-back after a strobed
+       low write.
+   * - E5
+     - "The cycle of the commit" read as the first cycle in force puts the
+       switch one cycle late.
+     - low
+     - The commit is named as the cycle C in which the write reaches the
+       register file, in force from C + 1, and the outcome changes once
+       (section 3.10).
+     - ``alarm,thresh`` sweep of 88 commits against the port-level bounds.
+       The proof of the ECO's netlist against the patched RTL.
+   * - E6
+     - Section 4 lists the registers that act whatever the strobes but not
+       the commit, and "accepted write" is not defined.
+     - low
+     - The commit acts on any strobes, and a write is accepted when it
+       reaches the register file (sections 3.10 and 4).
+     - ``alarm,thresh`` (high write with ``apb_pstrb`` at 0).
+   * - E7
+     - ID's fields are not given, the error alarm's rule still names
+       ``ERR_THRESH`` rather than the threshold in force, and R7 quotes the
+       1.0 ID without saying so.
+     - low
+     - ID's fields are given (section 4), the alarm's rule names the
+       threshold in force (section 3.9), and R7 names the release.
+     - Text only.
+
+The reviewer found the rest correct: no interval end is judged against a
+mixed threshold while software writes low then high, because the split
+compare samples both halves from one register in the end cycle. The
+port-level rules of the interface datasheet, section 5.2, held with 6.9 ns
+and 9.3 ns to spare, and a core reset between or during the writes always
+leaves all ones in both the held word and the threshold in force.
+
+3. Status of the cover
 ======================
 
 Every bench run named in the table passes on the RTL, and on the
