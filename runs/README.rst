@@ -54,6 +54,7 @@ release-1.0    sign-off      9540449  +14.3     0         +7.5       0         0
 views-03       hand-off      b85fb88  --        --        --         --        --   --
 bench-1.1      testbench     7d5335f  --        --        --         --        --   --
 eco-01         ECO to GDS    23386ba  +10.2     0         +7.1       --        0    27,087
+signoff-06     sign-off      8afb8c3  +14.3     0         +7.5       --        0    27,087
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -95,7 +96,9 @@ the timing views (``views-03.rst``). Revision 1.1 is an ECO on the routed
 1.0 layout: run bench-1.1 is its testbench (``bench-1.1.rst``), and run
 eco-01 the ECO on the 1.0 database rebuilt with the outline pinned, from
 edit to GDS with its proof and checks (``eco-01.rst``). Its WNS, hold and
-area are those of the ECO's final layout in the flow's timing.
+area are those of the ECO's final layout in the flow's timing. Run
+signoff-06 is the whole sign-off of the ECO's configuration
+(``signoff-06.rst``).
 
 2. RTL freeze
 =============

@@ -13,3 +13,17 @@ mim_top,setup_slack_ns,0.0143
 mim_top,synth_cells,78989
 mim_top,timed_endpoints,62410
 mim_top,wire_length_um,566338
+mim_top-eco1,bench_symbols_per_cycle,16
+mim_top-eco1,cell_area_um2,12390.5
+mim_top-eco1,core_area_um2,42610
+mim_top-eco1,die_area_um2,43519.3
+mim_top-eco1,excepted_endpoints,2278
+mim_top-eco1,exceptions,14
+mim_top-eco1,hold_slack_ns,0.007456
+mim_top-eco1,max_delays_ns,0.709
+mim_top-eco1,period_ns,0.709
+mim_top-eco1,power_mw,190.391
+mim_top-eco1,setup_slack_ns,0.0143
+mim_top-eco1,synth_cells,80806
+mim_top-eco1,timed_endpoints,62538
+mim_top-eco1,wire_length_um,567205
