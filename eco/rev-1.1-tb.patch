@@ -73,7 +73,51 @@
    // --------------------------------------------------------------------------
    // Snapshot bank
    // --------------------------------------------------------------------------
-@@ -3033,6 +3076,7 @@
+@@ -2824,6 +2867,11 @@
+     set_interval(2);
+     traffic(100, 1, 150, 20);
+     ctrl_write(ACC_EN | FRAME_MODE);
++
++    // CTRL writes without pstrb[0] while counting
++    reg_write(A_CTRL, 32'h0000_0000, 4'b0000);
++    reg_write(A_CTRL, 32'hFFFF_FF00, 4'b1110);
++    reg_expect(A_CTRL, 32'(ACC_EN | FRAME_MODE), "CTRL after writes with pstrb 0000 and 1110");
+     serve_until(cyc + 300, 1);
+ 
+     /*verilator unroll_disable*/
+@@ -2832,6 +2880,31 @@
+         fail($sformatf("no read had its access phase at pclk edge %0d after core_rst_n rose", edge_index));
+       end
+     end
++
++    // CTRL write as the last transfer before a core reset
++    ctrl_write(0);
++    serve_until(cyc + 10);
++    ctrl_write(FRAME_MODE);
++    core_reset(core_min);
++    wait (core_rst_n === 1'b1);
++    repeat (6) @(posedge pclk);
++    gen_delay = 128;
++    reg_expect(A_CTRL, 32'h0, "CTRL after a core reset that followed a CTRL write");
++
++    // CTRL write refused during a core reset
++    fork
++      core_reset(2 * core_min);
++      begin
++        repeat (4) @(posedge pclk);
++        apb_transfer(1'b1, A_CTRL, 32'hFFFF_FFFF, 4'b1111, 1'b1, data, error, done);
++        if (!done || !error) begin
++          fail("CTRL write started during a core reset did not end with apb_pslverr");
++        end
++      end
++    join
++    wait (core_rst_n === 1'b1);
++    repeat (6) @(posedge pclk);
++    reg_expect(A_CTRL, 32'h0, "CTRL after a write refused during a core reset");
+   endtask
+ 
+   task automatic test_reset_apb();
+@@ -3033,6 +3106,7 @@
      // One below: the error alarm
      wait_pulses(1);
      reg_write(A_ERR_THRESH_LO, 199);
@@ -81,7 +125,7 @@
      m_err_thresh = 199;
      wait_pulses(2);
      reg_expect(A_ALARM, 32'h1, "ALARM with errors above the threshold");
-@@ -3046,6 +3090,7 @@
+@@ -3046,6 +3120,7 @@
  
      wait_pulses(1);
      reg_write(A_ERR_THRESH_LO, 32'hFFFF_FFFF);
@@ -89,7 +133,7 @@
      m_err_thresh = 48'h0000_FFFF_FFFF;
      alarm_clear_pending = 1'b1;
      reg_write(A_ALARM, 32'h1);
-@@ -3060,8 +3105,8 @@
+@@ -3060,8 +3135,8 @@
  
      // The threshold is 48 bits wide
      wait_pulses(1);
@@ -99,7 +143,7 @@
      m_err_thresh = 48'h0001_0000_0000;
      wait_pulses(3);
      reg_expect(A_ALARM, 32'h0, "ALARM with a threshold of 2^32");
-@@ -3104,6 +3149,7 @@
+@@ -3104,6 +3179,7 @@
      serve_until(cyc + 10);
      traffic(100, 3, 100, 0);
      reg_write(A_ERR_THRESH_LO, 10);
@@ -107,7 +151,7 @@
      m_err_thresh = 10;
      ctrl_write(ACC_EN | FRAME_MODE | ERR_ALARM_EN);
      wait_pulses(2);
-@@ -3129,6 +3175,445 @@
+@@ -3129,6 +3205,445 @@
      serve_until(cyc + 10);
    endtask
  
@@ -553,7 +597,7 @@
    task automatic test_hist_ctrl();
      logic [31:0] data;
      int          clear_from;
-@@ -3200,9 +3685,10 @@
+@@ -3200,9 +3715,10 @@
      reg_expect(A_INTERVAL, 32'h55BB_77DD, "INTERVAL after a write with pstrb 1010");
      m_interval = 32'h55BB_77DD;
      reg_write(A_ERR_THRESH_LO, 32'h0102_0304, 4'b1000);
@@ -565,7 +609,27 @@
      reg_write(A_ERR_THRESH_HI, 32'h0000_1234, 4'b0001);
      reg_expect(A_ERR_THRESH_HI, 32'h0000_FF34, "ERR_THRESH_HI after a write with pstrb 0001");
      reg_write(A_BURST_THRESH, 32'h0000_1234);
-@@ -3328,6 +3814,62 @@
+@@ -3227,6 +3743,8 @@
+     reg_expect(A_DELAY, 32'd128, "DELAY after 0x07 written to byte 1");
+     reg_write(A_DELAY, 32'h0000_0040, 4'b0001);
+     reg_expect(A_DELAY, 32'h40, "DELAY after 0x40 written to byte 0");
++    reg_write(A_DELAY, 32'hFFFF_FF40, 4'b0001);
++    reg_expect(A_DELAY, 32'h40, "DELAY after 0xFFFFFF40 written with pstrb 0001");
+     reg_write(A_CYCLE_LIMIT, 32'hE000_0005);
+     reg_expect(A_CYCLE_LIMIT, 32'h1000_0000, "CYCLE_LIMIT written 0xE0000005");
+     reg_write(A_CYCLE_LIMIT, 32'h1000_0001);
+@@ -3235,6 +3753,10 @@
+     reg_expect(A_CYCLE_LIMIT, 32'd1, "CYCLE_LIMIT written 0");
+     reg_write(A_CYCLE_LIMIT, 32'h0000_2000, 4'b0010);
+     reg_expect(A_CYCLE_LIMIT, 32'h0000_2001, "CYCLE_LIMIT after 0x20 written to byte 1");
++    reg_write(A_CYCLE_LIMIT, 32'hE000_0123, 4'b0111);
++    reg_expect(A_CYCLE_LIMIT, 32'h0000_0123, "CYCLE_LIMIT after 0xE0000123 written with pstrb 0111");
++    reg_write(A_CYCLE_LIMIT, 32'hFFFF_FFFF, 4'b0000);
++    reg_expect(A_CYCLE_LIMIT, 32'h0000_0123, "CYCLE_LIMIT after 0xFFFFFFFF written with pstrb 0000");
+ 
+     // Single high bits of both clamped registers
+     clamp_bit_walk(A_DELAY, 100, "DELAY");
+@@ -3328,6 +3850,62 @@
    // Main sequence
    // --------------------------------------------------------------------------
  
@@ -628,7 +692,7 @@
    initial begin
      int seed;
  
-@@ -3397,25 +3939,7 @@
+@@ -3397,25 +3975,7 @@
        test_seed = 1;
      end
  
@@ -655,7 +719,7 @@
  
      for (int i = 0; i < RING; i++) begin
        llrv_ring[i] = 1'b0;
-@@ -3467,21 +3991,21 @@
+@@ -3467,21 +4027,21 @@
      end
  
      $display("INFO test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);

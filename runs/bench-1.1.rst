@@ -12,7 +12,8 @@ force and a held low word. A write to ``ERR_THRESH_LO`` loads the held
 word, and a write to ``ERR_THRESH_HI`` commits both halves in one core
 cycle (the specification, section 3.10). ``ID`` reads 0x4D494D11. The
 testbench of the revision is ``eco/rev-1.1-tb.patch`` (commit 7d5335f,
-with two more cases of the thresh test in the commit of this record), which
+with two more cases of the thresh test in commit 7ffd375 and the register
+cases of section 6 after it), which
 ``make eco-src`` applies to the copy of the frozen sources after the RTL
 patch. Every expected value was taken from the specification and the
 interface datasheet, and the patched RTL was only run.
@@ -304,6 +305,85 @@ The top, ``mim_top``, is one of the modules to keep, and the draw cannot be
 confined to ``mim_regs`` without it. The configuration was not kept, and
 the new lines were not scored by a draw of their own.
 
+The draw of ``signoff/mim_top-eco1-regs.toml`` keeps every module but
+``mim_regs`` and the top free of mutants, which the check accepts. With the
+bench of commit 7ffd375 it caught 28 of 30 and 19 of 20, every mutant of the
+held word and the commit among them. The three survivors lay in the
+register logic of release 1.0, and a case was added for each from the
+register rules of the specification, section 4, and the responses of the
+interface datasheet, sections 3.2 and 5.4. The cases are given in the
+following table.
+
+========  ============================  =================================  ==========
+Survivor  Mutant                        Case                               Run
+========  ============================  =================================  ==========
+6         The clamp of ``CYCLE_LIMIT``  ``CYCLE_LIMIT`` at 0x2001 written  hist_ctrl
+          takes bits [31:29] as         0xE0000123 with pstrb 0111, then
+          strobed                       0xFFFFFFFF with pstrb 0000. Both
+                                        read back 0x123.
+24        ``CTRL[0]`` is lost in a      With ``ACC_EN`` and                reset_core
+          write with pstrb[0] 0         ``FRAME_MODE`` set in traffic,
+                                        ``CTRL`` written 0 with pstrb
+                                        0000 and 0xFFFFFF00 with pstrb
+                                        1110. It reads 0x3, and a
+                                        snapshot loads after.
+93        ``CTRL`` takes the fields of  ``FRAME_MODE`` written as the      reset_core
+          the last transfer in every    last transfer before a core
+          cycle                         reset, and 0xFFFFFFFF written
+                                        during a core reset, which ends
+                                        with ``apb_pslverr``. ``CTRL``
+                                        reads 0 after each.
+========  ============================  =================================  ==========
+
+``DELAY`` got the same strobe case as ``CYCLE_LIMIT`` (0xFFFFFF40 with
+pstrb 0001 reads 0x40). A read of ``CTRL`` with ``apb_pstrb`` set would also
+show survivor 93, but APB4 requires the strobes to be low in a read, and the
+bench already drives a random ``apb_pwdata`` in every read. No such read was
+added, and the two core reset cases show the mutant in legal transfers
+instead.
+
+Each case was seen to fail on a scratch copy of the patched RTL with the
+survivor's change made by hand. The copy of survivor 24 also fails the
+snapshot loads after the writes (204 errors in all). The first lines of
+each copy's log, in the order of the table:
+
+.. code-block:: text
+
+   ERROR cycle 55156: CYCLE_LIMIT after 0xE0000123 written with pstrb 0111 (0x010) reads 0x10000000, expected 0x00000123
+   ERROR cycle 29717: CTRL after writes with pstrb 0000 and 1110 (0x004) reads 0x00000002, expected 0x00000003
+   ERROR cycle 30198: mon_interval_done missing in cycle 30198 for the interval end at accumulator cycle 30197
+   ERROR cycle 32515: CTRL after a core reset that followed a CTRL write (0x004) reads 0x00000002, expected 0x00000000
+   ERROR cycle 32651: CTRL after a write refused during a core reset (0x004) reads 0x0000001f, expected 0x00000000
+
+The register draw was then run again with ``--only lock,mutants``. The draw
+is the same, because it follows from each expression's text. Its scores are
+given in the following table.
+
+=============  ==============  ================  ==========
+Draw           Before          After             Bar
+=============  ==============  ================  ==========
+All modules    28 of 30 (93%)  30 of 30 (100%)   26 of 30
+Control logic  19 of 20 (95%)  20 of 20 (100%)   14 of 20
+=============  ==============  ================  ==========
+
+The check printed the first line below, and its report holds the two items
+after it.
+
+.. code-block:: text
+
+   PASS  mutants      16 of 16 items passed, 70 s
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The mutant check of the ECO's configuration gave 27 of 30 and 19 of 20
+again, with the survivors 5, 15, 17 and 105 of release 1.0. The cases
+lengthen reset_core from 32,047 to 32,690 cycles and hist_ctrl from 70,992
+to 71,223. As medians of nine runs of each build, taken in turn on the same
+machine, reset_core stays at 0.54 s and hist_ctrl goes from 0.97 s to
+0.98 s. All 12 runs passed with ``tb/run_bench.sh`` in a patched copy, and
+the sign-off's design and bench checks passed, with ``rtl_simulation_s``
+5.14 against 40 s.
+
 7. Not checked
 ==============
 
@@ -322,7 +402,7 @@ the new lines were not scored by a draw of their own.
   core reset right after a low write, where such a load would differ.
 - The APB reset case was shown to fail only through a fault of the APB
   side, which the reset_apb run also finds.
-- The coverage and mutant checks were not run again after the two cases
-  were added.
+- The coverage check was not run again after the two thresh cases and the
+  register cases were added.
 - The gate simulations of the sign-off were not run on this bench.
 - The runs used the design's clocks only (0.709 ns and 4.0 ns).
