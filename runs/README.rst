@@ -52,7 +52,7 @@ clock-tree-02  clock tree    c3b2d8f  --        --        --         --        -
 views-02       hand-off      c3b2d8f  --        --        --         --        --   --
 release-1.0    sign-off      9540449  +14.3     0         +7.5       0         0    27,068
 views-03       hand-off      b85fb88  --        --        --         --        --   --
-bench-1.1      testbench     7d5335f  --        --        --         --        --   --
+bench-1.1      testbench     2681bb6  --        --        --         --        --   --
 eco-01         ECO to GDS    23386ba  +10.2     0         +7.1       --        0    27,087
 signoff-06     sign-off      8afb8c3  +14.3     0         +7.5       --        0    27,087
 =============  ============  =======  ========  ========  =========  ========  ===  ==========

@@ -7,67 +7,79 @@ with the decoder's corrected bits after a programmable delay of up to 128
 cycles, forms a GMI bit metric for each of the 128 bits, accumulates metric
 and error sums per bit level over programmable intervals, counts error
 bursts into flop counters and eight histogram copies, and is controlled over
-APB4. It never stalls. The macro holds about 90,000 cells after layout and
+APB4. It never stalls. The macro holds about 92,000 cells after layout and
 16 SRAMs (eight fakeram7_64x256 in the line buffer, eight
 fakeregfile_128x64 in the histogram copies).
 
 ![Routed mim_top, cells and macros](runs/layout.png)
 
-The picture shows the routed macro of run route-06 (commit c3b2d8f), cells
-and macros only: the eight line-buffer SRAMs in two rows of four lane
-groups, the histogram SRAMs in four pairs along the north edge with their
-pipelines in the channels between them, and the LLR capture band along the
-south edge.
+The picture shows the routed macro of revision 1.1 (run eco-01, commit
+23386ba, the layout of route-06 with the ECO's cells), cells and macros
+only: the eight line-buffer SRAMs in two rows of four lane groups, the
+histogram SRAMs in four pairs along the north edge with their pipelines in
+the channels between them, and the LLR capture band along the south edge.
 
-**The macro is signed off and released as mim_top 1.0, commit 9540449.**
-On that commit `make signoff` from a fresh clone, with an empty build
-folder and home folder, rebuilt the final layout (run route-06) and ended
-in `SIGNOFF PASS mim_top: 28 passed`, with the project's own checks and
-`make handoff` passing, and `signoff run --release` in the checkout ended
-in `SIGNOFF PASS mim_top: 29 passed` against the locked limits with the
-outline goal (`runs/release-1.0.rst`). Every target below is met. Power, IR
-drop and the paths through the SRAMs rest on the SRAMs' typical-only views,
-so those figures are estimates. The RTL is frozen at commit 2992e36. What
-remains open is listed under Known weaknesses. The hand-off set and what
-the chip must provide are described in the integration datasheet
-(`doc/integration.rst`), and the tools that the flow runs in
-`tools/README.rst`.
+**Revision 1.1 of the macro is signed off (run signoff-06); release 1.0
+is commit 9540449.** Revision 1.1 makes the update of the 48-bit error
+threshold atomic: a write to `ERR_THRESH_LO` now loads a held word, a write
+to `ERR_THRESH_HI` commits both halves in one core cycle, and `ID` reads
+0x4D494D11 (`doc/plan.rst`, section 3.10). The change is at the registers
+alone: 32 held-word registers and 52 gates and buffers were added as a
+functional ECO on the routed 1.0 database (run eco-01), which moved no cell
+and changed nothing at the ports, the pins, the outline, the grid or the
+bump hookup. The whole sign-off of the 1.1 configuration
+(`signoff/mim_top-eco1.toml`) ended in `SIGNOFF PASS mim_top-eco1: 29
+passed` (`runs/signoff-06.rst`). Every target below is met. Power, IR drop
+and the paths through the SRAMs rest on the SRAMs' typical-only views, so
+those figures are estimates. What remains open is listed under Known
+weaknesses. The hand-off set and what the chip must provide are described
+in the integration datasheet (`doc/integration.rst`), and the tools that
+the flow runs in `tools/README.rst`.
+
+Release 1.0 (commit 9540449, `runs/release-1.0.rst`) stays buildable: its
+RTL, testbench and layout scripts are unchanged, so `make backend` rebuilds
+its database, and `make handoff-1.0` its hand-off set. Revision 1.1 lives in
+`eco/`: the RTL and testbench patches that make applies to a copy of the
+sources, and the ECO's layout scripts, which run on the rebuilt 1.0
+database.
 
 ## Targets
 
-The targets of the specification are compared with the measured figures in
-the following table. Each figure names the run and the commit it comes
-from; runs are recorded in `runs/`. The release run, release-1.0 on commit
-9540449, rebuilt the layout of route-06 byte for byte and repeated every
-sign-off figure of signoff-05.
+The targets of the specification are compared with the measured figures of
+revision 1.1 in the following table. Each figure names the run and the
+commit it comes from; runs are recorded in `runs/`. The whole sign-off,
+run signoff-06, was made on the layout of eco-01.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.0, 9540449 |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.0, 9540449 |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.0, 9540449 |
-| Shift mode, 200 MHz | slack >= 0 | +80.5 ps setup, +7.5 ps hold | release-1.0, 9540449 |
-| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.1 ps worst | route-06, c3b2d8f (`runs/loops.rst`) |
-| Cells | about 80,000 | 78,989 synthesized, 91,647 routed | route-06, c3b2d8f |
-| SLVT share | at most 28% of cells | 25.4% routed | route-06, c3b2d8f |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520) | release-1.0, 9540449 |
-| Starting utilization | 62% | 62.03% | route-06, c3b2d8f |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | route-06, c3b2d8f |
-| Clock slew, every tree pin | 60 ps | 54.5 ps SS, 38.0 ps TT, 31.2 ps FF | route-06, c3b2d8f |
-| Port registers against mean arrival | within 30 ps | +17.6 ps SS, +9.3 ps FF worst | route-06, c3b2d8f |
-| Global-route overflow, router violations | 0 | 0, 0 | route-06, c3b2d8f |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.3 mW (estimate) | release-1.0, 9540449 |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.0, 9540449 |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.0, 9540449 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.0, 9540449 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.0, 9540449 |
-| Equivalence, final netlist to RTL | proved | equivalent | route-06, c3b2d8f |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-06, 8afb8c3 |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-06, 8afb8c3 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-06, 8afb8c3 |
+| Shift mode, 200 MHz | slack >= 0 | +33.7 ps setup, +7.5 ps hold | signoff-06, 8afb8c3 |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.1 ps worst, as in 1.0 | eco-01, 23386ba |
+| Cells | about 80,000 | 80,806 synthesized (patched RTL), 91,731 routed | signoff-06, 8afb8c3 |
+| SLVT share | at most 28% of cells | 25.4% routed | eco-01, 23386ba |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | signoff-06, 8afb8c3 |
+| Starting utilization | 62% | 62.03% (release 1.0 netlist) | route-06, c3b2d8f |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | signoff-06, 8afb8c3 |
+| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | eco-01, 23386ba (`make eco-own-checks`) |
+| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.3 ps FF | eco-01, 23386ba (`make eco-own-checks`) |
+| Router violations, wiring faults | 0 | 0, 0 | eco-01, 23386ba |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | signoff-06, 8afb8c3 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-06, 8afb8c3 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-06, 8afb8c3 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-06, 8afb8c3 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-06, 8afb8c3 |
+| Mutants of the registers and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | bench-1.1, 2681bb6 |
+| Equivalence, ECO netlist to patched RTL | proved | equivalent | signoff-06, 8afb8c3 |
+| Frozen 1.0 layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 84 cells added, 0 moved, 0 removed, 222 nets rerouted | signoff-06, 8afb8c3 |
 
 ## Known weaknesses
 
-- Four mutants survive that no legal run at the ports can show
-  (`runs/mutants.rst`): an inverted clock on one line-buffer SRAM (the SRAM
-  does the same operations half a cycle early), the bridge's `armed` flag
+- In release 1.0 and in the 1.1 draw alike, four mutants survive that no
+  legal run at the ports can show (`runs/mutants.rst`): an inverted clock
+  on one line-buffer SRAM (the SRAM does the same operations half a cycle
+  early), the bridge's `armed` flag
   stuck at 1 (no legal reset length reaches it), an inverted test enable on
   one clock gate (power only) and, in control logic, an acknowledge that
   falls one core cycle late (no wait state is added at the design's
@@ -83,6 +95,15 @@ sign-off figure of signoff-05.
 - The register insertion of `core_clk` spreads over 41.4 ps at SS on
   route-06, against 22.9 ps on route-04, and the SLVT share is 2.6 points
   under its limit (`runs/clock-tree-02.rst`, `runs/route-06.rst`).
+- Revision 1.1 commits the threshold in the core cycle in which the write
+  to `ERR_THRESH_HI` reaches the register file, which the ports cannot
+  show. The testbench checks the port-level bounds of the interface
+  datasheet, section 5.2, over 88 commits, and the equivalence proof ties
+  the ECO's netlist to the patched RTL. A held word loaded on the setup
+  phase's fields alone would pass the bench, since the specification leaves
+  the held word open after an APB reset in mid-write (`runs/bench-1.1.rst`).
+- The ECO's address decode loads the request fields' nets, so the shift
+  mode's setup slack fell from +80.5 ps to +33.7 ps (`runs/signoff-06.rst`).
 - The Liberty views carry no arcs for the ports that a mode makes false
   (`scan_in` and `scan_out` in the functional mode, the functional ports in
   the shift mode, run views-03). Their clock-to-output arcs carry no
@@ -103,16 +124,22 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, the four-state reset simulation, the
-layout at full size through detailed routing with its gate on router
-violations and slack,
-the equivalence proof of the routed netlist, the scan shift simulation of
-the routed netlist, the early sign-off of the placed design, and the
-floorplan and scan check. The layout stages are make targets of their own
-(`make place`, `make backend`); `make signoff` rebuilds the macro to GDS
-and the hand-off views, runs the whole sign-off and then the project's own
-checks (`make own-checks`). `make handoff` collects the macro's layout,
-abstract, timing views of both modes, netlist, parasitics, constraints and
-loop report in `build/mim_top/handoff/` with a manifest. The sign-off
+1.0 layout at full size through detailed routing with its gate on router
+violations and slack, the equivalence proof of the routed netlist, the scan
+shift simulation of the routed netlist, the early sign-off of the placed
+design, and the floorplan and scan check. It then runs the same function
+checks on the patched revision 1.1 design, the mutant draw in its
+registers, and the ECO on the routed 1.0 database through detailed routing
+with its gate, its equivalence proof against the patched RTL and its shift
+simulation. The layout stages are make targets of their own (`make place`,
+`make backend`, `make eco-layout`); `make signoff` rebuilds the 1.0 macro
+to GDS and its hand-off views, runs the whole sign-off and the project's
+own checks (`make own-checks`) on it, then applies the ECO and does the
+same for revision 1.1 (`signoff/mim_top-eco1.toml`, `make eco-own-checks`).
+`make handoff` collects the revision 1.1 macro's layout, abstract, timing
+views of both modes, netlist, parasitics, constraints and loop report in
+`build/mim_top-eco1/handoff/` with a manifest, and `make handoff-1.0` the
+1.0 set in `build/mim_top/handoff/`. The sign-off
 drop is fed at the bump points of `signoff/mim_top.bumps.toml`, which
 `make bump-sources` writes from the routed layout and `make signoff` checks
 against it. The build folder is `build/`.
@@ -140,5 +167,6 @@ applies.
 | `doc/interface.rst` | What is seen at the ports and registers |
 | `doc/physical.rst` | Floorplan, grid, clocking, scan and hand-off views of the layout |
 | `doc/integration.rst` | Views, outline, pins, power, clocks, budgets, resets and scan for the chip |
-| `doc/design_review.rst` | Review findings of the design and their covering runs |
+| `doc/design_review.rst` | Review findings of the design and of revision 1.1, and their covering runs |
+| `eco/` | Revision 1.1: RTL and testbench patches and the ECO's layout scripts |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
