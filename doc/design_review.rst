@@ -197,12 +197,12 @@ are listed in the following table.
 ===============
 
 The change of revision 1.1 (specification, section 3.10) was worked through
-by a reviewer who had no part in it, with the specification, the 1.0 RTL and
-the intended register change. The cases were a commit in the cycle of an
+apart from its design, from the specification, the 1.0 RTL and the intended
+register change alone. The cases were a commit in the cycle of an
 interval end and one cycle either side, a core reset between and during the
 two writes, partial strobes, an APB reset between and during the writes, a
 high write with no low write before it, and the reads at each step. The
-reviewer also simulated the crossing, the register file and the alarm
+review also simulated the crossing, the register file and the alarm
 compare with the change applied, over 400 phases of the two clocks. The
 findings, and what was done about each, are given in the following table.
 
@@ -280,7 +280,7 @@ findings, and what was done about each, are given in the following table.
        threshold in force (section 3.9), and R7 names the release.
      - Text only.
 
-The reviewer found the rest correct: no interval end is judged against a
+The review found the rest correct: no interval end is judged against a
 mixed threshold while software writes low then high, because the split
 compare samples both halves from one register in the end cycle. The
 port-level rules of the interface datasheet, section 5.2, held with 6.9 ns
@@ -289,6 +289,13 @@ leaves all ones in both the held word and the threshold in force.
 
 3. Status of the cover
 ======================
+
+The runs named for E1 to E6 pass on the patched RTL of revision 1.1, and on
+its synthesized and final netlists from three random starts and from all
+ones (release run release-1.1, commit d5168f7, on the ECO's layout of run
+eco-01). The model tests pass, 59 of 59, and the ECO's netlist was proved
+equal to the patched RTL in the same run. The findings R1 to C5 of section 1 were
+covered on release 1.0 and are not changed by revision 1.1.
 
 Every bench run named in the table passes on the RTL, and on the
 synthesized and final netlists from three random starts and from all ones

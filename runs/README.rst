@@ -55,6 +55,7 @@ views-03       hand-off      b85fb88  --        --        --         --        -
 bench-1.1      testbench     2681bb6  --        --        --         --        --   --
 eco-01         ECO to GDS    23386ba  +10.2     0         +7.1       --        0    27,087
 signoff-06     sign-off      8afb8c3  +14.3     0         +7.5       --        0    27,087
+release-1.1    sign-off      d5168f7  +14.3     0         +7.5       --        0    27,087
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -98,7 +99,10 @@ eco-01 the ECO on the 1.0 database rebuilt with the outline pinned, from
 edit to GDS with its proof and checks (``eco-01.rst``). Its WNS, hold and
 area are those of the ECO's final layout in the flow's timing. Run
 signoff-06 is the whole sign-off of the ECO's configuration
-(``signoff-06.rst``).
+(``signoff-06.rst``). Run release-1.1 is release 1.1, commit d5168f7:
+``make signoff`` from a fresh clone, signing off 1.0 and the ECO, and
+``signoff run --release`` of the ECO's configuration, all passing
+(``release-1.1.rst``).
 
 2. RTL freeze
 =============

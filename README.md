@@ -19,22 +19,27 @@ only: the eight line-buffer SRAMs in two rows of four lane groups, the
 histogram SRAMs in four pairs along the north edge with their pipelines in
 the channels between them, and the LLR capture band along the south edge.
 
-**Revision 1.1 of the macro is signed off (run signoff-06); release 1.0
-is commit 9540449.** Revision 1.1 makes the update of the 48-bit error
-threshold atomic: a write to `ERR_THRESH_LO` now loads a held word, a write
-to `ERR_THRESH_HI` commits both halves in one core cycle, and `ID` reads
-0x4D494D11 (`doc/plan.rst`, section 3.10). The change is at the registers
-alone: 32 held-word registers and 52 gates and buffers were added as a
-functional ECO on the routed 1.0 database (run eco-01), which moved no cell
-and changed nothing at the ports, the pins, the outline, the grid or the
-bump hookup. The whole sign-off of the 1.1 configuration
-(`signoff/mim_top-eco1.toml`) ended in `SIGNOFF PASS mim_top-eco1: 29
-passed` (`runs/signoff-06.rst`). Every target below is met. Power, IR drop
-and the paths through the SRAMs rest on the SRAMs' typical-only views, so
-those figures are estimates. What remains open is listed under Known
-weaknesses. The hand-off set and what the chip must provide are described
-in the integration datasheet (`doc/integration.rst`), and the tools that
-the flow runs in `tools/README.rst`.
+**The macro is signed off and released as mim_top 1.1, commit d5168f7.**
+Revision 1.1 makes the update of the 48-bit error threshold atomic: a write
+to `ERR_THRESH_LO` now loads a held word, a write to `ERR_THRESH_HI`
+commits both halves in one core cycle, and `ID` reads 0x4D494D11
+(`doc/plan.rst`, section 3.10). The change is at the registers alone: 32
+held-word registers and 52 gates and buffers were added as a functional ECO
+on the routed 1.0 database (run eco-01), which moved no cell and changed
+nothing at the ports, the pins, the outline, the grid or the bump hookup.
+On the release commit `make signoff` from a fresh clone, with an empty
+build folder and home folder, rebuilt the 1.0 layout byte for byte, applied
+the ECO and ended in `SIGNOFF PASS mim_top: 28 passed` and `SIGNOFF PASS
+mim_top-eco1: 29 passed`, with the project's own checks passing on both,
+and `signoff run --release` of the 1.1 configuration in the checkout ended
+in `SIGNOFF PASS mim_top-eco1: 30 passed` against the locked limits, the
+frozen 1.0 layout and the ECO's goals (`runs/release-1.1.rst`). Every
+target below is met. Power, IR drop and the paths through the SRAMs rest on
+the SRAMs' typical-only views, so those figures are estimates. What remains
+open is listed under Known weaknesses. The hand-off set and what the chip
+must provide are described in the integration datasheet
+(`doc/integration.rst`), and the tools that the flow runs in
+`tools/README.rst`.
 
 Release 1.0 (commit 9540449, `runs/release-1.0.rst`) stays buildable: its
 RTL, testbench and layout scripts are unchanged, so `make backend` rebuilds
@@ -47,32 +52,34 @@ database.
 
 The targets of the specification are compared with the measured figures of
 revision 1.1 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`. The whole sign-off,
-run signoff-06, was made on the layout of eco-01.
+commit it comes from; runs are recorded in `runs/`. The release run,
+release-1.1 on commit d5168f7, rebuilt the 1.0 layout of route-06 and the
+ECO of eco-01 byte for byte and repeated every sign-off figure of
+signoff-06.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-06, 8afb8c3 |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-06, 8afb8c3 |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-06, 8afb8c3 |
-| Shift mode, 200 MHz | slack >= 0 | +33.7 ps setup, +7.5 ps hold | signoff-06, 8afb8c3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.1, d5168f7 |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.1, d5168f7 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.1, d5168f7 |
+| Shift mode, 200 MHz | slack >= 0 | +33.7 ps setup, +7.5 ps hold | release-1.1, d5168f7 |
 | Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.1 ps worst, as in 1.0 | eco-01, 23386ba |
-| Cells | about 80,000 | 80,806 synthesized (patched RTL), 91,731 routed | signoff-06, 8afb8c3 |
+| Cells | about 80,000 | 80,806 synthesized (patched RTL), 91,731 routed | release-1.1, d5168f7 |
 | SLVT share | at most 28% of cells | 25.4% routed | eco-01, 23386ba |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | signoff-06, 8afb8c3 |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | release-1.1, d5168f7 |
 | Starting utilization | 62% | 62.03% (release 1.0 netlist) | route-06, c3b2d8f |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | signoff-06, 8afb8c3 |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | release-1.1, d5168f7 |
 | Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | eco-01, 23386ba (`make eco-own-checks`) |
 | Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.3 ps FF | eco-01, 23386ba (`make eco-own-checks`) |
 | Router violations, wiring faults | 0 | 0, 0 | eco-01, 23386ba |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | signoff-06, 8afb8c3 |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-06, 8afb8c3 |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-06, 8afb8c3 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-06, 8afb8c3 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-06, 8afb8c3 |
-| Mutants of the registers and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | bench-1.1, 2681bb6 |
-| Equivalence, ECO netlist to patched RTL | proved | equivalent | signoff-06, 8afb8c3 |
-| Frozen 1.0 layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 84 cells added, 0 moved, 0 removed, 222 nets rerouted | signoff-06, 8afb8c3 |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | release-1.1, d5168f7 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.1, d5168f7 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.1, d5168f7 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.1, d5168f7 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.1, d5168f7 |
+| Mutants of the registers and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | CI of release-1.1, d5168f7 |
+| Equivalence, ECO netlist to patched RTL | proved | equivalent | release-1.1, d5168f7 |
+| Frozen 1.0 layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 84 cells added, 0 moved, 0 removed, 222 nets rerouted | release-1.1, d5168f7 |
 
 ## Known weaknesses
 
