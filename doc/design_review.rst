@@ -287,7 +287,85 @@ port-level rules of the interface datasheet, section 5.2, held with 6.9 ns
 and 9.3 ns to spare, and a core reset between or during the writes always
 leaves all ones in both the held word and the threshold in force.
 
-3. Status of the cover
+3. Revision 1.2
+===============
+
+The spare-cell plan of revision 1.2 (physical datasheet, section 9) was
+worked through apart from its design, from the requirements and the plan
+alone, with the routed 1.1 layout as data. The cases were a change of the
+size of revision 1.1 in the register block, a one-gate fix on a bit-metric
+path at the south edge, a new register in a histogram pipeline between the
+SRAM pairs, and a spare register's clock and scan hookup in each mode. The
+findings, and what was done about each, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 56 of the 108 tile centres lie on an SRAM, its halo or its pin
+       keep-out, so the anchors of 34 clusters move more than the 5.13 um
+       that the tile argument allows, up to 20.7 um. Pin ``wd_in[205]`` of
+       line-buffer SRAM 1 ends 24.93 um from the nearest cluster, and the
+       plan measures no reach.
+     - medium
+     - A tile whose centre is blocked aims its cluster at the mean place of
+       its registers and SRAM pins. Reach is measured on the layout for
+       every register and SRAM pin and fails above 25 um (section 9.2).
+     - ``make spares-check`` (reach), run eco-02 and the release run.
+   * - S2
+     - Four SDFHx1 put at the histogram channels' centres and legalized by
+       the detailed placer with every start cell locked were all pushed out
+       of the channel regions, by up to 19.2 um, since every cell there
+       belongs to the channel's group. A histogram pipeline fix would then
+       find no spare register in its channel.
+     - medium
+     - The ECO places spares on free sites by its own search, without the
+       detailed placer, and spares inside a channel join its group. Four
+       clusters in each channel (section 9.2).
+     - ``make spares-check`` (histogram channels), run eco-02.
+   * - S3
+     - A spare register used as a new stage of a histogram copy's gated
+       pipeline, hung on an ungated leaf as the plan said, reloads on idle
+       cycles, so the next register takes its data one enabled step early.
+     - medium
+     - A used spare register hangs on the leaf that clocks its neighbours,
+       gated or not, under 53 sinks. Every channel has gated leaves with
+       room (section 9.4).
+     - Text only. The leaves were read on the 1.2 layout (run eco-02).
+   * - S4
+     - The capacity table counts 77 cells for revision 1.1, but its ECO
+       also needed two drive buffers and five hold buffers and resized two
+       cells, none of which a metal-only change can do.
+     - low
+     - Drive and hold delay come from the clusters' BUFx2 and inverter
+       pairs, seven of them, within the 21 clusters that the inverters
+       already need (section 9.3).
+     - ``make spares-check`` (capacity).
+   * - S5
+     - The ID bump to 0x12 would name the later metal release 1.2, the
+       same as this revision, which reads 0x4D494D11.
+     - low
+     - The next metal release is named 1.3 and reads 0x4D494D13, which sets
+       bit 1 alone with the NOR2 and an inverter of ``spare_c075``
+       (section 9.3).
+     - Text only.
+
+The review found the rest correct: the counts (95 tiles with a register or
+pin, 119 clusters, 1,190 spares and 1,428 cells), the mapping of revision
+1.1 onto the cluster masters, the capacity near the register block, the
+reach of every bit-metric register (within 20.02 um), the tie-net pin
+counts, the chain lengths after a stitch (905, or 936 for a change of the
+size of revision 1.1 in one chain), and the frozen goals. Hold at FF of a
+newly stitched scan link, the clock slew of a leaf after a distant sink is
+added and the bound on rerouted nets were not worked.
+
+4. Status of the cover
 ======================
 
 The runs named for E1 to E6 pass on the patched RTL of revision 1.1, and on

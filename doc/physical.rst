@@ -905,3 +905,230 @@ M8, M9, V7, V8  Wires and vias of the grid above M7
 ==============  ================================================================
 
 The netlist and logic aspects are not held, since the change is functional.
+
+9. Spare cells (revision 1.2)
+=============================
+
+Once the chip has taped out its base layers with this macro, the block can
+only be changed in M1 to M7 and their vias, with cells that are already in
+the base. Revision 1.2 therefore places a designed set of spare cells into
+the routed 1.1 layout. The function, ports, pins, outline and every placed
+cell of 1.1 stay as they are, and ``ID`` still reads 0x4D494D11. The spares
+are added by an ECO on the rebuilt 1.1 final database (section 9.6), and the
+next change to the block is meant to be made in metal alone with them.
+
+9.1 Cluster
+-----------
+
+Spares are placed in clusters of twelve cells. The contents of a cluster
+are given in the following table.
+
+=====================  =====  ========================================  =========
+Master                 Count  Use                                       Width (um)
+=====================  =====  ========================================  =========
+SDFHx1_ASAP7_75t_L     2      register, the design's scan flip-flop     1.350
+AO22x1_ASAP7_75t_L     2      2:1 select, with an inverter on select    0.486
+INVx1_ASAP7_75t_L      2      select or output inversion                0.162
+NAND2x1_ASAP7_75t_L    1      two-input function                        0.324
+NOR2x1_ASAP7_75t_L     1      two-input function                        0.324
+XOR2x1_ASAP7_75t_L     1      two-input function                        0.648
+BUFx2_ASAP7_75t_L      1      driver of a long net                      0.270
+TIEHIx1_ASAP7_75t_L    1      constant 1 of the cluster                 0.162
+TIELOx1_ASAP7_75t_L    1      constant 0 of the cluster                 0.162
+=====================  =====  ========================================  =========
+
+A cluster alone can make a register with a 2:1 select on its input (SDFHx1,
+AO22x1 and one inverter for the select), any function of two inputs (NAND2,
+NOR2 or XOR2, with at most one inverter on an input or the output), and a
+buffered long net. Each cluster has two registers, so that a change that
+adds a register with its select still finds a second one nearby for a
+pipeline stage or a reset gate. The registers are SDFHx1 because it is the
+scan twin of the design's flip-flops, so a spare register can join a chain
+by metal. The masters are LVT: idle spares cost only leakage, SLVT leaks
+several times more, and the LVT cells' delays are those that the design's
+timing was closed with. Drive strengths x1 and x2 keep the footprint (5.886
+um of row a cluster) small enough for the gaps between placed cells, and
+their input capacitance low on the nets that a change taps. A net that needs
+more drive than an x1 gate takes the cluster's BUFx2, since no cell can be
+resized once the base is fixed.
+
+9.2 Placement and reach
+-----------------------
+
+Every placed register and every SRAM pin of 1.1 must lie within 25 um
+(Manhattan, cell centre to cluster centre) of a cluster. The core is divided
+into a grid of 12 by 9 tiles of 20.39 by 19.35 um, and each tile that holds a
+register or an SRAM pin gets a cluster. The distance from a tile's centre to
+its corner is 19.87 um, which leaves 5.13 um for the cluster's own spread and
+for the move of its anchor from the tile centre to the nearest free site.
+That bound holds only for tiles whose centre lies on free rows. About half
+of the tile centres fall on an SRAM, its halo or its pin keep-out, and the
+points of those tiles are reached partly from the neighbouring tiles. Reach
+is therefore measured on the layout for every register and SRAM pin, and
+the project's spare check (``make spares-check``) fails above 25 um.
+
+A cluster is anchored at the free site nearest its tile's centre that can
+take an SDFHx1, and its cells are placed one by one, largest first, into the
+free sites nearest the anchor. Where the tile's centre falls on an SRAM, its
+halo or its pin keep-out, the tile serves the SRAM's pins and the cells
+beside the SRAM, so its cluster aims at the mean place of the tile's
+registers and SRAM pins instead. Free sites are those left between the placed
+cells once the fill is removed. No spare cell is placed inside an SRAM's
+halo (2.16 um), in the pin keep-out beside an SRAM's pins (4.32 um), or within
+1.08 um of a port register of the capture units (``u_llr_capture.beat_*`` at
+the south, ``u_cb_capture.in_*`` at the north), so that the port registers
+keep their pin access and the SRAM pins their escapes.
+
+The data flow sets the density. The upper band west of the histogram row
+(x below 85.97 um, y above 135.36 um) holds the APB slave, bridge, register
+block and interval control, where changes are most likely, as revision 1.1
+showed. Its tiles get four clusters each, at the quarters of the tile's
+width. The other tiles, which hold the lane groups' data path, the capture
+band and the histogram pipelines, get one. The counts are given in the
+following table.
+
+==============================  =====  ========  ========
+Tiles                           Tiles  Clusters  Spares
+==============================  =====  ========  ========
+Control (upper band, west)      8      32        320
+Data path, capture, histogram   87     87        870
+Without a register or pin       13     0         0
+Total                           108    119       1,190
+==============================  =====  ========  ========
+
+Each histogram channel lies across two tile columns and two tile rows,
+whose centres fall on the channel's SRAMs or their keep-outs, so it holds
+four clusters. Every cell of the channels belongs to the channel's placement
+group (section 2.5), and the spares placed there join it too.
+
+With a tie pair in every cluster, the ECO adds 1,428 cells: 1,190 spares
+(1.30% of the 91,731 routed cells of 1.1) and 238 tie cells, 1.56% in all.
+Both counts lie between 1% and 2%. Spares are not counted toward the
+specification's cell estimate of about 80,000 cells, and the SLVT share is
+given without them.
+
+9.3 Capacity at the register block
+----------------------------------
+
+The register block's centroid is the mean place of the 212 registers of
+``u_regs`` in 1.1, at (29.97, 151.98) um. A change of the size of revision
+1.1 (32 registers and 45 gates) maps onto the cluster masters as given in the
+following table. The held bits take over the existing next-state logic by
+moving its feedback pins, as in section 8.1, so only the listed cells are
+new.
+
+=============================  ======  =====  =====  =====  =====
+Logic of revision 1.1          SDFHx1  AO22   INV    NOR2   NAND2
+=============================  ======  =====  =====  =====  =====
+Held registers                 32
+Commit select, 32 AOI22                32     32
+Address decodes, 4 NOR3                       4      8
+Valid and keep, 2 NOR2                                2
+Access and ID read, 2 AND4                    0      2      4
+Commit, AND5                                  1      1      3
+Address 2 and write, 2 INV                    2
+Readout idle and ID, 2 OR2                    2      2
+Total                          32      32     41     15     7
+=============================  ======  =====  =====  =====  =====
+
+The inverters bind: 41 inverters at two a cluster need 21 clusters within 50
+um of the centroid, and these 21 also hold 42 registers, 42 selects, 21 NOR2
+and 21 NAND2. Revision 1.1 also needed two buffers on the 32-load commit and
+keep nets and five hold buffers on scan links, and resized two cells. Once
+the base is fixed no cell can be resized or added, so drive comes from the
+clusters' BUFx2 and hold delay from a BUFx2 or an inverter pair. Seven such
+cells are at hand in any seven of the 21 clusters, which leaves the binding
+count unchanged. The control tiles reach from the west edge to 85.97 um and
+from 135.36 um to the top of the core, so most of their 32 clusters lie
+within 50 um of the centroid. The ECO run measures how many do (at least 21
+are required).
+
+Revision 1.2 changes no function, so ``ID`` still reads 0x4D494D11. The next
+metal-only release, revision 1.3, would read 0x4D494D13, which sets bit 1 of
+the revision byte on a read of ``ID`` and leaves bit 0, which the 1.1 OR
+gate (``eco1_read_data_0_gate``) already sets. Bit 1 needs an OR of its own
+next-state net with ``eco1_id_read``: the NOR2 and one inverter of the
+cluster nearest ``u_regs.reg_rdata[1]`` make it, and their output goes to
+that register's D pin. In the 1.2 layout that cluster is ``spare_c075``,
+3.2 um from the register: ``spare_c075_nor`` takes the old next-state net
+and ``eco1_id_read``, and ``spare_c075_inv0`` drives the D pin. A byte that
+also clears bit 0 (0x12) takes no spare: the D pin of
+``u_regs.reg_rdata[0]`` goes back to the next-state net on the OR gate's A
+pin.
+
+9.4 Tie-off, clock and scan
+---------------------------
+
+Every spare input is tied to a tie cell of its own cluster, never to a rail,
+and every spare output is left open. The TIELO net takes the registers' D,
+SI, SE and CLK pins, both inverters, the buffer and the XOR2 (13 pins); the
+TIEHI net takes both AO22s, the NAND2 and the NOR2 (12 pins). Both nets stay
+within the cluster, a few um long.
+
+A spare register's clock pin is tied low. Hanging 238 registers on the
+leaves of ``core_clk`` now would load the leaves of the signed-off tree,
+move its skew, including that of the port registers, which must stay within
+30 ps of the mean arrival, and spend clock power on registers that hold
+nothing. A metal change that uses a spare register moves its clock pin from
+the tie net to a ``core_clk`` leaf with room under 53 sinks, and that change
+is timed with the new sink. The leaf is the one that clocks the registers
+that the spare sits between. In a gated pipeline, such as a histogram copy
+or an accumulator, that is a gated leaf, so that the new stage loads on the
+same enable as its neighbours. An ungated leaf there would reload the stage
+on idle cycles and make the pipeline's latency depend on the enable
+pattern. Every histogram channel has gated leaves with room at its ends
+(for example ``clknet_leaf_2__016825_`` with 11 sinks and
+``clknet_leaf_10__016827_`` with 9). A register in ungated logic, such as
+the register block, takes the nearest ungated leaf, as the revision 1.1
+registers did.
+
+Spare registers are outside the scan chains. An unclocked register cannot
+shift, and stitching now would reorder chains and reroute scan nets across
+the macro. Until a metal change uses it, a spare register is untestable,
+which costs nothing since it drives nothing. The change that uses it also
+stitches it: SE goes to the nearest ``scan_en`` buffer net, SI to the scan
+output net of the chain register ahead of the nearest chain position, and
+its QN to the SI of the register that followed. The longest chain then grows
+from 904 to 905 flip-flops, within the 1,000 allowed. The shift simulation
+of the changed netlist checks the new order. In shift mode an unused spare
+register sees a low clock and a low SE, so it neither shifts nor loads.
+
+9.5 Names
+---------
+
+Every spare and tie cell is named ``spare_cNNN_ROLE``, with ``NNN`` the
+cluster number in tile order from the south-west corner and ``ROLE`` one of
+``reg0``, ``reg1``, ``sel0``, ``sel1``, ``inv0``, ``inv1``, ``nand``,
+``nor``, ``xor``, ``buf``, ``tiehi`` and ``tielo``. The tie nets are
+``spare_cNNN_one`` and ``spare_cNNN_zero``. A query for ``spare_*`` finds
+every spare, and the hand-off set lists each with its master, place and
+cluster (``mim_top.spares.txt``).
+
+9.6 ECO and frozen aspects
+--------------------------
+
+The 1.2 ECO starts from the rebuilt 1.1 final database, removes the fill,
+places the clusters into free sites with every start cell locked (a moved
+start cell stops the stage), connects the tie nets, lays the fill again
+around the spares, routes the tie nets incrementally and writes DEF, GDS,
+netlist, SPEF and the spare list into ``build/mim_top-eco2/final/``. Its
+sign-off configuration (``signoff/mim_top-eco2.toml``) has the limits of
+``mim_top`` and compares the final layout with the rebuilt 1.1 final layout,
+holding ports, pins, pin order, outline, placement, logic, clock tree and the
+grid above M7 (M8, M9, V7, V8), with the spares and their tie cells excepted
+by name. The goals on the ECO's own figures are derived from this plan before
+the run, as given in the following table.
+
+=================  =====  ==================================================
+Figure             Bound  Derivation
+=================  =====  ==================================================
+cells_added        1,428  119 clusters of ten spares and two tie cells
+cells_removed      0      fill is not a placed cell
+cells_resized      0      no start cell changes
+cells_moved        0      every start cell is locked
+nets_rerouted      476    the 238 new tie nets, and as many neighbours that
+                          the router may rip up beside them
+=================  =====  ==================================================
+
+The next release, a metal-only change, is signed off with the base layers
+held, so it may use only cells that this revision placed.
