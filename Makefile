@@ -25,8 +25,10 @@ include flow/flow.mk
 # Project checks of the final layout
 -include scripts/checks.mk
 
-# Revision 1.1 as an ECO on the routed 1.0 database
+# Revision 1.1 as an ECO on the routed 1.0 database, and revision 1.2, its
+# spare cells, as an ECO on the routed 1.1 database
 -include eco/eco.mk
+-include eco/spares.mk
 
 .PHONY: clean
 clean:
@@ -52,14 +54,16 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
-# the sign-off command, then the project's own checks, for release 1.0 and
-# then for the revision 1.1 ECO on its database. Every part runs even when
-# an earlier one fails, and any failure fails the target.
+# the sign-off command, then the project's own checks, for release 1.0,
+# then for the revision 1.1 ECO on its database and for the revision 1.2
+# spare cells on the 1.1 database. Every part runs even when an earlier one
+# fails, and any failure fails the target.
 signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) spares-signoff || status=1; \
 	exit $$status
 
 # The test command of the README: the function checks, then the layout at
@@ -67,9 +71,11 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # the early sign-off of the placed design and the floorplan and scan checks,
 # and the same for the revision 1.1 ECO: its patched design's function
 # checks, the ECO through detailed routing, its gate, its proof and its
-# shift simulation
+# shift simulation. The revision 1.2 spares follow on the 1.1 database
+# through detailed routing, with their gate, proof and placement check.
 ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan \
-  eco-signoff-function eco-mutants-registers eco-route-gate eco-equiv eco-scan-shift
+  eco-signoff-function eco-mutants-registers eco-route-gate eco-equiv eco-scan-shift \
+  spares-route-gate spares-equiv spares-check
 
 # -----------------------------------------------------------------------------
 # Bump feed points of the sign-off drop

@@ -139,13 +139,11 @@ eco-signoff: eco-views eco-route-gate eco-equiv eco-bump-sources-check
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-# The hand-off set is that of revision 1.1, from the ECO's database. The
-# 1.0 set stays available from the 1.0 block.
-.PHONY: handoff handoff-1.0
+# The hand-off set of revision 1.1, from the ECO's database. The 1.0 set
+# stays available from the 1.0 block.
+.PHONY: handoff-1.0
 eco-handoff: eco-views
 	$(ECO_MAKE) block-handoff HANDOFF_REVISION=1.1
-
-handoff: eco-handoff
 
 handoff-1.0: block-handoff
 endif
