@@ -26,12 +26,19 @@ proc result {ok name detail} {
 # -----------------------------------------------------------------------------
 
 # Fill, taps and decaps are no logic and are not counted
+# Spare cells of revision 1.2 are counted apart: they serve a later metal
+# change, not the specification's function
 set counts  {}
+set spares  0
 set netlist [open $::env(CHECK_NETLIST)]
 while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*(\w+)_ASAP7_75t_([A-Z]+)\s+\S+\s*\(} $line -> base suffix]
+  if {[regexp {^\s*(\w+)_ASAP7_75t_([A-Z]+)\s+(\S+)\s*\(} $line -> base suffix name]
       && ![regexp {^(FILLER|TAPCELL|DECAP)} $base]} {
-    dict incr counts $suffix
+    if {[string match spare_c* $name]} {
+      incr spares
+    } else {
+      dict incr counts $suffix
+    }
   }
 }
 close $netlist
@@ -41,6 +48,9 @@ foreach {suffix name} {R RVT L LVT SL SLVT SRAM SRAM} {
   if {[dict exists $counts $suffix]} {
     puts [format "      %-6s %8d  %5.1f %%" $name [dict get $counts $suffix] [expr {100.0 * [dict get $counts $suffix] / $cells}]]
   }
+}
+if {$spares > 0} {
+  puts [format "      %-6s %8d  not in the share" spare $spares]
 }
 set slvt  [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
 set share [expr {$cells ? double($slvt) / $cells : 1.0}]

@@ -416,10 +416,32 @@ proc scan_loads {net} {
   return [list $flops $ports]
 }
 
-set scan_flops 0
+# Spare registers of revision 1.2 stay out of the chains until a metal
+# change uses them, with every input on their cluster's low tie
+set scan_flops  0
+set spare_flops 0
+set spare_fail  {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  if {[$inst findITerm SI] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^(spare_c\d+)_reg\d+$} [$inst getName] -> cluster]} {
+    incr spare_flops
+    foreach pin {CLK D SE SI} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne "${cluster}_zero"} {
+        lappend spare_fail "[$inst getName]/$pin"
+      }
+    }
+    continue
+  }
+  incr scan_flops
+}
+if {$spare_flops > 0} {
+  result [expr {[llength $spare_fail] == 0}] "spare registers" \
+    "$spare_flops outside the chains, CLK, D, SE and SI on their cluster's low tie"
+  foreach miss [lrange $spare_fail 0 9] {
+    puts "      $miss"
   }
 }
 set plain_flops 0
@@ -496,7 +518,8 @@ set enable [[$block findBTerm scan_en] getNet]
 set tied 0
 foreach inst [$block getInsts] {
   set se [$inst findITerm SE]
-  if {$se eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+  if {$se eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]
+      || [regexp {^spare_c\d+_reg\d+$} [$inst getName]]} {
     continue
   }
   set net [$se getNet]
