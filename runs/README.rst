@@ -56,6 +56,8 @@ bench-1.1      testbench     2681bb6  --        --        --         --        -
 eco-01         ECO to GDS    23386ba  +10.2     0         +7.1       --        0    27,087
 signoff-06     sign-off      8afb8c3  +14.3     0         +7.5       --        0    27,087
 release-1.1    sign-off      d5168f7  +14.3     0         +7.5       --        0    27,087
+eco-02         ECO to GDS    67c9149  +10.2     0         +7.1       --        0    27,276
+signoff-07     sign-off      af9bee5  +14.3     0         +7.5       --        0    27,276
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -102,7 +104,11 @@ signoff-06 is the whole sign-off of the ECO's configuration
 (``signoff-06.rst``). Run release-1.1 is release 1.1, commit d5168f7:
 ``make signoff`` from a fresh clone, signing off 1.0 and the ECO, and
 ``signoff run --release`` of the ECO's configuration, all passing
-(``release-1.1.rst``).
+(``release-1.1.rst``). Revision 1.2 adds spare cells to the routed 1.1
+layout: run eco-02 places and routes them on the rebuilt 1.1 database, with
+the spare check and its failures on bad inputs (``eco-02.rst``), and run
+signoff-07 is the whole sign-off of the spares' configuration
+(``signoff-07.rst``). Their area counts the spares.
 
 2. RTL freeze
 =============
@@ -113,4 +119,4 @@ reset rules require. Every run from route-02 on uses this RTL. A later RTL
 change needs a reason from a report, a review or a failing test, and CI
 checks coverage from the freeze on. The RTL of 1.0 stays frozen under
 revision 1.1, whose RTL change is the patch ``eco/rev-1.1-rtl.patch`` on a
-copy.
+copy. Revision 1.2 changes neither RTL nor testbench.

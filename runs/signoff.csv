@@ -27,3 +27,17 @@ mim_top-eco1,setup_slack_ns,0.0143
 mim_top-eco1,synth_cells,80806
 mim_top-eco1,timed_endpoints,62538
 mim_top-eco1,wire_length_um,567205
+mim_top-eco2,bench_symbols_per_cycle,16
+mim_top-eco2,cell_area_um2,12579.7
+mim_top-eco2,core_area_um2,42610
+mim_top-eco2,die_area_um2,43519.3
+mim_top-eco2,excepted_endpoints,2278
+mim_top-eco2,exceptions,14
+mim_top-eco2,hold_slack_ns,0.007456
+mim_top-eco2,max_delays_ns,0.709
+mim_top-eco2,period_ns,0.709
+mim_top-eco2,power_mw,190.397
+mim_top-eco2,setup_slack_ns,0.014303
+mim_top-eco2,synth_cells,80806
+mim_top-eco2,timed_endpoints,62538
+mim_top-eco2,wire_length_um,568276
