@@ -11,13 +11,18 @@ Jonesboro-MIM integration datasheet
 flat ASAP7 macro and placed twice on the chip. It holds 91,731 standard cells
 and 16 SRAMs, runs ``core_clk`` at 1.41 GHz (709 ps) and ``pclk`` at 250 MHz,
 and takes its supply from bumps on its own M9 straps. This datasheet
-describes revision 1.1 (``ID`` reads 0x4D494D11), whose layout is that of
-run eco-01: a functional ECO on the routed layout of release 1.0 (run
-route-06, commit c3b2d8f), with the whole sign-off of the ECO in run
-signoff-06. Every figure below names the run it comes from. Figures of
-route-06, signoff-05, clock-tree-02 and views-02 were taken on the 1.0
-layout, and they hold for revision 1.1 because the ECO changed neither
-the outline, the pins, the grid, the clock tree's cells nor any placed cell.
+describes revision 1.2 (``ID`` reads 0x4D494D11), whose layout is that of
+run eco-02: the routed layout of revision 1.1 (run eco-01) with 1,190 spare
+cells in 119 clusters added to its base layers for later metal-only
+changes (section 11), with the whole sign-off of the spares in run
+signoff-07. Revision 1.1 was a functional ECO on the routed layout of
+release 1.0 (run route-06, commit c3b2d8f), signed off in run signoff-06.
+Every figure below names the run it comes from. Figures of route-06,
+signoff-05, clock-tree-02 and views-02 were taken on the 1.0 layout, and
+they hold for revisions 1.1 and 1.2 because neither ECO changed the
+outline, the pins, the grid, the clock tree's cells or any placed cell. The
+standard-cell count of 91,731 is that of revision 1.1 and leaves out the
+spare and tie cells of revision 1.2.
 
 Revision 1.1 changes only the register file: a write to ``ERR_THRESH_LO``
 loads a held word, and a write to ``ERR_THRESH_HI`` commits both halves of
@@ -28,13 +33,22 @@ reserved M7 tracks, M8 and M9 grid and bump hookup are those of release
 1.0, so a chip that has placed 1.0 takes the 1.1 views in its place. The
 timing views of 1.1 were written again from the ECO's layout.
 
+Revision 1.2 changes no function and no connection of the 1.1 logic. Its
+spare cells sit in free sites between the placed cells, with their inputs
+tied to tie cells of their own cluster and their outputs open, and the
+ports, pins, outline, grid and clock tree are those of 1.1. A chip that has
+placed 1.1 takes the 1.2 views in its place, and tapes out the base layers
+of 1.2, so that the next change to the block can be made in M1 to M7 and
+their vias alone.
+
 1. Views
 ========
 
 The chip receives the views of the following table. They are built, not
-committed, and ``make handoff`` collects the revision 1.1 set in
-``build/mim_top-eco1/handoff/``. ``make handoff-1.0`` collects the 1.0 set
-in ``build/mim_top/handoff/``.
+committed, and ``make handoff`` collects the revision 1.2 set in
+``build/mim_top-eco2/handoff/``. ``make handoff-1.1`` collects the 1.1 set
+in ``build/mim_top-eco1/handoff/`` and ``make handoff-1.0`` the 1.0 set in
+``build/mim_top/handoff/``. The 1.0 and 1.1 sets have no spare list.
 
 =========================  ==================================================
 File                       Contents
@@ -54,6 +68,8 @@ File                       Contents
 ``mim_top.func.sdc``       Functional constraints as the layout was timed
 ``mim_top.shift.sdc``      Shift constraints as the layout was timed
 ``loops.rpt``              Timing of the accumulator and histogram loops
+``mim_top.spares.txt``     Spare cells: name, master, lower-left corner and
+                           orientation in um, and cluster (section 11)
 ``MANIFEST``               Each file with its size and SHA-256, the commit,
                            whether the work tree was clean, and the run
 =========================  ==================================================
@@ -388,9 +404,10 @@ reset. In a four-state simulation of the ECO's netlist after reset, bits of
 ``scan_out[3:0]`` and ``scan_out[11:8]`` stayed unknown while every control
 output was known (run eco-01), so the chip must not read ``scan_out``
 outside shift. The shift through all 17 chains of the ECO's routed netlist passed
-at zero delay at the lengths above (run eco-01). The shift mode meets
-timing at SS and FF (setup +33.7 ps, hold +7.5 ps,
-signoff-06).
+at zero delay at the lengths above (run eco-01), and again on the 1.2
+netlist, whose 238 spare registers stay outside the chains (run eco-02).
+The shift mode meets timing at SS and FF (setup +32.6 ps, hold +7.5 ps,
+signoff-07).
 
 10. Figures that rest on the SRAM views
 =======================================
@@ -410,7 +427,60 @@ Insertion delay at the SRAM clock pins      Typical pin capacitance at every
 (section 6)                                 corner
 ==========================================  ====================================
 
-11. Known weaknesses
+11. Spare cells
+===============
+
+Revision 1.2 holds 119 clusters of spare cells for metal-only changes (the
+physical datasheet, section 9). Each cluster holds the cells of the
+following table, all LVT.
+
+========================  =====  =============  ========================
+Master                    Count  Role           Inputs tied to
+========================  =====  =============  ========================
+SDFHx1_ASAP7_75t_L        2      reg0, reg1     TIELO (CLK, D, SE, SI)
+AO22x1_ASAP7_75t_L        2      sel0, sel1     TIEHI
+INVx1_ASAP7_75t_L         2      inv0, inv1     TIELO
+NAND2x1_ASAP7_75t_L       1      nand           TIEHI
+NOR2x1_ASAP7_75t_L        1      nor            TIEHI
+XOR2x1_ASAP7_75t_L        1      xor            TIELO
+BUFx2_ASAP7_75t_L         1      buf            TIELO
+TIEHIx1_ASAP7_75t_L       1      tiehi          --
+TIELOx1_ASAP7_75t_L       1      tielo          --
+========================  =====  =============  ========================
+
+Every spare is named ``spare_cNNN_ROLE`` and every tie net
+``spare_cNNN_one`` or ``spare_cNNN_zero``, so a query for ``spare_*`` in the
+DEF, the netlist or the database finds them, and ``mim_top.spares.txt``
+lists each with its place and cluster. The spares' outputs are open. There
+is one cluster in each tile of a 12 by 9 grid over the core that holds a
+register or an SRAM pin, and four in each tile of the control logic at the
+west end of the upper band, so that every register and SRAM pin of the
+macro lies within 25 um of a cluster's centre (worst 23.50 um, run eco-02)
+and 30 clusters lie within 50 um of the register block. Each histogram
+channel holds four clusters, whose cells belong to the channel's placement
+group. No spare stands in an SRAM's halo or pin keep-out, or within 1.08 um
+of a port register of the capture units.
+
+A metal-only change takes a spare by disconnecting its inputs from the tie
+net and wiring them, and its output, in M1 to M7. A spare register is
+unclocked and outside the scan chains until such a change uses it. The
+change then moves its clock pin to a ``core_clk`` leaf with room under 53
+sinks, the leaf that clocks the registers around it (a gated leaf in a
+gated pipeline), moves SE to the nearest ``scan_en`` buffer net, and
+stitches it into the nearest chain between two neighbours, whose length
+stays within 1,000. The change is then timed with the new sinks, and the
+scan shift simulation runs on the new chain order. No cell can be resized
+once the base is fixed, so drive comes from a BUFx2 and hold delay from a
+BUFx2 or an inverter pair. The next such release is planned as revision
+1.3, reading 0x4D494D13, which needs one NOR2 and one inverter of cluster
+``spare_c075`` beside ``u_regs.reg_rdata[1]``.
+
+The spares add leakage only. The whole sign-off of revision 1.2 (run
+signoff-07) read the timing, drop and power figures of revision 1.1, except
+the shift mode's setup slack, +32.6 ps against +33.7 ps, where the router
+moved neighbouring wires of the worst path to make room for tie nets.
+
+12. Known weaknesses
 ====================
 
 - Four mutants survive that no legal run at the ports can show, one of them
@@ -443,7 +513,12 @@ Insertion delay at the SRAM clock pins      Typical pin capacitance at every
   to the patched RTL. After an APB reset during a write to
   ``ERR_THRESH_LO`` the held word is unknown, so software writes it again.
 - The ECO's address decode loads the request field's nets, so the shift
-  mode's setup slack fell from +80.5 ps (1.0) to +33.7 ps (signoff-06).
+  mode's setup slack fell from +80.5 ps (1.0) to +33.7 ps (signoff-06), and
+  to +32.6 ps with the spares' tie nets beside it (signoff-07).
+- The spares' reach leaves 1.5 um to the 25 um limit (run eco-02). No
+  metal-only change has been tried with them, so the clock, scan and hold
+  procedure of section 11 is untimed until a change uses it, and a
+  manufacturing fault in a spare is found only once it is in use.
 - The timing views carry no arcs for the ports that a mode makes false
   (section 1), so the chip's timer reports no path to or from ``scan_in``
   and ``scan_out`` in the functional mode, nor through the functional ports

@@ -15,7 +15,8 @@ in an upper band, with the corrected bits entering at the north edge. The
 floorplan follows that flow. The layout scripts (``flow/``) derive the sizes
 below from the synthesized netlist of release 1.0 (78,989 cells, 14,259
 flip-flops). Revision 1.1 is an ECO on the routed 1.0 layout (section 8),
-which keeps every figure of sections 1 to 7 unless that section says
+and revision 1.2 adds spare cells to the routed 1.1 layout (section 9).
+Both keep every figure of sections 1 to 7 unless that section says
 otherwise.
 
 1. Outline
@@ -1129,6 +1130,14 @@ cells_moved        0      every start cell is locked
 nets_rerouted      476    the 238 new tie nets, and as many neighbours that
                           the router may rip up beside them
 =================  =====  ==================================================
+
+The stages are ``15_spares`` (``eco/spares.tcl``) and ``11_finish``
+(``eco/spares_finish.tcl``), built by ``make spares-layout`` in
+``build/mim_top-eco2/layout/``. The targets ``spares-timing``,
+``spares-route-gate``, ``spares-equiv``, ``spares-check``,
+``spares-scan-shift``, ``spares-views``, ``spares-own-checks`` and
+``spares-signoff`` rerun the flow's timing, gate, proof, simulation, view
+and check targets on that folder with the patched 1.1 sources.
 
 The next release, a metal-only change, is signed off with the base layers
 held, so it may use only cells that this revision placed.
