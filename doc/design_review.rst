@@ -368,6 +368,12 @@ added and the bound on rerouted nets were not worked.
 4. Status of the cover
 ======================
 
+The runs named for S1, S2 and S4 pass on the layout of revision 1.2, in run
+eco-02 and again in the fresh clone of release run release-1.2 (commit
+a047e1c), whose sign-off of the spares' configuration passed. The findings
+of sections 1 and 2 were covered on releases 1.0 and 1.1, and revision 1.2
+changes neither RTL nor testbench.
+
 The runs named for E1 to E6 pass on the patched RTL of revision 1.1, and on
 its synthesized and final netlists from three random starts and from all
 ones (release run release-1.1, commit d5168f7, on the ECO's layout of run

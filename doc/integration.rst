@@ -15,7 +15,7 @@ describes revision 1.2 (``ID`` reads 0x4D494D11), whose layout is that of
 run eco-02: the routed layout of revision 1.1 (run eco-01) with 1,190 spare
 cells in 119 clusters added to its base layers for later metal-only
 changes (section 11), with the whole sign-off of the spares in run
-signoff-07. Revision 1.1 was a functional ECO on the routed layout of
+signoff-07 and the release run release-1.2 (commit a047e1c). Revision 1.1 was a functional ECO on the routed layout of
 release 1.0 (run route-06, commit c3b2d8f), signed off in run signoff-06.
 Every figure below names the run it comes from. Figures of route-06,
 signoff-05, clock-tree-02 and views-02 were taken on the 1.0 layout, and

@@ -58,6 +58,7 @@ signoff-06     sign-off      8afb8c3  +14.3     0         +7.5       --        0
 release-1.1    sign-off      d5168f7  +14.3     0         +7.5       --        0    27,087
 eco-02         ECO to GDS    67c9149  +10.2     0         +7.1       --        0    27,276
 signoff-07     sign-off      af9bee5  +14.3     0         +7.5       --        0    27,276
+release-1.2    sign-off      a047e1c  +14.3     0         +7.5       --        0    27,276
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -108,7 +109,10 @@ signoff-06 is the whole sign-off of the ECO's configuration
 layout: run eco-02 places and routes them on the rebuilt 1.1 database, with
 the spare check and its failures on bad inputs (``eco-02.rst``), and run
 signoff-07 is the whole sign-off of the spares' configuration
-(``signoff-07.rst``). Their area counts the spares.
+(``signoff-07.rst``). Their area counts the spares. Run release-1.2 is
+release 1.2, commit a047e1c: ``make signoff`` from a fresh clone, signing
+off 1.0, 1.1 and the spares, and ``signoff run --release`` of the spares'
+configuration, all passing (``release-1.2.rst``).
 
 2. RTL freeze
 =============

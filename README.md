@@ -20,8 +20,8 @@ macros only: the eight line-buffer SRAMs in two rows of four lane groups, the
 histogram SRAMs in four pairs along the north edge with their pipelines in
 the channels between them, and the LLR capture band along the south edge.
 
-**The macro is signed off as mim_top 1.2, to be released at the commit
-that adds this paragraph.** Revision 1.2 puts spare cells into the base
+**The macro is signed off and released as mim_top 1.2, commit a047e1c.**
+Revision 1.2 puts spare cells into the base
 layers of the routed 1.1 macro, so that the next change to the block can
 be made in M1 to M7 and their vias alone, once the chip has taped out its
 base layers. The function, ports, pins and outline are those of 1.1, and
@@ -37,9 +37,15 @@ output is open, the spare registers are unclocked and outside the scan
 chains, and each spare is named `spare_cNNN_ROLE`; the hand-off set lists
 them (`mim_top.spares.txt`). The spares were added as an ECO on the
 rebuilt 1.1 database (run eco-02), which moved, removed and resized no
-cell, and its whole sign-off ended in `SIGNOFF PASS mim_top-eco2: 29
-passed` with the project's own checks passing (run signoff-07, commit
-af9bee5). Every target below is met. Power, IR drop and the paths through
+cell. On the release commit `make signoff` from a fresh clone, with an
+empty build folder and home folder, rebuilt the 1.0 and 1.1 layouts byte
+for byte, added the spares and ended in `SIGNOFF PASS mim_top: 28 passed`,
+`SIGNOFF PASS mim_top-eco1: 29 passed` and `SIGNOFF PASS mim_top-eco2: 29
+passed`, with the project's own checks passing on all three, and `signoff
+run --release` of the 1.2 configuration in the checkout ended in `SIGNOFF
+PASS mim_top-eco2: 30 passed` against the locked limits, the frozen 1.1
+layout and the ECO's goals (`runs/release-1.2.rst`). Every target below is
+met. Power, IR drop and the paths through
 the SRAMs rest on the SRAMs' typical-only views, so those figures are
 estimates. What remains open is listed under Known weaknesses. The
 hand-off set and what the chip must provide are described in the
@@ -60,33 +66,35 @@ handoff`). Both ECOs rebuild byte for byte from the committed files.
 
 The targets of the specification are compared with the measured figures of
 revision 1.2 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`.
+commit it comes from; runs are recorded in `runs/`. The release run,
+release-1.2 on commit a047e1c, rebuilt the layouts of route-06, eco-01 and
+eco-02 byte for byte and repeated every sign-off figure of signoff-07.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-07, af9bee5 |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-07, af9bee5 |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-07, af9bee5 |
-| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | signoff-07, af9bee5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.2, a047e1c |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.2, a047e1c |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.2, a047e1c |
+| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | release-1.2, a047e1c |
 | Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | eco-02, 67c9149 |
-| Cells | about 80,000 | 80,806 synthesized (patched 1.1 RTL), 91,731 routed, spares apart | signoff-07, af9bee5 |
-| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%) | eco-02, 67c9149 (`make spares-check`) |
-| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst | eco-02, 67c9149 (`make spares-check`) |
-| SLVT share | at most 28% of cells | 25.4% routed, spares apart | signoff-07, af9bee5 (`make spares-own-checks`) |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | signoff-07, af9bee5 |
+| Cells | about 80,000 | 80,806 synthesized (patched 1.1 RTL), 91,731 routed, spares apart | release-1.2, a047e1c |
+| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%) | release-1.2, a047e1c (`make spares-check`) |
+| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst | release-1.2, a047e1c (`make spares-check`) |
+| SLVT share | at most 28% of cells | 25.4% routed, spares apart | release-1.2, a047e1c (`make spares-own-checks`) |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | release-1.2, a047e1c |
 | Starting utilization | 62% | 62.03% (release 1.0 netlist) | route-06, c3b2d8f |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | signoff-07, af9bee5 |
-| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | signoff-07, af9bee5 (`make spares-own-checks`) |
-| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | signoff-07, af9bee5 (`make spares-own-checks`) |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | release-1.2, a047e1c |
+| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | release-1.2, a047e1c (`make spares-own-checks`) |
+| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | release-1.2, a047e1c (`make spares-own-checks`) |
 | Router violations, wiring faults | 0 | 0, 0 | eco-02, 67c9149 |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | signoff-07, af9bee5 |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-07, af9bee5 |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-07, af9bee5 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-07, af9bee5 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-07, af9bee5 |
-| Mutants of the registers and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | CI of release-1.1, d5168f7 |
-| Equivalence, 1.2 netlist to patched 1.1 RTL | proved | equivalent | signoff-07, af9bee5 |
-| Frozen 1.1 layout | ports, pins, outline, placement, logic, clock tree, M8 and M9 kept | 1,428 cells added, 0 moved, 0 removed, 0 resized, 384 nets rerouted | signoff-07, af9bee5 |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | release-1.2, a047e1c |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.2, a047e1c |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.2, a047e1c |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.2, a047e1c |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.2, a047e1c |
+| Mutants of the registers and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | CI of release-1.2, 96a67c9 |
+| Equivalence, 1.2 netlist to patched 1.1 RTL | proved | equivalent | release-1.2, a047e1c |
+| Frozen 1.1 layout | ports, pins, outline, placement, logic, clock tree, M8 and M9 kept | 1,428 cells added, 0 moved, 0 removed, 0 resized, 384 nets rerouted | release-1.2, a047e1c |
 
 ## Known weaknesses
 
