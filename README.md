@@ -21,10 +21,9 @@ histogram SRAMs in four pairs along the north edge with their pipelines in
 the channels between them, and the LLR capture band along the south edge.
 
 **The macro is signed off and released as mim_top 1.2, commit a047e1c.**
-Revision 1.2 puts spare cells into the base
-layers of the routed 1.1 macro, so that the next change to the block can
-be made in M1 to M7 and their vias alone, once the chip has taped out its
-base layers. The function, ports, pins and outline are those of 1.1, and
+Revision 1.2 puts spare cells into the base layers of the routed 1.1
+macro, so that the next change to the block can be made in M1 to M7 and
+their vias alone, once the chip has taped out its base layers. The function, ports, pins and outline are those of 1.1, and
 `ID` still reads 0x4D494D11. The spares are 119 clusters, each of two
 scan flip-flops, two AO22 selects, two inverters, a NAND2, a NOR2, an XOR2
 and a BUFx2 with a TIEHI and a TIELO cell, placed in free sites so that
@@ -34,7 +33,7 @@ clusters to a tile near the register block (`doc/physical.rst`, section
 cells of 1.1) are not counted toward the specification's cell estimate or
 the SLVT share below. Every spare input is tied within its cluster, every
 output is open, the spare registers are unclocked and outside the scan
-chains, and each spare is named `spare_cNNN_ROLE`; the hand-off set lists
+chains, and each spare is named `spare_cNNN_ROLE`. The hand-off set lists
 them (`mim_top.spares.txt`). The spares were added as an ECO on the
 rebuilt 1.1 database (run eco-02), which moved, removed and resized no
 cell. On the release commit `make signoff` from a fresh clone, with an
@@ -45,9 +44,8 @@ passed`, with the project's own checks passing on all three, and `signoff
 run --release` of the 1.2 configuration in the checkout ended in `SIGNOFF
 PASS mim_top-eco2: 30 passed` against the locked limits, the frozen 1.1
 layout and the ECO's goals (`runs/release-1.2.rst`). Every target below is
-met. Power, IR drop and the paths through
-the SRAMs rest on the SRAMs' typical-only views, so those figures are
-estimates. What remains open is listed under Known weaknesses. The
+met. Power, IR drop and the paths through the SRAMs rest on the SRAMs'
+typical-only views, so those figures are estimates. What remains open is listed under Known weaknesses. The
 hand-off set and what the chip must provide are described in the
 integration datasheet (`doc/integration.rst`), and the tools that the flow
 runs in `tools/README.rst`.
