@@ -98,7 +98,7 @@ are listed in the following table.
      - The core-side read-data register is loaded only by a completed access
        and is not reset. Every unacknowledged transfer that meets a core
        reset ends with ``apb_pslverr`` (specification, section 5, and
-       interface datasheet, section 5.4).
+       interface datasheet, section 5.5).
      - ``reset_core`` (core reset at its minimum length in each cycle of an
        APB read and write).
    * - R8
@@ -243,7 +243,7 @@ findings, and what was done about each, are given in the following table.
      - The specification states that the held word is unknown after an APB
        reset during a low write, and that software writes the low half
        again before the next commit (section 3.10, interface datasheet
-       section 5.4).
+       section 5.5).
      - ``alarm,thresh`` (APB reset in each of eight pclk cycles of a low
        write, then the low half rewritten and committed). Both outcomes
        occur, so the check accepts either and checks the rewrite.

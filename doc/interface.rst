@@ -79,9 +79,12 @@ Output                 Behaviour
 =====================  =======================================================
 ``mon_interval_done``  High for one cycle after every interval end, including
                        ends that find the snapshot bank held. Low in reset.
-``mon_alarm``          OR of the two ``ALARM`` bits. Rises a few cycles after
-                       the event that sets a bit and falls after the write
-                       that clears the last set bit. Low in reset.
+``mon_alarm``          OR of the two ``ALARM`` bits while
+                       ``CTRL.ALARM_MASK`` is 0, and 0 while it is 1. Rises
+                       a few cycles after the event that sets a bit, or
+                       with the write that clears the mask while a bit is
+                       set, and falls after the write that clears the last
+                       set bit or sets the mask. Low in reset.
 =====================  =======================================================
 
 The delay from an alarm event to ``mon_alarm`` is not given by the
@@ -135,7 +138,7 @@ Histogram read or ``HIST_CLEAR`` while     Specification section 3.8
 ``STATUS.HIST_IDLE`` is 0
 Core domain in reset, or within 4 pclk     A write that met the start of
 cycles after ``core_rst_n`` rises          the reset may have taken effect
-                                           (section 5.4)
+                                           (section 5.5)
 =========================================  ===================================
 
 The specification does not yet say how a read of a write-only register, a
@@ -146,7 +149,8 @@ answered. Until it does, a testbench must not depend on these cases.
 ----------------
 
 The register map, fields, reset values and clamps are given in section 4 of
-the specification, for revision 1.1 (``ID`` reads 0x4D494D11). A written
+the specification, for revision 1.3 (``ID`` reads 0x4D494D13, and
+``CTRL[5]`` is ``ALARM_MASK``). A written
 ``DELAY`` or ``CYCLE_LIMIT`` is clamped as a whole word, so 0x101 written to
 ``DELAY`` gives 128. ``ERR_THRESH`` is changed as one 48-bit value by a write
 to ``ERR_THRESH_LO``, which only loads the held word, and a write to
@@ -310,7 +314,48 @@ change therefore continues after it. Whether a write of the current value
 also starts a refill is not yet settled, so a testbench does not rewrite
 ``DELAY`` with its current value while it checks exact sums.
 
-5.4 Resets and transfers
+5.4 Alarm mask
+--------------
+
+``CTRL.ALARM_MASK`` takes its new value in the core cycle after the write
+reaches the register file, and ``mon_alarm`` follows in that same cycle
+(specification section 3.9). That cycle falls between the access phase of
+the write and the rise of ``apb_pready``, so a testbench accepts either
+value of ``mon_alarm`` during the transfer and checks the new rule from the
+rise of ``apb_pready`` on. The outcome where a mask write meets another
+event is given in the following table.
+
+==========================================  ==================================
+Case                                        Outcome
+==========================================  ==================================
+Alarm event in the cycle of a mask write    The ``ALARM`` bit is set as
+                                            usual. ``mon_alarm`` shows it
+                                            only in cycles in which the mask
+                                            is 0.
+Unmask with an ``ALARM`` bit set            ``mon_alarm`` rises with the
+                                            mask's fall, with no new event.
+Mask set with an ``ALARM`` bit set          ``mon_alarm`` falls with the
+                                            mask's rise. The bit stays set
+                                            and reads back 1.
+W1C write of ``ALARM`` and a mask write     Cannot meet. The register file
+                                            takes one access at a time.
+Interval end in the cycle of a mask write   The error alarm is judged as
+                                            usual. The mask does not take
+                                            part in it.
+Core reset in the cycle of a mask write,    The mask and the ``ALARM`` bits
+or during a write of ``CTRL``               return to 0 and ``mon_alarm`` is
+                                            low. The write ends with
+                                            ``apb_pslverr`` unless its
+                                            acknowledge had reached the APB
+                                            side (section 5.5).
+APB reset during a write of ``CTRL``        The write may or may not have
+                                            taken effect. The mask is
+                                            otherwise kept.
+``CTRL`` written with ``apb_pstrb[0]`` 0    The mask and the other ``CTRL``
+                                            bits keep their values.
+==========================================  ==================================
+
+5.5 Resets and transfers
 ------------------------
 
 The outcome when a reset meets an APB transfer is given in the following

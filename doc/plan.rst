@@ -293,6 +293,23 @@ below.
 - Burst alarm: set when a long run's bin exceeds ``BURST_THRESH`` and
   ``CTRL.BURST_ALARM_EN`` is 1.
 
+From revision 1.3, ``CTRL.ALARM_MASK`` holds ``mon_alarm`` low while the
+link comes up, when errors are expected, without stopping the ``ALARM`` bits
+from being set. In every core cycle, ``mon_alarm`` is the OR of the two
+``ALARM`` bits of that cycle while ``ALARM_MASK`` is 0 in that cycle, and 0
+while it is 1. The ``ALARM`` bits are set, held and cleared exactly as
+above whatever the mask, and a read of ``ALARM`` returns them unmasked.
+
+A write of ``CTRL`` that reaches the register file in core cycle C gives
+``ALARM_MASK`` its new value from cycle C + 1, and ``mon_alarm`` follows in
+that same cycle, since ``mon_alarm`` is registered from the next state of
+the mask. An unmask with an ``ALARM`` bit already set therefore raises
+``mon_alarm`` in cycle C + 1, with no new event. A mask written in the cycle
+of an alarm event needs no order: the bit is set as usual, and
+``mon_alarm`` shows it in each cycle in which the mask is 0. A core reset
+returns ``ALARM_MASK`` to 0 together with the ``ALARM`` bits, and an APB
+reset leaves it as it was.
+
 3.10 Threshold update
 ---------------------
 
@@ -374,16 +391,19 @@ its strobes, and so does the commit of a write to ``ERR_THRESH_HI``.
 goes to the held word, and a read returns bits [31:0] of the threshold in
 force, which a write to ``ERR_THRESH_HI`` changes. ``ID`` holds 0x4D494D
 ("MIM") in bits [31:8], the major revision in bits [7:4] and the minor
-revision in bits [3:0]. ``apb_pprot`` is ignored.
+revision in bits [3:0]. ``apb_pprot`` is ignored. Revision 1.0 reads
+0x4D494D10, and revisions 1.1 and 1.2 read 0x4D494D11, since 1.2 adds spare
+cells and no function. Before revision 1.3, ``CTRL[5]`` is reserved.
 
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
 ==========  =================  ====  ===========  ==============================
-0x000       ID                 RO    0x4D494D11   Identification,
-                                                  revision 1.1
+0x000       ID                 RO    0x4D494D13   Identification,
+                                                  revision 1.3
 0x004       CTRL               RW    0            [0] ACC_EN, [1] FRAME_MODE,
                                                   [2] HIST_EN, [3] ERR_ALARM_EN,
-                                                  [4] BURST_ALARM_EN
+                                                  [4] BURST_ALARM_EN,
+                                                  [5] ALARM_MASK
 0x008       DELAY              RW    128          [7:0] D, clamped to 2..128
 0x00C       INTERVAL           RW    0x00100000   [31:0] length, cycles or frames
 0x010       CYCLE_LIMIT        RW    0x10000000   [28:0], clamped to 1..2^28
