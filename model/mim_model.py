@@ -99,6 +99,7 @@ class Settings:
     hist_en: int = 0
     err_alarm_en: int = 0
     burst_alarm_en: int = 0
+    alarm_mask: int = 0
     interval: int = 0x00100000
     cycle_limit: int = 0x10000000
     err_thresh: int = ACC_MASK
@@ -113,6 +114,7 @@ class Settings:
             hist_en=self.hist_en & 1,
             err_alarm_en=self.err_alarm_en & 1,
             burst_alarm_en=self.burst_alarm_en & 1,
+            alarm_mask=self.alarm_mask & 1,
             interval=self.interval & COUNT_MAX,
             cycle_limit=min(max(self.cycle_limit & COUNT_MAX, 1), LIMIT_MAX),
             err_thresh=self.err_thresh & ACC_MASK,
@@ -123,7 +125,9 @@ class Settings:
 # Revision 1.1 changes ERR_THRESH as one value: a write of the low half goes
 # to a held word, and a write of the high half commits both. Revision 1.0
 # wrote each half in place. A core reset returns both to all ones.
-ID_VALUES = {"1.0": 0x4D494D10, "1.1": 0x4D494D11}
+# Revision 1.2 adds spare cells only and keeps the 1.1 ID. Revision 1.3
+# adds CTRL.ALARM_MASK.
+ID_VALUES = {"1.0": 0x4D494D10, "1.1": 0x4D494D11, "1.2": 0x4D494D11, "1.3": 0x4D494D13}
 
 
 def strobe_merge(old, data, strobes, width):
@@ -225,6 +229,8 @@ class Result:
     interval_count: int
     alarm: int
     alarm_sets: list
+    alarm_bits: list
+    mon_alarm: list
     bins: list
     updates: list
     valid_beats: int
@@ -338,6 +344,8 @@ class MimModel:
         interval_count = 0
         alarm = 0
         alarm_sets = []
+        alarm_bits = []
+        mon_alarm = []
         updates = []
         slverr = []
         clear_end = 0
@@ -464,6 +472,13 @@ class MimModel:
                 for index in range(6):
                     shorts[index] = (shorts[index] + beat_shorts[index]) & COUNT_MAX
 
+            # Alarm output
+
+            # ALARM and the mask as they stand in this cycle. The port shows
+            # an error alarm two cycles after the accumulator cycle of its end.
+            alarm_bits.append(alarm)
+            mon_alarm.append(int(alarm != 0 and not regs.alarm_mask))
+
         return Result(
             ends=ends,
             snapshots=snapshots,
@@ -472,6 +487,8 @@ class MimModel:
             interval_count=interval_count,
             alarm=alarm,
             alarm_sets=alarm_sets,
+            alarm_bits=alarm_bits,
+            mon_alarm=mon_alarm,
             bins=self.bins,
             updates=updates,
             valid_beats=valid_beats,
