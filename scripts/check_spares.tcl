@@ -147,14 +147,61 @@ result [expr {$spare_share >= $low && $spare_share <= $high && $added_share >= $
     $added_count [expr {100.0 * $added_share}] $start_count]
 
 # -----------------------------------------------------------------------------
+# Used spares
+# -----------------------------------------------------------------------------
+
+# A spare is used once a pin leaves its own cluster's tie nets or its output
+# is connected. A tie cell counts as used when its net leaves the cluster,
+# which the tie-off check refuses.
+set used        [dict create]
+set used_master [dict create]
+set used_spares 0
+dict for {cluster cells} $clusters {
+  set own_nets [list ${cluster}_one ${cluster}_zero]
+  dict for {role inst} $cells {
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+      }
+      if {$role in $tie_roles} {
+        foreach load [$net getITerms] {
+          if {![string match ${cluster}_* [[$load getInst] getName]]} {
+            set in_use 1
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set in_use 1
+        }
+      } elseif {[$iterm isOutputSignal] || [$net getName] ni $own_nets} {
+        set in_use 1
+      }
+    }
+    if {$in_use} {
+      dict set used [$inst getName] 1
+      dict incr used_master [regsub {_ASAP7.*} [[$inst getMaster] getName] {}]
+      if {$role ni $tie_roles} {
+        incr used_spares
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Tie-off
 # -----------------------------------------------------------------------------
 
-# Every spare input on a tie cell of its own cluster, every spare output
-# open, and each tie net inside its cluster
+# An unused spare has every input on a tie cell of its own cluster and its
+# output open. A used spare has every input driven, a tied input only on its
+# own cluster's tie cells, and an output that drives a pin. Each tie net
+# stays inside its cluster.
 set tie_fail {}
+set use_fail {}
 dict for {cluster cells} $clusters {
+  set own_ties [list ${cluster}_tiehi ${cluster}_tielo]
   dict for {role inst} $cells {
+    set in_use [dict exists $used [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -176,27 +223,64 @@ dict for {cluster cells} $clusters {
           lappend tie_fail "$cluster: $role/$pin reaches a port"
         }
       } elseif {[$iterm isOutputSignal]} {
+        if {!$in_use} {
+          if {$net ne "NULL"} {
+            lappend tie_fail "$cluster: $role/$pin is connected"
+          }
+          continue
+        }
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
         if {$net ne "NULL"} {
-          lappend tie_fail "$cluster: $role/$pin is connected"
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+              incr loads
+            }
+          }
+        }
+        if {$loads == 0} {
+          lappend use_fail "$cluster: $role/$pin drives no pin"
         }
       } else {
         set driver ""
+        set master ""
         if {$net ne "NULL"} {
           foreach other [$net getITerms] {
             if {[$other isOutputSignal]} {
               set driver [[$other getInst] getName]
+              set master [[[$other getInst] getMaster] getName]
             }
           }
         }
-        if {$driver ni [list ${cluster}_tiehi ${cluster}_tielo]} {
-          lappend tie_fail "$cluster: $role/$pin is driven by '$driver'"
+        if {!$in_use} {
+          if {$driver ni $own_ties} {
+            lappend tie_fail "$cluster: $role/$pin is driven by '$driver'"
+          }
+        } elseif {$net eq "NULL"} {
+          lappend use_fail "$cluster: $role/$pin is open"
+        } elseif {[$net getSigType] in {POWER GROUND}} {
+          lappend use_fail "$cluster: $role/$pin is on the rail [$net getName]"
+        } elseif {$driver eq "" && [llength [$net getBTerms]] == 0} {
+          lappend use_fail "$cluster: $role/$pin is on [$net getName], which has no driver"
+        } elseif {[string match TIE* $master] && $driver ni $own_ties} {
+          lappend use_fail "$cluster: $role/$pin is tied by $driver"
         }
       }
     }
   }
 }
-result [expr {[llength $tie_fail] == 0}] "tie-off" "inputs on their cluster's tie cells, outputs open"
+result [expr {[llength $tie_fail] == 0}] "tie-off" \
+  "[expr {$spare_count - $used_spares}] unused spares with inputs on their cluster's tie cells, outputs open"
 foreach miss [lrange $tie_fail 0 9] {
+  puts "      $miss"
+}
+set by_master {}
+dict for {master count} $used_master {
+  lappend by_master "$master $count"
+}
+set used_detail [expr {[dict size $used] ? " ([join $by_master {, }])" : ""}]
+result [expr {[llength $use_fail] == 0}] "used spares" \
+  "[dict size $used] used$used_detail, inputs driven, tied inputs on their own cluster, outputs loaded"
+foreach miss [lrange $use_fail 0 9] {
   puts "      $miss"
 }
 
@@ -248,21 +332,35 @@ foreach miss [lrange $keep_fail 0 9] {
 # Reach
 # -----------------------------------------------------------------------------
 
-# Cluster centre: the mean of its cells' centres
+# Cluster centre: the mean of its unused cells' centres. A cluster whose
+# spares are all used no longer serves a change.
 set centres [dict create]
 set spread 0.0
 dict for {cluster cells} $clusters {
+  set free {}
+  set free_spares 0
+  dict for {role inst} $cells {
+    if {![dict exists $used [$inst getName]]} {
+      lappend free $inst
+      if {$role ni $tie_roles} {
+        incr free_spares
+      }
+    }
+  }
+  if {$free_spares == 0} {
+    continue
+  }
   set sx 0.0
   set sy 0.0
-  dict for {role inst} $cells {
+  foreach inst $free {
     set box [$inst getBBox]
     set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
     set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set cx [expr {$sx / [dict size $cells]}]
-  set cy [expr {$sy / [dict size $cells]}]
+  set cx [expr {$sx / [llength $free]}]
+  set cy [expr {$sy / [llength $free]}]
   dict set centres $cluster [list $cx $cy]
-  dict for {role inst} $cells {
+  foreach inst $free {
     set box [$inst getBBox]
     set d [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $cx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $cy)}]
     set spread [expr {max($spread, $d)}]
@@ -319,13 +417,14 @@ foreach point $points {
     lappend far [format "%s %.2f um from %s" $name [microns $dist] $cluster]
   }
 }
-result [expr {[llength $points] > 0 && [llength $far] == 0}] "reach" \
+result [expr {[llength $points] > 0 && [dict size $centres] > 0 && [llength $far] == 0}] "reach" \
   [format "%d registers and SRAM pins, worst %.2f um (%s), limit %.0f um" [llength $points] [microns $worst] \
     $worst_name $reach_limit]
 foreach miss [lrange $far 0 9] {
   puts "      $miss"
 }
-puts [format "      cluster spread up to %.2f um from its centre" [microns $spread]]
+puts [format "      %d clusters with unused spares, spread up to %.2f um from their centre" [dict size $centres] \
+  [microns $spread]]
 
 # -----------------------------------------------------------------------------
 # Histogram channels
@@ -381,15 +480,23 @@ if {$count == 0} {
 } else {
   set gx [expr {$sx / $count}]
   set gy [expr {$sy / $count}]
+  # The plan's table counts cells by master, so only unused cells are
+  # counted here, whatever the rest of their cluster holds
   set near 0
   set have [dict create]
   dict for {cluster cells} $clusters {
     dict for {role inst} $cells {
+      if {[dict exists $used [$inst getName]]} {
+        continue
+      }
       set box [$inst getBBox]
       set d [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $gx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $gy)}]
       if {[microns $d] <= $capacity_radius} {
         dict incr have [[$inst getMaster] getName]
       }
+    }
+    if {![dict exists $centres $cluster]} {
+      continue
     }
     lassign [dict get $centres $cluster] cx cy
     if {[microns [expr {abs($cx - $gx) + abs($cy - $gy)}]] <= $capacity_radius} {
@@ -406,7 +513,7 @@ if {$count == 0} {
     }
   }
   result [expr {[llength $short] == 0}] "capacity" \
-    [format "%d clusters within %.0f um of u_regs at (%.2f, %.2f): %s" $near $capacity_radius \
+    [format "%d clusters within %.0f um of u_regs at (%.2f, %.2f), unused cells by master: %s" $near $capacity_radius \
       [microns $gx] [microns $gy] [join $counts {, }]]
 }
 
