@@ -416,17 +416,40 @@ proc scan_loads {net} {
   return [list $flops $ports]
 }
 
-# Spare registers of revision 1.2 stay out of the chains until a metal
-# change uses them, with every input on their cluster's low tie
-set scan_flops  0
-set spare_flops 0
-set spare_fail  {}
+# A spare register is used once a pin leaves its own cluster's tie nets or
+# its QN is connected
+proc spare_in_use {inst cluster} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || [$net getName] ni [list ${cluster}_one ${cluster}_zero]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Unused spare registers of revision 1.2 stay out of the chains with every
+# input on their cluster's low tie. A used one must be in a chain, which is
+# checked once the chains are traced.
+set scan_flops   0
+set spare_flops  0
+set spare_unused 0
+set spare_used   {}
+set spare_fail   {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   if {[regexp {^(spare_c\d+)_reg\d+$} [$inst getName] -> cluster]} {
     incr spare_flops
+    if {[spare_in_use $inst $cluster]} {
+      lappend spare_used $inst
+      continue
+    }
+    incr spare_unused
     foreach pin {CLK D SE SI} {
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL" || [$net getName] ne "${cluster}_zero"} {
@@ -439,7 +462,7 @@ foreach inst [$block getInsts] {
 }
 if {$spare_flops > 0} {
   result [expr {[llength $spare_fail] == 0}] "spare registers" \
-    "$spare_flops outside the chains, CLK, D, SE and SI on their cluster's low tie"
+    "$spare_unused unused outside the chains, CLK, D, SE and SI on their cluster's low tie"
   foreach miss [lrange $spare_fail 0 9] {
     puts "      $miss"
   }
@@ -510,7 +533,8 @@ result [expr {[llength $chain_fail] == 0}] "scan chains" \
 foreach miss $chain_fail {
   puts "      $miss"
 }
-result [expr {$in_chains == $scan_flops}] "flops in chains" "$in_chains of $scan_flops"
+set chain_flops [expr {$scan_flops + [llength $spare_used]}]
+result [expr {$in_chains == $chain_flops}] "flops in chains" "$in_chains of $chain_flops"
 
 # Every SE reaches scan_en through buffers and an even number of inverters.
 # Repair also uses clock inverters (CKINVDC) in the enable tree.
@@ -540,20 +564,35 @@ foreach inst [$block getInsts] {
 }
 result [expr {$tied == $scan_flops}] "scan enable" "$tied of $scan_flops SE pins on scan_en"
 
-# The chain file for the shift simulation matches the netlist
+# The chain file for the shift simulation matches the netlist, and each
+# chain's length line matches its list
 set file  [open $::env(CHECK_CHAINS)]
 set lines [split [read $file] \n]
 close $file
-set listed {}
+set listed   {}
+set declared {}
+set current  ""
+set file_fail {}
 foreach line $lines {
-  if {[regexp {^chain (\d+)} $line -> index]} {
+  if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index clock length scan_in scan_out]} {
     set current $index
     dict set listed $current {}
-  } elseif {$line ne "" && ![string match #* $line]} {
+    dict set declared $current $length
+  } elseif {$line eq "" || [string match #* $line]} {
+    continue
+  } elseif {$current eq "" || [string match "chain *" $line]} {
+    lappend file_fail "unparsed line '$line'"
+  } else {
     dict lappend listed $current $line
   }
 }
-set same 1
+dict for {index length} $declared {
+  set count [llength [dict get $listed $index]]
+  if {$count != $length || $length > $chain_limit} {
+    lappend file_fail "chain $index: length line $length, $count listed, limit $chain_limit"
+  }
+}
+set same [expr {[llength $file_fail] == 0 && [dict size $listed] == [llength $traced]}]
 foreach chain $traced {
   lassign $chain index clock length flops
   set names {}
@@ -562,9 +601,155 @@ foreach chain $traced {
   }
   if {![dict exists $listed $index] || [dict get $listed $index] ne $names} {
     set same 0
+    lappend file_fail "chain $index: order differs from the layout"
   }
 }
-result $same "chain file" "order of every chain as in the layout"
+result $same "chain file" "order of every chain as in the layout, length lines as listed"
+foreach miss [lrange $file_fail 0 9] {
+  puts "      $miss"
+}
+
+# -----------------------------------------------------------------------------
+# Used spare registers
+# -----------------------------------------------------------------------------
+
+# Flop or scan_in port behind a scan net, through buffers and inverters,
+# with the number of inversions on the way
+proc scan_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$driver getMTerm] getName] eq "QN" && [string match SDF* $master]} {
+      return [list [$inst getName] $inversions]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+      return ""
+    }
+    if {$kind eq "INV" || $kind eq "CKINV"} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Clock port behind a clock-tree buffer, through buffers, inverters and
+# clock gates but never through a register
+proc tree_root {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+# A used spare register sits in a chain: SE on the scan_en buffers, SI fed
+# by the flop ahead or the scan_in port, QN feeding the flop behind or the
+# scan_out port, through buffers or inverter pairs, and CLK on a leaf of
+# the core_clk tree. Its place in the chain file is held by the check above.
+set position [dict create]
+foreach chain $traced {
+  lassign $chain index clock length flops
+  for {set place 0} {$place < $length} {incr place} {
+    dict set position [[lindex $flops $place] getName] [list $index $place]
+  }
+}
+set used_fail {}
+foreach inst $spare_used {
+  set name [$inst getName]
+  set problems {}
+
+  if {![dict exists $position $name]} {
+    lappend problems "in no chain"
+  } else {
+    lassign [dict get $position $name] index place
+    set flops [lindex $traced $index 3]
+    set ahead [expr {$place == 0 ? "scan_in\[$index\]" : [[lindex $flops [expr {$place - 1}]] getName]}]
+    lassign [scan_source [[$inst findITerm SI] getNet]] source inversions
+    if {$source ne $ahead || $inversions % 2} {
+      lappend problems "SI from '$source' with $inversions inversions, not from $ahead"
+    }
+    if {$place == [llength $flops] - 1} {
+      set behind "scan_out\[$index\]"
+      set net [[$block findBTerm $behind] getNet]
+    } else {
+      set behind [[lindex $flops [expr {$place + 1}]] getName]
+      set net [[[lindex $flops [expr {$place + 1}]] findITerm SI] getNet]
+    }
+    lassign [scan_source $net] source inversions
+    if {$source ne $name || $inversions % 2} {
+      lappend problems "$behind fed from '$source' with $inversions inversions"
+    }
+  }
+
+  set net [[$inst findITerm SE] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne $enable} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne $enable} {
+    lappend problems "SE not on the scan_en buffers"
+  }
+
+  set net [[$inst findITerm CLK] getNet]
+  set leaf 0
+  if {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]
+        && [tree_root [$driver getInst]] eq "core_clk"} {
+      set leaf 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
+          set leaf 0
+        }
+      }
+    }
+  }
+  if {!$leaf} {
+    lappend problems "CLK on '[expr {$net eq "NULL" ? "" : [$net getName]}]', not a core_clk leaf"
+  }
+
+  if {[llength $problems]} {
+    lappend used_fail "$name: [join $problems {, }]"
+  }
+}
+if {$spare_flops > 0} {
+  result [expr {[llength $used_fail] == 0}] "used spare registers" \
+    "[llength $spare_used] used, each in a chain on scan_en with CLK on a core_clk leaf"
+  foreach miss [lrange $used_fail 0 9] {
+    puts "      $miss"
+  }
+}
 
 # -----------------------------------------------------------------------------
 
