@@ -6,7 +6,7 @@
 ECO_NAME      := $(TOP)-eco1
 ECO_BLOCK     := $(BUILD)/$(ECO_NAME)
 ECO_SRC       := $(ECO_BLOCK)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := $(sort $(wildcard eco/rev-1.1-*.patch))
 ECO_COPIED    := $(sort $(RTL_FILES) $(wildcard tb/* sim/models/*)) design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_DESIGN    := $(ECO_BLOCK)/design.json
