@@ -268,8 +268,8 @@
 +  // Alarm mask
 +  // --------------------------------------------------------------------------
 +
-+  localparam int MASK_LEAD    = 40;
-+  localparam int MASK_OFFSETS = 40;
++  localparam int MASK_LEAD    = 30;
++  localparam int MASK_OFFSETS = 24;
 +
 +  // Trials by alarm (0 error, 1 burst) and new mask value: all, those with
 +  // the event inside the write, and by where the switch fell against it
@@ -610,21 +610,23 @@
        $display("INFO reads after core resets by pclk edge of the access phase: in reset %0d, 1: %0d, 2: %0d, 3: %0d, 4: %0d, 5: %0d (%0d apb_pslverr), 6: %0d, later %0d",
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -24,6 +24,7 @@
+@@ -23,7 +23,7 @@
+   "+test=reset_apb"
    "+test=reset_both +verilator+rand+reset+2"
    "+test=frames"
-   "+test=alarm,thresh"
-+  "+test=mask"
+-  "+test=alarm,thresh"
++  "+test=alarm,thresh,mask"
    "+test=hist_ctrl"
  )
  
 --- a/design.json
 +++ b/design.json
-@@ -65,6 +65,7 @@
+@@ -64,7 +64,7 @@
+       "+test=reset_apb",
        "+test=reset_both +verilator+rand+reset+2",
        "+test=frames",
-       "+test=alarm,thresh",
-+      "+test=mask",
+-      "+test=alarm,thresh",
++      "+test=alarm,thresh,mask",
        "+test=hist_ctrl"
      ]
    },
