@@ -365,8 +365,141 @@ size of revision 1.1 in one chain), and the frozen goals. Hold at FF of a
 newly stitched scan link, the clock slew of a leaf after a distant sink is
 added and the bound on rerouted nets were not worked.
 
-4. Status of the cover
+4. Revision 1.3
+===============
+
+The metal-only change of revision 1.3 (specification, section 3.9, and
+physical datasheet, section 10) was worked through apart from its design,
+from the specification, the patched RTL and the first layout of the change,
+with the 1.2 layout as its start. The cases were mask writes in the cycle of
+each alarm event and one cycle either side in both directions, an unmask
+with an ``ALARM`` bit set, a core reset in each phase of a ``CTRL`` write
+with an access in the first cycle after it, an APB reset with the mask set,
+the mask register's clock leaf and scan link, the setup and hold of the new
+paths in both modes, and the hand mapping gate by gate against the patched
+RTL. The register file and the interval unit of the patched RTL were also
+simulated alone over 64 trials of mask writes, alarm events and clears. The
+findings, and what is proposed for each, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``spare_c076_sel1`` makes the next state of ``mon_alarm`` as (old D
+       AND NOT next mask) OR (B1 AND B2), and its B1 and B2 stay on
+       ``spare_c076_one``, because the 1.2 tie-off puts every AO22 input on
+       the high tie. The D pin of ``u_interval.mon_alarm`` is therefore
+       constant 1, and ``mon_alarm`` is high from the first ``core_clk``
+       edge on, in reset, under the mask and with both ``ALARM`` bits at 0.
+       The proof of the final netlist against the 1.3 RTL fails at
+       ``mon_alarm``, and timing finds no path to its D pin.
+     - high
+     - The stage moves B1 and B2 of ``spare_c076_sel1`` to
+       ``spare_c076_zero``, and checks that every tied input of a used
+       spare is on the constant that its function needs. The mapping table
+       of the physical datasheet, section 10.2, already shows them there.
+       With the pins moved in a copy of the database, the path to
+       ``mon_alarm`` has +115.9 ps of setup at SS on the 709 ps crossing
+       bound and +60.4 ps of hold at FF.
+     - ``metal-equiv``. Run bench-1.3 on the final netlist, ``+test=mask``.
+   * - M2
+     - The interval unit resets from its own copy of the core reset, one
+       cycle behind the register file. With ``ALARM_MASK`` at 1 and
+       ``ALARM[1]`` set, the mask term leaves the register file as 0 in the
+       first cycle R of the synchronized reset, while the ``ALARM`` bits
+       clear only in cycle R + 2. ``mon_alarm`` is then 1 in cycle R + 1
+       alone (0, 1, 0 in R, R + 1 and R + 2 in simulation of the patched
+       RTL), a false alarm in the reset of a masked link, against the
+       interface datasheet, sections 2 and 5.4. The bench checks
+       ``mon_alarm`` once, 8 core cycles after ``core_rst_n`` falls, which
+       is after the pulse.
+     - medium
+     - The mask term is taken without the reset (bit 5 of the merged write
+       in a ``CTRL`` write, else ``CTRL[5]``), so the mask of cycle R holds
+       ``mon_alarm`` low until the interval unit's reset takes over. The
+       specification, section 3.9, states that ``mon_alarm`` is low from
+       the first core cycle of a core reset. In metal, the NOR2 of
+       ``spare_c076``, with B on the low tie, inverts
+       ``eco3_alarm_mask_select`` into A2 of ``spare_c076_sel1`` in place
+       of ``eco3_alarm_mask_next_n``.
+     - Run bench-1.3, ``+test=mask``, with ``mon_alarm`` checked at every
+       ``core_clk`` edge of each core reset. ``metal-equiv``.
+   * - M3
+     - The read-back AO22 (``spare_c105_sel0``) follows the AND5
+       ``_138933_`` on the deepest product of read data bit 5. The path
+       from ``xfer_addr[1]`` to ``u_regs.reg_rdata[5]`` drops from +66.6 ps
+       on the 1.2 layout to +28.0 ps on the 709 ps crossing bound, in both
+       modes, which is the least margin of the change.
+     - low
+     - The same AO22 goes on input B of ``_138933_`` (product
+       ``_073688_``, whose path already has +116.4 ps with the AO22 after
+       the AND5), so the deep product stays as in 1.2. The worst path to
+       read data bit 5 is then that of the AO21's other product, at
+       +67.7 ps.
+     - ``metal-timing``, paths to ``u_regs.reg_rdata[5]``.
+   * - M4
+     - The sign-off configuration of revision 1.3
+       (``signoff/mim_top-eco3.toml``) bounds the cells added, removed,
+       resized and moved but not ``nets_rerouted``, although the physical
+       datasheet, section 10.4, gives 78. A run that disturbs a few hundred
+       neighbours in the register area would pass.
+     - low
+     - A ``nets_rerouted`` goal of 78, or 81 with the net that the fix of
+       M2 adds.
+     - Sign-off of ``mim_top-eco3`` (ECO figures).
+
+The review found the rest correct. Mask writes in the cycle of an error or
+burst alarm event and one cycle either side, in both directions, and
+unmasks and masks with an ``ALARM`` bit set, follow the rule of section 3.9
+in every cycle. In the simulation, 9 error events and 70 burst events met a
+change of the mask, and no cycle outside reset differed from the rule in
+1,834. A core reset in any phase of a ``CTRL`` write leaves the mask at 0,
+and the bridge takes no request in the first cycle after it, because it
+waits for the request to fall first. An APB reset leaves the mask as it was.
+
+The mask register hangs on the ungated leaf ``clknet_leaf_73_core_clk`` (38
+sinks), since the leaf of ``CTRL[4:0]`` holds 53 and ``CTRL`` must take a
+write in any cycle. At SS its clock arrives 8.9 to 9.5 ps before that of the
+``CTRL`` bits, 6.1 ps before ``mon_alarm`` and 7.0 ps before read data bit
+5, with 35.4 ps of slew (20.7 ps at FF). It sits in chain 13 at position 88
+of 901, between ``u_regs.thresh_held[5]`` and ``u_regs.err_threshold[5]`` on
+its own leaf, and both hops meet hold at FF in the shift mode by +21.1 ps
+and +33.5 ps. The ID read path has +51.0 ps on the crossing bound in both
+modes, and +120.3 ps in the functional mode and +4,411.3 ps in the shift
+mode on ``core_clk``. The read-back from the mask register has +439.8 ps of
+setup at SS and +74.1 ps of hold at FF.
+
+Apart from M1, every moved pin implements the patched RTL, and every
+register output is taken from QN in the right polarity. The mask register
+holds the mask and feeds it back through ``spare_c076_inv0``. ``mon_alarm``
+and read data bits 1 and 5 are stored true, since each QN drives an
+inverter, and ``xfer_wdata[5]`` is the inverted QN of its register. The NOR2
+and inverter of the ID bit are the smallest mapping in reach. The mask
+register could hold the complement of the mask (D from the NAND2, QN as the
+mask), which saves an inverter and a gate on its D path, but the margins do
+not need it.
+
+The bound on rerouted nets was worked again from the touched nets of the
+first run: 9 new nets, 12 nets of the design and 5 tie nets, 26 in all,
+give 78 with two neighbours for each. The run rerouted those 26 (17 nets of
+1.2 rewired and 9 new) and disturbed no neighbour, so the bound holds with
+room. Two neighbours a net is a fair allowance here, because the clock
+leaf, the ``scan_en`` net and the live reset are long. The fix of M1 adds
+no net, and that of M2 adds one, which raises the bound to 81.
+
+5. Status of the cover
 ======================
+
+The runs named for M1 to M4 are to come. The proof of the netlist of the
+first 1.3 layout against the 1.3 RTL already fails at ``mon_alarm``, as M1
+states.
+
 
 The runs named for S1, S2 and S4 pass on the layout of revision 1.2, in run
 eco-02 and again in the fresh clone of release run release-1.2 (commit
