@@ -84,7 +84,9 @@ Output                 Behaviour
                        a few cycles after the event that sets a bit, or
                        with the write that clears the mask while a bit is
                        set, and falls after the write that clears the last
-                       set bit or sets the mask. Low in reset.
+                       set bit or sets the mask. Low in reset from the
+                       second core cycle after the register file sees it
+                       (specification section 3.9).
 =====================  =======================================================
 
 The delay from an alarm event to ``mon_alarm`` is not given by the
@@ -344,7 +346,10 @@ Interval end in the cycle of a mask write   The error alarm is judged as
                                             part in it.
 Core reset in the cycle of a mask write,    The mask and the ``ALARM`` bits
 or during a write of ``CTRL``               return to 0 and ``mon_alarm`` is
-                                            low. The write ends with
+                                            low from the second core cycle
+                                            of the reset. A masked
+                                            ``mon_alarm`` does not rise on
+                                            the way in. The write ends with
                                             ``apb_pslverr`` unless its
                                             acknowledge had reached the APB
                                             side (section 5.5).

@@ -306,9 +306,17 @@ that same cycle, since ``mon_alarm`` is registered from the next state of
 the mask. An unmask with an ``ALARM`` bit already set therefore raises
 ``mon_alarm`` in cycle C + 1, with no new event. A mask written in the cycle
 of an alarm event needs no order: the bit is set as usual, and
-``mon_alarm`` shows it in each cycle in which the mask is 0. A core reset
-returns ``ALARM_MASK`` to 0 together with the ``ALARM`` bits, and an APB
-reset leaves it as it was.
+``mon_alarm`` shows it in each cycle in which the mask is 0. An APB reset
+leaves the mask as it was.
+
+A core reset returns ``ALARM_MASK`` and the ``ALARM`` bits to 0, but the
+register file sees the reset one cycle before the interval unit. Let R be
+the first core cycle of the reset at the register file. ``ALARM_MASK``
+reads 0 from cycle R + 1 and the ``ALARM`` bits from R + 2. In cycle R + 1
+``mon_alarm`` still takes the mask of cycle R, so a masked alarm does not
+rise on the way into the reset, and from R + 2 ``mon_alarm`` is low until
+an ``ALARM`` bit is set again after the reset. The rule of the paragraph
+above holds in every other cycle.
 
 3.10 Threshold update
 ---------------------

@@ -53,15 +53,18 @@
        delay           <= 8'd128;
        interval_len    <= 32'h0010_0000;
        cycle_limit     <= 29'h1000_0000;
-@@ -255,4 +256,10 @@
+@@ -255,4 +256,13 @@
    assign err_alarm_en   = ctrl[3];
    assign burst_alarm_en = ctrl[4];
  
 +  // The mask leaves as its next state, so that mon_alarm, registered from
-+  // it, is low in every cycle in which CTRL.ALARM_MASK reads 1
++  // it, is low in every cycle in which CTRL.ALARM_MASK reads 1. The reset
++  // is left out: the interval unit clears the ALARM bits a cycle after this
++  // block sees the reset, and a mask released earlier would let a masked
++  // alarm pulse on the way into reset.
 +  wire ctrl_write = do_write & (reg_addr == ADDR_CTRL);
 +
-+  assign alarm_mask = ~rst & (ctrl_write ? ctrl_merged[5] : ctrl[5]);
++  assign alarm_mask = ctrl_write ? ctrl_merged[5] : ctrl[5];
 +
  endmodule
 --- a/rtl/mim_interval.v
