@@ -249,7 +249,45 @@
    // --------------------------------------------------------------------------
    // Snapshot bank
    // --------------------------------------------------------------------------
-@@ -3725,8 +3895,9 @@
+@@ -3062,6 +3232,37 @@
+     ctrl_write(0);
+     serve_until(cyc + 10);
+ 
++    // One-cycle limit, below INTERVAL, in cycle mode and in frame mode.
++    // Every beat is valid, so that one-beat intervals differ, and the
++    // intervals skipped before the last release are dropped from the
++    // records, because the bank can no longer load them and one without
++    // beats would match an interval without beats here.
++    loads_by_limit = 0;
++    set_interval(300);
++    set_cycle_limit(1);
++    traffic(100, 1, 0, 0);
++    gen_frame_noise = 1'b0;
++    /*verilator unroll_disable*/
++    for (int pass = 0; pass < 2; pass++) begin
++      /*verilator unroll_disable*/
++      for (int k = 0; k < rec_count; k++) begin
++        if (rec_state[k] == REC_OPEN) begin
++          rec_state[k] = REC_CANCELLED;
++        end
++      end
++      ctrl_write(pass ? ACC_EN | FRAME_MODE : ACC_EN);
++      serve_until(cyc + 60, 1);
++      ctrl_write(0);
++      serve_until(cyc + 10);
++      set_interval(3);
++      traffic(100, 1, 60, 10);
++    end
++    traffic(95, 1, 0, 0);
++    gen_frame_noise = 1'b1;
++    if (loads_by_limit < 2) begin
++      fail("fewer than two snapshots ended by a CYCLE_LIMIT of 1");
++    end
++
+     // Frames, then markers stopped with beats still valid, then resumed
+     set_interval(3);
+     set_cycle_limit(700);
+@@ -3725,8 +3926,9 @@
      reg_expect(A_BURST_THRESH, 32'h0000_0034, "BURST_THRESH reserved bits");
      reg_write(A_BURST_THRESH, 32'h0000_0077, 4'b1110);
      reg_expect(A_BURST_THRESH, 32'h0000_0034, "BURST_THRESH after a write with pstrb 1110");
@@ -261,7 +299,7 @@
      reg_write(A_DELAY, 32'h0000_0000);
      reg_expect(A_DELAY, 32'd2, "DELAY written 0");
      reg_write(A_DELAY, 32'h0000_00FF);
-@@ -3814,6 +3985,311 @@
+@@ -3814,6 +4016,311 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -573,7 +611,7 @@
    // Stimulus digest
    // --------------------------------------------------------------------------
  
-@@ -3901,6 +4377,7 @@
+@@ -3901,6 +4408,7 @@
        "frames":      test_frames();
        "alarm":       test_alarm();
        "thresh":      test_thresh();
@@ -581,7 +619,7 @@
        "hist_ctrl":   test_hist_ctrl();
        default:       fail($sformatf("unknown test %s", name));
      endcase
-@@ -4013,6 +4490,18 @@
+@@ -4013,6 +4521,18 @@
      alarm_free_from = 0;
      alarm_err_from = 0;
      alarm_clear_pending = 1'b0;
@@ -600,7 +638,7 @@
      loads_by_limit = 0;
      loads_total = 0;
      model_core_reset();
-@@ -4043,6 +4532,7 @@
+@@ -4043,6 +4563,7 @@
        end
      end
  
