@@ -299,7 +299,7 @@
      reg_write(A_DELAY, 32'h0000_0000);
      reg_expect(A_DELAY, 32'd2, "DELAY written 0");
      reg_write(A_DELAY, 32'h0000_00FF);
-@@ -3814,6 +4016,311 @@
+@@ -3814,6 +4016,325 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -377,21 +377,35 @@
 +  endtask
 +
 +  // A core reset of the minimum length and an access to CTRL in the first
-+  // pclk cycle after core_rst_n rises
++  // pclk cycle after core_rst_n rises. With the mask set, mon_alarm must
++  // stay low in every cycle on the way into the reset and through it, and
++  // without it from the eighth cycle of the reset on.
 +  task automatic mask_core_reset(input bit write);
 +    logic [31:0] data;
 +    bit          error;
 +    bit          done;
 +    int          edge_index;
++    bit          masked;
 +
++    masked = m_mask;
 +    fork
 +      core_reset(core_min);
 +      begin
++        int count;
 +        wait (core_rst_n === 1'b0);
-+        repeat (8) @(posedge core_clk);
-+        if (mon_alarm !== 1'b0) begin
-+          fail($sformatf("mon_alarm is %b during a core reset", mon_alarm));
++        count = 0;
++        while (core_rst_n !== 1'b1 || count < core_min + 10) begin
++          @(negedge core_clk);
++          count++;
++          if ((masked || count >= 8) && mon_alarm !== 1'b0) begin
++            fail($sformatf("mon_alarm is %b in cycle %0d of a core reset, ALARM_MASK %b before it", mon_alarm, count,
++                           masked));
++            break;
++          end
 +        end
++      end
++      begin
++        wait (core_rst_n === 1'b0);
 +        wait (core_rst_n === 1'b1);
 +        @(posedge pclk);
 +        if (write) begin
@@ -611,7 +625,7 @@
    // Stimulus digest
    // --------------------------------------------------------------------------
  
-@@ -3901,6 +4408,7 @@
+@@ -3901,6 +4422,7 @@
        "frames":      test_frames();
        "alarm":       test_alarm();
        "thresh":      test_thresh();
@@ -619,7 +633,7 @@
        "hist_ctrl":   test_hist_ctrl();
        default:       fail($sformatf("unknown test %s", name));
      endcase
-@@ -4013,6 +4521,18 @@
+@@ -4013,6 +4535,18 @@
      alarm_free_from = 0;
      alarm_err_from = 0;
      alarm_clear_pending = 1'b0;
@@ -638,7 +652,7 @@
      loads_by_limit = 0;
      loads_total = 0;
      model_core_reset();
-@@ -4043,6 +4563,7 @@
+@@ -4043,6 +4577,7 @@
        end
      end
  
