@@ -59,6 +59,7 @@ release-1.1    sign-off      d5168f7  +14.3     0         +7.5       --        0
 eco-02         ECO to GDS    67c9149  +10.2     0         +7.1       --        0    27,276
 signoff-07     sign-off      af9bee5  +14.3     0         +7.5       --        0    27,276
 release-1.2    sign-off      a047e1c  +14.3     0         +7.5       --        0    27,276
+bench-1.3      testbench     7a0df3d  --        --        --         --        --   --
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -112,7 +113,8 @@ signoff-07 is the whole sign-off of the spares' configuration
 (``signoff-07.rst``). Their area counts the spares. Run release-1.2 is
 release 1.2, commit a047e1c: ``make signoff`` from a fresh clone, signing
 off 1.0, 1.1 and the spares, and ``signoff run --release`` of the spares'
-configuration, all passing (``release-1.2.rst``).
+configuration, all passing (``release-1.2.rst``). Revision 1.3 adds the
+alarm mask, and run bench-1.3 is its testbench (``bench-1.3.rst``).
 
 2. RTL freeze
 =============
