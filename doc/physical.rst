@@ -1141,3 +1141,164 @@ and check targets on that folder with the patched 1.1 sources.
 
 The next release, a metal-only change, is signed off with the base layers
 held, so it may use only cells that this revision placed.
+
+10. Revision 1.3 metal-only change
+==================================
+
+Revision 1.3 adds ``CTRL[5]`` (``ALARM_MASK``) and reads ``ID`` 0x4D494D13
+(the specification, sections 3.9 and 4). The base layers of 1.2 are fixed,
+so the change is made in M1 to M7 and their vias with the spares of 1.2
+alone. No cell is added, removed, moved or resized, and the fill stays.
+
+10.1 Logic
+----------
+
+The mask register holds the mask itself, and its QN carries the
+complement. Its next state is built as the other ``CTRL`` bits' is, from
+three nets that their AO33 gates already share: the keep select (low when a
+write of ``CTRL`` with ``apb_pstrb[0]`` is accepted), its complement, the
+write select, and the live reset (low in core reset). The new bit's write
+data is ``xfer_wdata[5]``. ``mon_alarm`` takes the complement of the mask's
+write select, without the reset, so that it is low in every cycle in which
+the mask reads 1 and stays masked through the first cycle of a core reset,
+until the interval unit has cleared the ``ALARM`` bits.
+
+The read-back needs one more term in read data bit 5. That bit is the
+complement of two products of the read multiplexer, and every ``CTRL`` bit
+enters its own bit's product as a factor (CTRL select_n OR bit_n), where
+CTRL select_n is the one address-select net that all five ``CTRL`` bits share
+in their OR groups. Bit 5 gains that factor with the mask's QN, as an AO22
+of a partial product with each of the two, at the input of the product's
+AND5 that has the most setup slack, so that the deepest leg of the
+multiplexer gains no delay. ``ID`` bit 1 becomes the OR of its old next
+state and the ID read of revision 1.1 (``eco1_id_read``), as section 9.3
+planned. Bit 0 is set by the 1.1 OR gate already.
+
+10.2 Mapping
+------------
+
+The stage finds every net below by query on the rebuilt 1.2 final database
+and stops if the structure differs: the five ``CTRL`` bits must share the
+keep, write and reset nets on AO33 gates with their own feedback and data
+bit, the read select must be the one net common to the five bits' OR
+groups, and read data bit 5 must end in an OAI21 whose AO21 input takes an
+unshared AND product. The clusters are the nearest to the ``CTRL`` bits'
+centroid, to that AND and to read data bit 1. The mapping that the queries
+give on the 1.2 layout is listed in the following table.
+
+=====================  ======  ===============================  =========================
+Cell                   Pin     Net                              Function
+=====================  ======  ===============================  =========================
+``spare_c076_reg0``    D       ``eco3_alarm_mask_next``         ``ALARM_MASK`` register
+                       QN      ``eco3_alarm_mask_n``
+                       CLK     ``clknet_leaf_73_core_clk``
+                       SE      ``net534`` (scan_en tree)
+                       SI      ``eco1_thresh_held_5``
+``spare_c076_inv0``    A, Y    ``eco3_alarm_mask_n``,           mask feedback
+                               ``eco3_alarm_mask``
+``spare_c076_sel0``    A1, A2  ``_078946_`` (keep),             write select
+                               ``eco3_alarm_mask``
+                       B1, B2  ``_078947_`` (write),
+                               ``xfer_wdata[5]``
+                       Y       ``eco3_alarm_mask_select``
+``spare_c076_nand``    A, B    ``eco3_alarm_mask_select``,      next state, complement
+                               ``net8463`` (live reset)
+                       Y       ``eco3_alarm_mask_next_n``
+``spare_c076_inv1``    A, Y    ``eco3_alarm_mask_next_n``,      next state
+                               ``eco3_alarm_mask_next``
+``spare_c076_nor``     A       ``eco3_alarm_mask_select``       write select, complement
+                       B       ``spare_c076_zero`` (low tie)
+                       Y       ``eco3_alarm_mask_select_n``
+``spare_c076_sel1``    A1, A2  ``_078522_`` (old D of           ``mon_alarm`` mask
+                               ``mon_alarm``),
+                               ``eco3_alarm_mask_select_n``
+                       B1      ``spare_c076_zero`` (low tie)
+                       B2      ``spare_c076_one`` (high tie)
+                       Y       ``eco3_mon_alarm_next``
+``u_interval.          D       ``eco3_mon_alarm_next``          moved from ``_078522_``
+mon_alarm``
+``spare_c107_sel0``    A1, B1  ``_073688_`` (partial product)   ``CTRL[5]`` read-back
+                       A2      ``_018525_`` (CTRL select_n)
+                       B2      ``eco3_alarm_mask_n``
+                       Y       ``eco3_read_data_5_product``
+``_138933_`` (AND5)    B       ``eco3_read_data_5_product``     moved from ``_073688_``
+``spare_c075_nor``     A, B    ``_073633_`` (old D of read      ``ID`` bit 1
+                               data bit 1), ``eco1_id_read``
+                       Y       ``eco3_read_data_1_n``
+``spare_c075_inv0``    A, Y    ``eco3_read_data_1_n``,          ``ID`` bit 1
+                               ``eco3_read_data_1``
+``u_regs.              D       ``eco3_read_data_1``             moved from ``_073633_``
+reg_rdata[1]``
+``u_regs.              SI      ``eco3_alarm_mask_n``            moved from
+err_threshold[5]``                                              ``eco1_thresh_held_5``
+=====================  ======  ===============================  =========================
+
+Ten spares are used, in three clusters: the register and six gates of
+``spare_c076`` (4.5 um from the ``CTRL`` bits' centroid), one AO22 of
+``spare_c107`` (3.4 um from the AND5) and the NOR2 and one inverter of
+``spare_c075`` (2.8 um from read data bit 1). Every AO22, NAND2 and NOR2 of
+1.2 has its inputs on the high tie, so an input that a function needs low
+moves to the low tie of its cluster: B of ``spare_c076_nor`` and B1 of
+``spare_c076_sel1``, which turns that AO22's second product off and makes
+it an AND. Every other input of the used clusters stays on its tie. No
+hold or drive cell is planned. The new D paths pass three to five gates,
+and the stage reports hold at FF into the mask register's SI and out of
+its QN; a short link would take the cluster's BUFx2.
+
+10.3 Clock and scan of the mask register
+----------------------------------------
+
+The register block is ungated, so the mask register takes the nearest
+ungated leaf of ``core_clk`` with room under the fullest leaf's 53 sinks
+(section 9.4). The leaf of ``CTRL[4:0]`` (``clknet_leaf_86_core_clk``)
+has 53 already, so the register goes on ``clknet_leaf_73_core_clk``, whose
+driver is 7.1 um away and which has 37 sinks, 38 with the mask. A gated leaf
+would be wrong here, since ``CTRL`` must take a write in any cycle.
+
+The register joins the chain at the link with the shortest detour between
+two registers of its own leaf, so that both new scan hops stay within one
+leaf's skew. That link is ``u_regs.thresh_held[5]`` to
+``u_regs.err_threshold[5]`` in chain 13, whose length grows from 900 to
+901 (at most 1,000). SE comes from the nearest net of the ``scan_en``
+buffer tree with SE loads, through buffers only, so it keeps the port's
+polarity. The stage writes the chain list with the register in place, and
+the shift simulation runs every chain at its new length.
+
+10.4 Frozen aspects and goals
+-----------------------------
+
+The sign-off configuration ``signoff/mim_top-eco3.toml`` includes the
+locked limits and the bump feed points, takes the patched 1.3 sources and
+their synthesized netlist as the design, and compares the final layout
+with the rebuilt 1.2 final DEF. It holds ports, pins, pin order, outline,
+placement and the base layers (the same cells in the same places, fill
+included) and the wires and vias of M8, M9, V7 and V8. Logic and the clock
+tree change by design and are not held: the logic is proved against the
+1.3 RTL instead. The goals on the change's own figures are derived before
+the run, as given in the following table.
+
+=================  =====  ==================================================
+Figure             Bound  Derivation
+=================  =====  ==================================================
+cells_added        0      a metal-only change
+cells_removed      0      a metal-only change
+cells_resized      0      a metal-only change
+cells_moved        0      a metal-only change
+nets_rerouted      81     the 27 nets that gain or lose a pin (ten new,
+                          twelve of the design, the clock leaf and the
+                          scan_en net among them, and five tie nets), and
+                          up to two neighbours for each; 1.2 disturbed 0.61
+                          a net, but here half the nets are 10 to 60 um
+                          long in the register area
+=================  =====  ==================================================
+
+The stages are ``16_metal`` (``eco/metal.tcl``), which moves the pins,
+destroys the wires of every touched net, routes them incrementally on M1
+to M7 and stops if any cell of the base differs, and ``11_finish``
+(``eco/metal_finish.tcl``), which writes DEF, GDS, netlist, SPEF and the
+spare list with the used spares marked into ``build/mim_top-eco3/final/``.
+``make metal-layout`` builds both. The targets ``metal-timing``,
+``metal-route-gate``, ``metal-equiv``, ``metal-check``,
+``metal-scan-shift``, ``metal-views``, ``metal-own-checks`` and
+``metal-signoff`` rerun the flow's timing, gate, proof, simulation, view
+and check targets on that folder with the patched 1.3 sources.
