@@ -25,10 +25,12 @@ include flow/flow.mk
 # Project checks of the final layout
 -include scripts/checks.mk
 
-# Revision 1.1 as an ECO on the routed 1.0 database, and revision 1.2, its
-# spare cells, as an ECO on the routed 1.1 database
+# Revision 1.1 as an ECO on the routed 1.0 database, revision 1.2, its
+# spare cells, as an ECO on the routed 1.1 database, and revision 1.3 as a
+# metal-only change on the routed 1.2 database
 -include eco/eco.mk
 -include eco/spares.mk
+-include eco/metal.mk
 
 .PHONY: clean
 clean:
@@ -55,8 +57,9 @@ signoff-early: place
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
 # the sign-off command, then the project's own checks, for release 1.0,
-# then for the revision 1.1 ECO on its database and for the revision 1.2
-# spare cells on the 1.1 database. Every part runs even when an earlier one
+# then for the revision 1.1 ECO on its database, for the revision 1.2
+# spare cells on the 1.1 database and for the revision 1.3 metal-only
+# change on the 1.2 database. Every part runs even when an earlier one
 # fails, and any failure fails the target.
 signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
@@ -64,6 +67,7 @@ signoff: backend views route-gate equiv-final bump-sources-check
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) spares-signoff || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 # The test command of the README: the function checks, then the layout at
@@ -72,10 +76,13 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # and the same for the revision 1.1 ECO: its patched design's function
 # checks, the ECO through detailed routing, its gate, its proof and its
 # shift simulation. The revision 1.2 spares follow on the 1.1 database
-# through detailed routing, with their gate, proof and placement check.
+# through detailed routing, with their gate, proof and placement check, and
+# the revision 1.3 change on the 1.2 database with its function checks,
+# its gate, its proof, its spare check and its shift simulation.
 ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan \
   eco-signoff-function eco-mutants-registers eco-route-gate eco-equiv eco-scan-shift \
-  spares-route-gate spares-equiv spares-check
+  spares-route-gate spares-equiv spares-check \
+  metal-signoff-function metal-mutants-registers metal-route-gate metal-equiv metal-check metal-scan-shift
 
 # -----------------------------------------------------------------------------
 # Bump feed points of the sign-off drop

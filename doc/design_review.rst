@@ -400,10 +400,11 @@ findings, and what is proposed for each, are given in the following table.
        The proof of the final netlist against the 1.3 RTL fails at
        ``mon_alarm``, and timing finds no path to its D pin.
      - high
-     - The stage moves B1 and B2 of ``spare_c076_sel1`` to
-       ``spare_c076_zero``, and checks that every tied input of a used
-       spare is on the constant that its function needs. The mapping table
-       of the physical datasheet, section 10.2, already shows them there.
+     - The stage moves B1 of ``spare_c076_sel1`` to ``spare_c076_zero``,
+       which turns the second product off, and B2 stays on the high tie
+       (physical datasheet, section 10.2). No separate check of the ties
+       was added: the proof of the final netlist against the 1.3 RTL
+       judges every tied input of a used spare, and it failed on this one.
        With the pins moved in a copy of the database, the path to
        ``mon_alarm`` has +115.9 ps of setup at SS on the 709 ps crossing
        bound and +60.4 ps of hold at FF.
@@ -423,8 +424,9 @@ findings, and what is proposed for each, are given in the following table.
      - The mask term is taken without the reset (bit 5 of the merged write
        in a ``CTRL`` write, else ``CTRL[5]``), so the mask of cycle R holds
        ``mon_alarm`` low until the interval unit's reset takes over. The
-       specification, section 3.9, states that ``mon_alarm`` is low from
-       the first core cycle of a core reset. In metal, the NOR2 of
+       specification, section 3.9, gives ``mon_alarm`` in each cycle of a
+       core reset: the mask of cycle R applies in R + 1, and ``mon_alarm``
+       is low from R + 2. In metal, the NOR2 of
        ``spare_c076``, with B on the low tie, inverts
        ``eco3_alarm_mask_select`` into A2 of ``spare_c076_sel1`` in place
        of ``eco3_alarm_mask_next_n``.

@@ -84,7 +84,7 @@ spares-views: spares-layout
 spares-bump-sources-check: spares-layout
 	$(SPARE_MAKE) bump-sources-check
 
-.PHONY: spares-signoff spares-handoff handoff handoff-1.1
+.PHONY: spares-signoff spares-handoff handoff-1.1
 spares-signoff: spares-views spares-route-gate spares-equiv spares-bump-sources-check eco-src
 	status=0; \
 	signoff run $(SPARE_CONFIG) --out $(SIGNOFF_OUT)/$(SPARE_NAME) || status=1; \
@@ -95,8 +95,6 @@ spares-signoff: spares-views spares-route-gate spares-equiv spares-bump-sources-
 # The 1.1 set stays available from the 1.1 ECO's block.
 spares-handoff: spares-views
 	$(SPARE_MAKE) block-handoff HANDOFF_REVISION=1.2 HANDOFF_EXTRA=$(SPARE_BLOCK)/final/$(SPARE_LIST)
-
-handoff: spares-handoff
 
 handoff-1.1: eco-handoff
 endif

@@ -11,11 +11,38 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--port", action="append", required=True)
+parser.add_argument("--rename", help="lines of INSTANCE RTL_REGISTER")
+parser.add_argument("--synth", help="synthesized netlist that names each RTL register")
 parser.add_argument("netlist")
 parser.add_argument("out")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
+
+# A spare register that a metal change put to use keeps its spare's name in
+# the layout. For the proof's copy it takes the name that synthesis gives
+# the RTL register it holds, so that the two pair by name. Each name must
+# match exactly one instance on both sides.
+if args.rename:
+    if not args.synth:
+        sys.exit("strip_ports: --rename needs --synth")
+    synth = open(args.synth).read()
+    for line in open(args.rename):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            sys.exit("strip_ports: unparsed rename line: %s" % line.strip())
+        instance, register = fields
+        found = set(re.findall(r"\\(%s(?:\$\S*)?)\s+\(" % re.escape(register), synth))
+        if len(found) != 1:
+            sys.exit("strip_ports: %d registers named %s in %s" % (len(found), register, args.synth))
+        name = found.pop()
+        pattern = re.compile(r"(^\s*\S+\s+)%s(\s+\()" % re.escape(instance), re.M)
+        text, count = pattern.subn(lambda match: "%s\\%s %s" % (match.group(1), name, match.group(2)), text)
+        if count != 1:
+            sys.exit("strip_ports: %d instances named %s in %s" % (count, instance, args.netlist))
+        print("strip_ports: %s named %s for the proof" % (instance, name))
 
 header = re.search(r"^module\s+%s\s*\((.*?)\);" % re.escape(args.top), text, re.S | re.M)
 if not header:
