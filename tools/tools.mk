@@ -93,7 +93,12 @@ equiv: $(SYNTH_NETLIST)
 # The final netlist carries the scan chains, so its scan outputs are taken
 # off both sides and the functional mode is compared. It is judged as the
 # layout left it: a prerequisite would rerun the layout stages.
-# $(1) job folder, $(2) final netlist, $(3) synthesis folder, $(4) RTL files
+# $(1) job folder, $(2) final netlist, $(3) synthesis folder, $(4) RTL files.
+# EQUIV_RENAME, where a metal change has put spare registers to use, lists
+# each with the RTL register it holds, and the job's copy of the netlist
+# gives it the synthesized register's name, so that the two pair by name.
+EQUIV_RENAME ?=
+
 define equiv_final_job
 	test -f $(2)
 	rm -rf $(1)
@@ -101,7 +106,8 @@ define equiv_final_job
 	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(3)/liberty.txt) --remove-port scan_out \
 	  -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
 	  || { tail -n 20 $(1)/ref.log; exit 1; }
-	python3 scripts/strip_ports.py --top $(TOP) --port scan_out $(2) $(1)/in/$(TOP).v
+	python3 scripts/strip_ports.py --top $(TOP) --port scan_out \
+	  $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME) --synth $(3)/$(TOP).v) $(2) $(1)/in/$(TOP).v
 	cp -r $(3)/stages $(1)/in/stages
 	{ cat tools/equiv.yaml; printf 'liberty_files: [%s]\n' \
 	  "$$(sed "s/.*/'&'/" $(3)/liberty.txt | paste -sd, -)"; } > $(1)/job.yaml
