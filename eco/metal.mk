@@ -72,10 +72,15 @@ $(METAL_FINAL_DB): $(ECO_COMMON) $(call stamps,eco/metal_finish.tcl $(METAL_BLOC
   $(FLOW_DIR)/gds.py)
 	$(call metal_stage,metal_finish,11_finish)
 
+# Clock arrival and slew of the mask register against its neighbours, and
+# the shift mode's slack on its two scan hops
+$(METAL_BLOCK)/reports/metal_clock.rpt: $(ECO_COMMON) $(call stamps,eco/metal_report.tcl $(METAL_FINAL_DB))
+	$(call metal_stage,metal_report,metal_report)
+
 .PHONY: metal-layout metal-timing metal-route-gate metal-equiv
 metal-layout: $(METAL_FINAL_DB)
 
-metal-timing: metal-layout
+metal-timing: metal-layout $(METAL_BLOCK)/reports/metal_clock.rpt
 	$(METAL_MAKE) final-timing loops
 
 metal-route-gate: metal-timing

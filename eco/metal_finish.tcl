@@ -39,7 +39,8 @@ exec klayout -zz -r $flow_dir/gds.py \
 # Spare list
 # -----------------------------------------------------------------------------
 
-# The 1.2 list, with the function of each spare that revision 1.3 uses
+# The 1.2 list, with the function of each spare that revision 1.3 uses,
+# as the first line of the map names it
 set functions [dict create]
 set in [open $report_dir/metal_map.txt]
 foreach line [split [read $in] \n] {
@@ -47,7 +48,7 @@ foreach line [split [read $in] \n] {
     continue
   }
   set name [lindex $line 0]
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] && ![dict exists $functions $name]} {
     dict set functions $name [lrange $line 4 end]
   }
 }
