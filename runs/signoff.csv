@@ -41,3 +41,17 @@ mim_top-eco2,setup_slack_ns,0.014303
 mim_top-eco2,synth_cells,80806
 mim_top-eco2,timed_endpoints,62538
 mim_top-eco2,wire_length_um,568276
+mim_top-eco3,bench_symbols_per_cycle,16
+mim_top-eco3,cell_area_um2,12579.7
+mim_top-eco3,core_area_um2,42610
+mim_top-eco3,die_area_um2,43519.3
+mim_top-eco3,excepted_endpoints,2286
+mim_top-eco3,exceptions,14
+mim_top-eco3,hold_slack_ns,0.007456
+mim_top-eco3,max_delays_ns,0.709
+mim_top-eco3,period_ns,0.709
+mim_top-eco3,power_mw,190.399
+mim_top-eco3,setup_slack_ns,0.014303
+mim_top-eco3,synth_cells,80517
+mim_top-eco3,timed_endpoints,62542
+mim_top-eco3,wire_length_um,568433
