@@ -498,9 +498,17 @@ no net, and that of M2 adds one, which raises the bound to 81.
 5. Status of the cover
 ======================
 
-The runs named for M1 to M4 are to come. The proof of the netlist of the
-first 1.3 layout against the 1.3 RTL already fails at ``mon_alarm``, as M1
-states.
+The runs named for M1 to M4 pass on the final layout of revision 1.3 (run
+eco-03, commit 994020a, and its whole sign-off signoff-08, commit e871fce).
+The proof of the first 1.3 layout's netlist failed at ``mon_alarm``, as M1
+states, and the proof of the final netlist against the patched 1.3 RTL
+passed (``metal-equiv``). The bench's check of ``mon_alarm`` in every cycle
+of a core reset made with the mask set failed on the RTL before the fix of
+M2 and passes after it (run bench-1.3, commit 7a0df3d), and the sign-off
+ran the bench, that check included, on the 1.3 synthesized and final
+netlists. The read-back path of M3 has +113.8 ps on the crossing bound, and
+the worst path to read data bit 5 is unchanged from 1.2. The goal of M4
+read 30 rerouted nets against 81.
 
 
 The runs named for S1, S2 and S4 pass on the layout of revision 1.2, in run

@@ -11,18 +11,18 @@ Jonesboro-MIM integration datasheet
 flat ASAP7 macro and placed twice on the chip. It holds 91,731 standard cells
 and 16 SRAMs, runs ``core_clk`` at 1.41 GHz (709 ps) and ``pclk`` at 250 MHz,
 and takes its supply from bumps on its own M9 straps. This datasheet
-describes revision 1.2 (``ID`` reads 0x4D494D11), whose layout is that of
-run eco-02: the routed layout of revision 1.1 (run eco-01) with 1,190 spare
-cells in 119 clusters added to its base layers for later metal-only
-changes (section 11), with the whole sign-off of the spares in run
-signoff-07 and the release run release-1.2 (commit a047e1c). Revision 1.1 was a functional ECO on the routed layout of
-release 1.0 (run route-06, commit c3b2d8f), signed off in run signoff-06.
-Every figure below names the run it comes from. Figures of route-06,
-signoff-05, clock-tree-02 and views-02 were taken on the 1.0 layout, and
-they hold for revisions 1.1 and 1.2 because neither ECO changed the
-outline, the pins, the grid, the clock tree's cells or any placed cell. The
-standard-cell count of 91,731 is that of revision 1.1 and leaves out the
-spare and tie cells of revision 1.2.
+describes revision 1.3 (``ID`` reads 0x4D494D13), whose layout is that of
+run eco-03: the base layers of revision 1.2 (run eco-02) unchanged, with
+ten of its spare cells wired in M1 to M7 for the alarm mask (section 12).
+Its whole sign-off is run signoff-08. Revision 1.2 added 1,190 spare cells
+in 119 clusters to the routed layout of revision 1.1 (run eco-01), and
+revision 1.1 was a functional ECO on the routed layout of release 1.0 (run
+route-06, commit c3b2d8f). Every figure below names the run it comes from.
+Figures of route-06, signoff-05, clock-tree-02 and views-02 were taken on
+the 1.0 layout, and they hold for the later revisions because none changed
+the outline, the pins, the grid or any placed cell, and only 1.3 added a
+sink to the clock tree. The standard-cell count of 91,731 is that of
+revision 1.1 and leaves out the spare and tie cells of revision 1.2.
 
 Revision 1.1 changes only the register file: a write to ``ERR_THRESH_LO``
 loads a held word, and a write to ``ERR_THRESH_HI`` commits both halves of
@@ -40,6 +40,15 @@ ports, pins, outline, grid and clock tree are those of 1.1. A chip that has
 placed 1.1 takes the 1.2 views in its place, and tapes out the base layers
 of 1.2, so that the next change to the block can be made in M1 to M7 and
 their vias alone.
+
+Revision 1.3 is such a change. It adds ``CTRL[5]`` (``ALARM_MASK``), which
+holds ``mon_alarm`` low while software brings the link up, without
+stopping the ``ALARM`` bits from being set or read (the specification,
+section 3.9), and ``ID`` reads 0x4D494D13. Its base layers are those of
+1.2, cell for cell, fill included, and its M8, M9, V7 and V8 are those of
+1.2, so the ports, pin shapes and order, outline, halo, reserved M7 tracks,
+grid and bump hookup are unchanged, and a chip that has taped out the 1.2
+base layers takes the 1.3 views and the 1.3 masks of M1 to M7 and V1 to V6.
 
 1. Views
 ========
@@ -378,18 +387,19 @@ and 5.4).
 =======
 
 Scan is full, with every flip-flop in one of 17 chains stitched by location.
-The chains of revision 1.1 (run eco-01, ``build/mim_top-eco1/scan/chains.txt``)
+The chains of revision 1.3 (run eco-03, ``build/mim_top-eco3/scan/chains.txt``)
 are given in the following table. Each stage shifts from QN to SI, so a
-chain inverts when it holds an odd number of flip-flops. The ECO put each of
-its 32 registers into the chain of the threshold bit that it feeds, so
-chains 13 and 14 are longer than in release 1.0, where every core_clk chain
-but chain 15 held 886 flip-flops.
+chain inverts when it holds an odd number of flip-flops. The 1.1 ECO put
+each of its 32 registers into the chain of the threshold bit that it feeds,
+so chains 13 and 14 are longer than in release 1.0, where every core_clk
+chain but chain 15 held 886 flip-flops, and revision 1.3 put its mask
+register into chain 13 (section 12).
 
 =========  ========  ======  =============  ===================================
 Chains     Clock     Length  Parity         Ports
 =========  ========  ======  =============  ===================================
 0 to 12    core_clk  886     non-inverting  ``scan_in[k]``, ``scan_out[k]``
-13         core_clk  900     non-inverting  ``scan_in[13]``, ``scan_out[13]``
+13         core_clk  901     inverting      ``scan_in[13]``, ``scan_out[13]``
 14         core_clk  904     non-inverting  ``scan_in[14]``, ``scan_out[14]``
 15         core_clk  877     inverting      ``scan_in[15]``, ``scan_out[15]``
 16         pclk      92      non-inverting  ``scan_in[16]``, ``scan_out[16]``
@@ -404,10 +414,10 @@ reset. In a four-state simulation of the ECO's netlist after reset, bits of
 ``scan_out[3:0]`` and ``scan_out[11:8]`` stayed unknown while every control
 output was known (run eco-01), so the chip must not read ``scan_out``
 outside shift. The shift through all 17 chains of the ECO's routed netlist passed
-at zero delay at the lengths above (run eco-01), and again on the 1.2
-netlist, whose 238 spare registers stay outside the chains (run eco-02).
-The shift mode meets timing at SS and FF (setup +32.6 ps, hold +7.5 ps,
-signoff-07).
+at zero delay at the 1.1 lengths (run eco-01), again on the 1.2 netlist,
+whose 238 spare registers stay outside the chains (run eco-02), and on the
+1.3 netlist at the lengths above (run eco-03). The shift mode meets timing
+at SS and FF (setup +32.6 ps, hold +7.5 ps, signoff-08).
 
 10. Figures that rest on the SRAM views
 =======================================
@@ -471,16 +481,51 @@ stitches it into the nearest chain between two neighbours, whose length
 stays within 1,000. The change is then timed with the new sinks, and the
 scan shift simulation runs on the new chain order. No cell can be resized
 once the base is fixed, so drive comes from a BUFx2 and hold delay from a
-BUFx2 or an inverter pair. The next such release is planned as revision
-1.3, reading 0x4D494D13, which needs one NOR2 and one inverter of cluster
-``spare_c075`` beside ``u_regs.reg_rdata[1]``.
+BUFx2 or an inverter pair. Revision 1.3 used ten spares in this way
+(section 12), and ``mim_top.spares.txt`` of its hand-off set marks each
+used spare with its function.
 
 The spares add leakage only. The whole sign-off of revision 1.2 (run
 signoff-07) read the timing, drop and power figures of revision 1.1, except
 the shift mode's setup slack, +32.6 ps against +33.7 ps, where the router
 moved neighbouring wires of the worst path to make room for tie nets.
 
-12. Known weaknesses
+12. Revision 1.3
+================
+
+Revision 1.3 is made from ten spares of three clusters near the register
+block, found by query on the 1.2 database (the physical datasheet, section
+10). The cells used are given in the following table.
+
+======================  ==========================  ==============================
+Cluster                 Cells used                  Function
+======================  ==========================  ==============================
+``spare_c076``          reg0, inv0, inv1, sel0,     ``ALARM_MASK`` register, its
+                        sel1, nand, nor             next state and the gate of
+                                                    ``mon_alarm``
+``spare_c107``          sel0                        read-back of ``CTRL[5]``
+``spare_c075``          nor, inv0                   ``ID`` bit 1
+======================  ==========================  ==============================
+
+The mask register is clocked from the ungated leaf
+``clknet_leaf_73_core_clk`` and sits in scan chain 13, between
+``u_regs.thresh_held[5]`` and ``u_regs.err_threshold[5]``, so that chain
+is 901 flip-flops long and now inverts (section 9). The other chains are
+unchanged, so a chip's test program changes only the order and parity of
+chain 13. The timing, drop and
+power of the sign-off are those of 1.2 (run signoff-08): setup +14.3 ps at
+SS and hold +7.5 ps at FF in the functional mode, +32.6 ps and +7.5 ps in
+the shift mode, and 2.09% and 2.50% of drop at 190.4 mW. The timing views
+were written again from the 1.3 layout.
+
+After 1.3, 1,180 spares remain: 237 registers, 235 AO22s, 235 inverters,
+118 NAND2s, 117 NOR2s, 119 XOR2s and 119 BUFx2s. Reach from every register
+and SRAM pin to an unused cluster is still 23.50 um at worst, and the 30
+clusters within 50 um of the register block hold 58 registers, 57 AO22s,
+56 inverters, 27 NOR2s and 29 NAND2s, still above a change of the size of
+revision 1.1 (the physical datasheet, section 9.3).
+
+13. Known weaknesses
 ====================
 
 - Four mutants survive that no legal run at the ports can show, one of them
@@ -515,10 +560,14 @@ moved neighbouring wires of the worst path to make room for tie nets.
 - The ECO's address decode loads the request field's nets, so the shift
   mode's setup slack fell from +80.5 ps (1.0) to +33.7 ps (signoff-06), and
   to +32.6 ps with the spares' tie nets beside it (signoff-07).
-- The spares' reach leaves 1.5 um to the 25 um limit (run eco-02). No
-  metal-only change has been tried with them, so the clock, scan and hold
-  procedure of section 11 is untimed until a change uses it, and a
-  manufacturing fault in a spare is found only once it is in use.
+- The spares' reach leaves 1.5 um to the 25 um limit (runs eco-02 and
+  eco-03). The clock, scan and hold procedure of section 11 has been timed
+  only for the one register of revision 1.3, on an ungated leaf beside its
+  chain neighbours. An unused spare is outside the chains and drives
+  nothing, so a manufacturing fault in it is found only once it is in use.
+- The mask register's clock arrives 9.0 to 9.5 ps before that of the
+  ``CTRL`` bits at SS, since their leaf was full and it hangs on a
+  neighbouring one (run eco-03).
 - The timing views carry no arcs for the ports that a mode makes false
   (section 1), so the chip's timer reports no path to or from ``scan_in``
   and ``scan_out`` in the functional mode, nor through the functional ports

@@ -60,6 +60,8 @@ eco-02         ECO to GDS    67c9149  +10.2     0         +7.1       --        0
 signoff-07     sign-off      af9bee5  +14.3     0         +7.5       --        0    27,276
 release-1.2    sign-off      a047e1c  +14.3     0         +7.5       --        0    27,276
 bench-1.3      testbench     7a0df3d  --        --        --         --        --   --
+eco-03         ECO to GDS    994020a  +10.2     0         +7.1       --        0    27,276
+signoff-08     sign-off      e871fce  +14.3     0         +7.5       --        0    27,276
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -114,7 +116,11 @@ signoff-07 is the whole sign-off of the spares' configuration
 release 1.2, commit a047e1c: ``make signoff`` from a fresh clone, signing
 off 1.0, 1.1 and the spares, and ``signoff run --release`` of the spares'
 configuration, all passing (``release-1.2.rst``). Revision 1.3 adds the
-alarm mask, and run bench-1.3 is its testbench (``bench-1.3.rst``).
+alarm mask, and run bench-1.3 is its testbench (``bench-1.3.rst``). Run
+eco-03 makes it as a metal-only change from ten spares on the rebuilt 1.2
+database, with the base layers held (``eco-03.rst``), and run signoff-08
+is the whole sign-off of its configuration (``signoff-08.rst``). Its area
+is that of 1.2, since no cell was added.
 
 2. RTL freeze
 =============
