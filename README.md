@@ -10,93 +10,86 @@ bursts into flop counters and eight histogram copies, and is controlled over
 APB4. It never stalls. The macro holds about 92,000 cells after layout and
 16 SRAMs (eight fakeram7_64x256 in the line buffer, eight
 fakeregfile_128x64 in the histogram copies), and 1,190 spare cells for
-metal-only changes.
+metal-only changes, ten of which revision 1.3 uses.
 
 ![Routed mim_top, cells and macros](runs/layout.png)
 
-The picture shows the routed macro of revision 1.2 (run eco-02, commit
+The picture shows the base layers of revision 1.2 (run eco-02, commit
 67c9149, the layout of route-06 with the cells of both ECOs), cells and
-macros only: the eight line-buffer SRAMs in two rows of four lane groups, the
-histogram SRAMs in four pairs along the north edge with their pipelines in
-the channels between them, and the LLR capture band along the south edge.
+macros only, which revision 1.3 keeps cell for cell: the eight line-buffer
+SRAMs in two rows of four lane groups, the histogram SRAMs in four pairs
+along the north edge with their pipelines in the channels between them, and
+the LLR capture band along the south edge.
 
-**The macro is signed off and released as mim_top 1.2, commit a047e1c.**
-Revision 1.2 puts spare cells into the base layers of the routed 1.1
-macro, so that the next change to the block can be made in M1 to M7 and
-their vias alone, once the chip has taped out its base layers. The function, ports, pins and outline are those of 1.1, and
-`ID` still reads 0x4D494D11. The spares are 119 clusters, each of two
-scan flip-flops, two AO22 selects, two inverters, a NAND2, a NOR2, an XOR2
-and a BUFx2 with a TIEHI and a TIELO cell, placed in free sites so that
-every register and SRAM pin lies within 25 um of a cluster, and four
-clusters to a tile near the register block (`doc/physical.rst`, section
-9). Their 1,190 spares and 238 tie cells (1.30% and 1.56% of the 91,731
-cells of 1.1) are not counted toward the specification's cell estimate or
-the SLVT share below. Every spare input is tied within its cluster, every
-output is open, the spare registers are unclocked and outside the scan
-chains, and each spare is named `spare_cNNN_ROLE`. The hand-off set lists
-them (`mim_top.spares.txt`). The spares were added as an ECO on the
-rebuilt 1.1 database (run eco-02), which moved, removed and resized no
-cell. On the release commit `make signoff` from a fresh clone, with an
-empty build folder and home folder, rebuilt the 1.0 and 1.1 layouts byte
-for byte, added the spares and ended in `SIGNOFF PASS mim_top: 28 passed`,
-`SIGNOFF PASS mim_top-eco1: 29 passed` and `SIGNOFF PASS mim_top-eco2: 29
-passed`, with the project's own checks passing on all three, and `signoff
-run --release` of the 1.2 configuration in the checkout ended in `SIGNOFF
-PASS mim_top-eco2: 30 passed` against the locked limits, the frozen 1.1
-layout and the ECO's goals (`runs/release-1.2.rst`). Every target below is
-met. Power, IR drop and the paths through the SRAMs rest on the SRAMs'
-typical-only views, so those figures are estimates. What remains open is listed under Known weaknesses. The
+**The macro is signed off as revision 1.3 (run signoff-08, commit
+e871fce).** Revision 1.3 adds `CTRL[5]` (`ALARM_MASK`), which holds
+`mon_alarm` low while the chip's software brings the link up, without
+stopping the `ALARM` bits from being set or read, and `ID` reads
+0x4D494D13 (`doc/plan.rst`, section 3.9). It is a metal-only change on the
+base layers of 1.2: ten spare cells of three clusters beside the register
+block are wired in M1 to M7 and their vias, the mask register joins scan
+chain 13 on an ungated clock leaf, and no cell was added, removed, moved or
+resized (run eco-03, `doc/physical.rst`, section 10). Ports, pins, outline,
+base layers, fill and the M8 and M9 grid are those of 1.2, and the hand-off
+set's spare list marks the used spares. The whole sign-off of the change
+ended in `SIGNOFF PASS mim_top-eco3: 29 passed`, with the project's own
+checks passing. Every target below is met. Power, IR drop and the paths
+through the SRAMs rest on the SRAMs' typical-only views, so those figures
+are estimates. What remains open is listed under Known weaknesses. The
 hand-off set and what the chip must provide are described in the
 integration datasheet (`doc/integration.rst`), and the tools that the flow
 runs in `tools/README.rst`.
 
-Releases 1.0 (commit 9540449, `runs/release-1.0.rst`) and 1.1 (commit
-d5168f7, `runs/release-1.1.rst`) stay buildable. The 1.0 RTL, testbench
-and layout scripts are unchanged, so `make backend` rebuilds its database
-and `make handoff-1.0` its hand-off set. Revision 1.1 lives in `eco/`: the
-RTL and testbench patches that make applies to a copy of the sources, and
-the ECO's layout scripts, which run on the rebuilt 1.0 database (`make
-eco-layout`, `make handoff-1.1`). Revision 1.2 is the spare-cell script of
-`eco/` on the rebuilt 1.1 database (`make spares-layout`, `make
-handoff`). Both ECOs rebuild byte for byte from the committed files.
+Earlier releases stay buildable from the committed files, each byte for
+byte:
+
+- 1.0 (commit 9540449, `runs/release-1.0.rst`): the RTL, testbench and
+  layout scripts as they are, `make backend`, `make handoff-1.0`.
+- 1.1 (commit d5168f7, `runs/release-1.1.rst`): the patches and ECO
+  scripts of `eco/` on the rebuilt 1.0 database, `make eco-layout`, `make
+  handoff-1.1`.
+- 1.2 (commit a047e1c, `runs/release-1.2.rst`): the spare-cell script of
+  `eco/` on the rebuilt 1.1 database, `make spares-layout`, `make
+  handoff-1.2`.
+
+Revision 1.3 is the metal-only script of `eco/` on the rebuilt 1.2
+database (`make metal-layout`, `make handoff`).
 
 ## Targets
 
 The targets of the specification are compared with the measured figures of
-revision 1.2 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`. The release run,
-release-1.2 on commit a047e1c, rebuilt the layouts of route-06, eco-01 and
-eco-02 byte for byte and repeated every sign-off figure of signoff-07.
+revision 1.3 in the following table. Each figure names the run and the
+commit it comes from; runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.2, a047e1c |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.2, a047e1c |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.2, a047e1c |
-| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | release-1.2, a047e1c |
-| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | eco-02, 67c9149 |
-| Cells | about 80,000 | 80,806 synthesized (patched 1.1 RTL), 91,731 routed, spares apart | release-1.2, a047e1c |
-| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%) | release-1.2, a047e1c (`make spares-check`) |
-| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst | release-1.2, a047e1c (`make spares-check`) |
-| SLVT share | at most 28% of cells | 25.4% routed, spares apart | release-1.2, a047e1c (`make spares-own-checks`) |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | release-1.2, a047e1c |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-08, e871fce |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-08, e871fce |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-08, e871fce |
+| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | signoff-08, e871fce |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | eco-03, 994020a |
+| Cells | about 80,000 | 80,517 synthesized (patched 1.3 RTL), 91,731 routed, spares apart | signoff-08, e871fce |
+| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%), 10 in use | eco-03, 994020a (`make metal-check`) |
+| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst, unused spares only | eco-03, 994020a (`make metal-check`) |
+| SLVT share | at most 28% of cells | 25.4% routed, spares apart | eco-03, 994020a (`make metal-own-checks`) |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | signoff-08, e871fce |
 | Starting utilization | 62% | 62.03% (release 1.0 netlist) | route-06, c3b2d8f |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | release-1.2, a047e1c |
-| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | release-1.2, a047e1c (`make spares-own-checks`) |
-| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | release-1.2, a047e1c (`make spares-own-checks`) |
-| Router violations, wiring faults | 0 | 0, 0 | eco-02, 67c9149 |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | release-1.2, a047e1c |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.2, a047e1c |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.2, a047e1c |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.2, a047e1c |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.2, a047e1c |
-| Mutants of the registers and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | CI of release-1.2, 96a67c9 |
-| Equivalence, 1.2 netlist to patched 1.1 RTL | proved | equivalent | release-1.2, a047e1c |
-| Frozen 1.1 layout | ports, pins, outline, placement, logic, clock tree, M8 and M9 kept | 1,428 cells added, 0 moved, 0 removed, 0 resized, 384 nets rerouted | release-1.2, a047e1c |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | eco-03, 994020a (`make metal-own-checks`) |
+| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | eco-03, 994020a (`make metal-own-checks`) |
+| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | eco-03, 994020a (`make metal-own-checks`) |
+| Router violations, wiring faults | 0 | 0, 0 | eco-03, 994020a |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | signoff-08, e871fce |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-08, e871fce |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-08, e871fce |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-08, e871fce |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-08, e871fce |
+| Mutants of the registers, interval unit and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | bench-1.3, 7a0df3d |
+| Equivalence, 1.3 netlist to patched 1.3 RTL | proved | equivalent | eco-03, 994020a (`make metal-equiv`) |
+| Frozen 1.2 layout | ports, pins, outline, placement, base layers, M8 and M9 kept | 0 cells added, moved, removed or resized, 30 nets rerouted (bound 81) | signoff-08, e871fce |
 
 ## Known weaknesses
 
-- In release 1.0 and in the 1.1 draw alike, four mutants survive that no
+- In release 1.0 and in the 1.1 and 1.3 draws alike, four mutants survive that no
   legal run at the ports can show (`runs/mutants.rst`): an inverted clock
   on one line-buffer SRAM (the SRAM does the same operations half a cycle
   early), the bridge's `armed` flag
@@ -128,14 +121,31 @@ eco-02 byte for byte and repeated every sign-off figure of signoff-07.
   wires of that path to make room for tie nets (`runs/eco-02.rst`).
 - The spares' reach leaves 1.5 um to the 25 um limit (23.50 um worst), and
   about half of the tiles reach their points partly through neighbouring
-  clusters, since their centres fall on SRAMs. No metal-only change has
-  been tried with the spares: the procedure for a spare register's clock
-  leaf, scan stitch and hold at FF (`doc/physical.rst`, section 9.4) is
-  untimed until a change uses it. After the base is fixed the only delay
+  clusters, since their centres fall on SRAMs. The procedure for a spare
+  register's clock leaf, scan stitch and hold at FF (`doc/physical.rst`,
+  section 9.4) has been timed for the one register of revision 1.3 only,
+  on an ungated leaf beside its chain neighbours; a register in a gated
+  pipeline has not been tried. After the base is fixed the only delay
   cells are each cluster's BUFx2 and inverter pairs.
-- The spares are outside the scan chains and drive nothing, so a
-  manufacturing fault in a spare is found only once a metal change has put
-  it into use.
+- The unused spares are outside the scan chains and drive nothing, so a
+  manufacturing fault in one is found only once a metal change has put it
+  into use, and the used spares of 1.3 have had no fault simulation.
+- The leaf of `CTRL[4:0]` was full, so the mask register hangs on a
+  neighbouring ungated leaf and is clocked 9.0 to 9.5 ps before the other
+  `CTRL` bits at SS (`runs/eco-03.rst`).
+- The proof of the 1.3 netlist names the used spare register after the RTL
+  register it holds in its own copy of the netlist
+  (`reports/metal_registers.txt`), since under its spare's name the proof
+  found no relation and gave no answer. The sign-off's own equivalence
+  check paired them unaided.
+- A second draw of the register, interval and top mutants with another
+  seed caught 17 of 20 in control logic; its three survivors lie in the
+  1.0 interval control and have not been followed up, and one may not be
+  visible at the ports (`runs/bench-1.3.rst`).
+- The 1.3 bench checks the mask at the ports only: the core cycle in which
+  a write of `CTRL` takes effect is not observable, so `mon_alarm` is
+  judged against the mask from the rise of `apb_pready` on, and either
+  value is accepted during the transfer (`runs/bench-1.3.rst`).
 - The Liberty views carry no arcs for the ports that a mode makes false
   (`scan_in` and `scan_out` in the functional mode, the functional ports in
   the shift mode, run views-03). Their clock-to-output arcs carry no
@@ -163,21 +173,25 @@ design, and the floorplan and scan check. It then runs the same function
 checks on the patched revision 1.1 design, the mutant draw in its
 registers, and the ECO on the routed 1.0 database through detailed routing
 with its gate, its equivalence proof against the patched RTL and its shift
-simulation, and last the revision 1.2 spares on the 1.1 database through
+simulation, then the revision 1.2 spares on the 1.1 database through
 detailed routing with their gate, their equivalence proof against the
-patched RTL and the spare check. The layout stages are make targets of
-their own (`make place`, `make backend`, `make eco-layout`, `make
-spares-layout`); `make signoff` rebuilds the 1.0 macro
-to GDS and its hand-off views, runs the whole sign-off and the project's
-own checks (`make own-checks`) on it, then applies the ECO and does the
-same for revision 1.1 (`signoff/mim_top-eco1.toml`, `make eco-own-checks`),
-and then adds the spares and does the same for revision 1.2
-(`signoff/mim_top-eco2.toml`, `make spares-own-checks`). `make handoff`
-collects the revision 1.2 macro's layout, abstract, timing views of both
-modes, netlist, parasitics, constraints, loop report and spare list in
-`build/mim_top-eco2/handoff/` with a manifest, `make handoff-1.1` the 1.1
-set in `build/mim_top-eco1/handoff/` and `make handoff-1.0` the 1.0 set in
-`build/mim_top/handoff/`. The sign-off
+patched RTL and the spare check, and the revision 1.3 change on the 1.2
+database with the function checks and register draw of its patched
+design, its gate, its proof against the patched RTL, the spare check and
+its shift simulation. The layout stages are make targets of their own
+(`make place`, `make backend`, `make eco-layout`, `make spares-layout`,
+`make metal-layout`); `make signoff` rebuilds the 1.0 macro to GDS and its
+hand-off views, runs the whole sign-off and the project's own checks (`make
+own-checks`) on it, then applies the ECO and does the same for revision 1.1
+(`signoff/mim_top-eco1.toml`, `make eco-own-checks`), adds the spares and
+does the same for revision 1.2 (`signoff/mim_top-eco2.toml`, `make
+spares-own-checks`), and makes the metal-only change and does the same for
+revision 1.3 (`signoff/mim_top-eco3.toml`, `make metal-own-checks`). `make
+handoff` collects the revision 1.3 macro's layout, abstract, timing views
+of both modes, netlist, parasitics, constraints, loop report and spare
+list in `build/mim_top-eco3/handoff/` with a manifest, and `make
+handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` the earlier sets in
+their own folders. The sign-off
 drop is fed at the bump points of `signoff/mim_top.bumps.toml`, which
 `make bump-sources` writes from the routed layout and `make signoff` checks
 against it. The build folder is `build/`.
@@ -205,6 +219,6 @@ applies.
 | `doc/interface.rst` | What is seen at the ports and registers |
 | `doc/physical.rst` | Floorplan, grid, clocking, scan and hand-off views of the layout |
 | `doc/integration.rst` | Views, outline, pins, power, clocks, budgets, resets and scan for the chip |
-| `doc/design_review.rst` | Review findings of the design, of revision 1.1 and of the spare-cell plan, and their covering runs |
-| `eco/` | Revision 1.1: RTL and testbench patches and the ECO's layout scripts; revision 1.2: the spare-cell scripts |
+| `doc/design_review.rst` | Review findings of the design, of revision 1.1, of the spare-cell plan and of revision 1.3, and their covering runs |
+| `eco/` | Revisions 1.1 and 1.3: RTL and testbench patches and the layout scripts of each change; revision 1.2: the spare-cell scripts |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
