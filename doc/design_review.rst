@@ -508,7 +508,8 @@ M2 and passes after it (run bench-1.3, commit 7a0df3d), and the sign-off
 ran the bench, that check included, on the 1.3 synthesized and final
 netlists. The read-back path of M3 has +113.8 ps on the crossing bound, and
 the worst path to read data bit 5 is unchanged from 1.2. The goal of M4
-read 30 rerouted nets against 81.
+read 30 rerouted nets against 81. The fresh clone of release run
+release-1.3 (commit 0cd9f02) repeated all of these.
 
 
 The runs named for S1, S2 and S4 pass on the layout of revision 1.2, in run

@@ -14,7 +14,8 @@ and takes its supply from bumps on its own M9 straps. This datasheet
 describes revision 1.3 (``ID`` reads 0x4D494D13), whose layout is that of
 run eco-03: the base layers of revision 1.2 (run eco-02) unchanged, with
 ten of its spare cells wired in M1 to M7 for the alarm mask (section 12).
-Its whole sign-off is run signoff-08. Revision 1.2 added 1,190 spare cells
+Its whole sign-off is run signoff-08, and the release run release-1.3
+(commit 0cd9f02) repeated it from a fresh clone. Revision 1.2 added 1,190 spare cells
 in 119 clusters to the routed layout of revision 1.1 (run eco-01), and
 revision 1.1 was a functional ECO on the routed layout of release 1.0 (run
 route-06, commit c3b2d8f). Every figure below names the run it comes from.

@@ -62,6 +62,7 @@ release-1.2    sign-off      a047e1c  +14.3     0         +7.5       --        0
 bench-1.3      testbench     7a0df3d  --        --        --         --        --   --
 eco-03         ECO to GDS    994020a  +10.2     0         +7.1       --        0    27,276
 signoff-08     sign-off      e871fce  +14.3     0         +7.5       --        0    27,276
+release-1.3    sign-off      0cd9f02  +14.3     0         +7.5       --        0    27,276
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -120,7 +121,10 @@ alarm mask, and run bench-1.3 is its testbench (``bench-1.3.rst``). Run
 eco-03 makes it as a metal-only change from ten spares on the rebuilt 1.2
 database, with the base layers held (``eco-03.rst``), and run signoff-08
 is the whole sign-off of its configuration (``signoff-08.rst``). Its area
-is that of 1.2, since no cell was added.
+is that of 1.2, since no cell was added. Run release-1.3 is release 1.3,
+commit 0cd9f02: ``make signoff`` from a fresh clone, signing off 1.0, 1.1,
+1.2 and the metal-only change, and ``signoff run --release`` of the 1.3
+configuration, all passing (``release-1.3.rst``).
 
 2. RTL freeze
 =============

@@ -21,8 +21,8 @@ SRAMs in two rows of four lane groups, the histogram SRAMs in four pairs
 along the north edge with their pipelines in the channels between them, and
 the LLR capture band along the south edge.
 
-**The macro is signed off as revision 1.3 (run signoff-08, commit
-e871fce).** Revision 1.3 adds `CTRL[5]` (`ALARM_MASK`), which holds
+**The macro is signed off and released as mim_top 1.3, commit 0cd9f02.**
+Revision 1.3 adds `CTRL[5]` (`ALARM_MASK`), which holds
 `mon_alarm` low while the chip's software brings the link up, without
 stopping the `ALARM` bits from being set or read, and `ID` reads
 0x4D494D13 (`doc/plan.rst`, section 3.9). It is a metal-only change on the
@@ -31,11 +31,16 @@ block are wired in M1 to M7 and their vias, the mask register joins scan
 chain 13 on an ungated clock leaf, and no cell was added, removed, moved or
 resized (run eco-03, `doc/physical.rst`, section 10). Ports, pins, outline,
 base layers, fill and the M8 and M9 grid are those of 1.2, and the hand-off
-set's spare list marks the used spares. The whole sign-off of the change
-ended in `SIGNOFF PASS mim_top-eco3: 29 passed`, with the project's own
-checks passing. Every target below is met. Power, IR drop and the paths
-through the SRAMs rest on the SRAMs' typical-only views, so those figures
-are estimates. What remains open is listed under Known weaknesses. The
+set's spare list marks the used spares. On the release commit `make
+signoff` from a fresh clone, with an empty build folder and home folder,
+rebuilt the 1.0, 1.1 and 1.2 layouts byte for byte, made the change and
+signed off all four configurations with the project's own checks passing
+(`SIGNOFF PASS mim_top-eco3: 29 passed`), and `signoff run --release` of
+the 1.3 configuration in the checkout ended in `SIGNOFF PASS mim_top-eco3:
+30 passed` against the locked limits, the frozen 1.2 layout and the
+change's goals (`runs/release-1.3.rst`). Every target below is met.
+Power, IR drop and the paths through the SRAMs rest on the SRAMs'
+typical-only views, so those figures are estimates. What remains open is listed under Known weaknesses. The
 hand-off set and what the chip must provide are described in the
 integration datasheet (`doc/integration.rst`), and the tools that the flow
 runs in `tools/README.rst`.
@@ -59,33 +64,36 @@ database (`make metal-layout`, `make handoff`).
 
 The targets of the specification are compared with the measured figures of
 revision 1.3 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`.
+commit it comes from; runs are recorded in `runs/`. The release run,
+release-1.3 on commit 0cd9f02, rebuilt the layouts of route-06, eco-01,
+eco-02 and eco-03 byte for byte and repeated every sign-off figure of
+signoff-08.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-08, e871fce |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | signoff-08, e871fce |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-08, e871fce |
-| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | signoff-08, e871fce |
-| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | eco-03, 994020a |
-| Cells | about 80,000 | 80,517 synthesized (patched 1.3 RTL), 91,731 routed, spares apart | signoff-08, e871fce |
-| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%), 10 in use | eco-03, 994020a (`make metal-check`) |
-| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst, unused spares only | eco-03, 994020a (`make metal-check`) |
-| SLVT share | at most 28% of cells | 25.4% routed, spares apart | eco-03, 994020a (`make metal-own-checks`) |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | signoff-08, e871fce |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.3, 0cd9f02 |
+| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.3, 0cd9f02 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.3, 0cd9f02 |
+| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | release-1.3, 0cd9f02 |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | release-1.3, 0cd9f02 |
+| Cells | about 80,000 | 80,517 synthesized (patched 1.3 RTL), 91,731 routed, spares apart | release-1.3, 0cd9f02 |
+| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%), 10 in use | release-1.3, 0cd9f02 (`make metal-check`) |
+| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst, unused spares only | release-1.3, 0cd9f02 (`make metal-check`) |
+| SLVT share | at most 28% of cells | 25.4% routed, spares apart | release-1.3, 0cd9f02 (`make metal-own-checks`) |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | release-1.3, 0cd9f02 |
 | Starting utilization | 62% | 62.03% (release 1.0 netlist) | route-06, c3b2d8f |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | eco-03, 994020a (`make metal-own-checks`) |
-| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | eco-03, 994020a (`make metal-own-checks`) |
-| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | eco-03, 994020a (`make metal-own-checks`) |
-| Router violations, wiring faults | 0 | 0, 0 | eco-03, 994020a |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | signoff-08, e871fce |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-08, e871fce |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-08, e871fce |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-08, e871fce |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-08, e871fce |
-| Mutants of the registers, interval unit and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | bench-1.3, 7a0df3d |
-| Equivalence, 1.3 netlist to patched 1.3 RTL | proved | equivalent | eco-03, 994020a (`make metal-equiv`) |
-| Frozen 1.2 layout | ports, pins, outline, placement, base layers, M8 and M9 kept | 0 cells added, moved, removed or resized, 30 nets rerouted (bound 81) | signoff-08, e871fce |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | release-1.3, 0cd9f02 (`make metal-own-checks`) |
+| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | release-1.3, 0cd9f02 (`make metal-own-checks`) |
+| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | release-1.3, 0cd9f02 (`make metal-own-checks`) |
+| Router violations, wiring faults | 0 | 0, 0 | release-1.3, 0cd9f02 |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | release-1.3, 0cd9f02 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.3, 0cd9f02 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.3, 0cd9f02 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.3, 0cd9f02 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.3, 0cd9f02 |
+| Mutants of the registers, interval unit and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | CI of release-1.3, 0cd9f02 |
+| Equivalence, 1.3 netlist to patched 1.3 RTL | proved | equivalent | release-1.3, 0cd9f02 (`make metal-equiv`) |
+| Frozen 1.2 layout | ports, pins, outline, placement, base layers, M8 and M9 kept | 0 cells added, moved, removed or resized, 30 nets rerouted (bound 81) | release-1.3, 0cd9f02 |
 
 ## Known weaknesses
 
