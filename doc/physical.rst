@@ -1186,52 +1186,50 @@ unshared AND product. The clusters are the nearest to the ``CTRL`` bits'
 centroid, to that AND and to read data bit 1. The mapping that the queries
 give on the 1.2 layout is listed in the following table.
 
-=====================  ======  ===============================  =========================
-Cell                   Pin     Net                              Function
-=====================  ======  ===============================  =========================
-``spare_c076_reg0``    D       ``eco3_alarm_mask_next``         ``ALARM_MASK`` register
-                       QN      ``eco3_alarm_mask_n``
-                       CLK     ``clknet_leaf_73_core_clk``
-                       SE      ``net534`` (scan_en tree)
-                       SI      ``eco1_thresh_held_5``
-``spare_c076_inv0``    A, Y    ``eco3_alarm_mask_n``,           mask feedback
-                               ``eco3_alarm_mask``
-``spare_c076_sel0``    A1, A2  ``_078946_`` (keep),             write select
-                               ``eco3_alarm_mask``
-                       B1, B2  ``_078947_`` (write),
-                               ``xfer_wdata[5]``
-                       Y       ``eco3_alarm_mask_select``
-``spare_c076_nand``    A, B    ``eco3_alarm_mask_select``,      next state, complement
-                               ``net8463`` (live reset)
-                       Y       ``eco3_alarm_mask_next_n``
-``spare_c076_inv1``    A, Y    ``eco3_alarm_mask_next_n``,      next state
-                               ``eco3_alarm_mask_next``
-``spare_c076_nor``     A       ``eco3_alarm_mask_select``       write select, complement
-                       B       ``spare_c076_zero`` (low tie)
-                       Y       ``eco3_alarm_mask_select_n``
-``spare_c076_sel1``    A1, A2  ``_078522_`` (old D of           ``mon_alarm`` mask
-                               ``mon_alarm``),
-                               ``eco3_alarm_mask_select_n``
-                       B1      ``spare_c076_zero`` (low tie)
-                       B2      ``spare_c076_one`` (high tie)
-                       Y       ``eco3_mon_alarm_next``
-``u_interval.          D       ``eco3_mon_alarm_next``          moved from ``_078522_``
-mon_alarm``
-``spare_c107_sel0``    A1, B1  ``_073688_`` (partial product)   ``CTRL[5]`` read-back
-                       A2      ``_018525_`` (CTRL select_n)
-                       B2      ``eco3_alarm_mask_n``
-                       Y       ``eco3_read_data_5_product``
-``_138933_`` (AND5)    B       ``eco3_read_data_5_product``     moved from ``_073688_``
-``spare_c075_nor``     A, B    ``_073633_`` (old D of read      ``ID`` bit 1
-                               data bit 1), ``eco1_id_read``
-                       Y       ``eco3_read_data_1_n``
-``spare_c075_inv0``    A, Y    ``eco3_read_data_1_n``,          ``ID`` bit 1
-                               ``eco3_read_data_1``
-``u_regs.              D       ``eco3_read_data_1``             moved from ``_073633_``
-reg_rdata[1]``
-``u_regs.              SI      ``eco3_alarm_mask_n``            moved from
-err_threshold[5]``                                              ``eco1_thresh_held_5``
-=====================  ======  ===============================  =========================
+============================  ======  =================================  =========================
+Cell                          Pin     Net                                Function
+============================  ======  =================================  =========================
+``spare_c076_reg0``           D       ``eco3_alarm_mask_next``           ``ALARM_MASK`` register
+                              QN      ``eco3_alarm_mask_n``
+                              CLK     ``clknet_leaf_73_core_clk``
+                              SE      ``net534`` (scan_en tree)
+                              SI      ``eco1_thresh_held_5``
+``spare_c076_inv0``           A, Y    ``eco3_alarm_mask_n``,             mask feedback
+                                      ``eco3_alarm_mask``
+``spare_c076_sel0``           A1, A2  ``_078946_`` (keep),               write select
+                                      ``eco3_alarm_mask``
+                              B1, B2  ``_078947_`` (write),
+                                      ``xfer_wdata[5]``
+                              Y       ``eco3_alarm_mask_select``
+``spare_c076_nand``           A, B    ``eco3_alarm_mask_select``,        next state, complement
+                                      ``net8463`` (live reset)
+                              Y       ``eco3_alarm_mask_next_n``
+``spare_c076_inv1``           A, Y    ``eco3_alarm_mask_next_n``,        next state
+                                      ``eco3_alarm_mask_next``
+``spare_c076_nor``            A       ``eco3_alarm_mask_select``         write select, complement
+                              B       ``spare_c076_zero`` (low tie)
+                              Y       ``eco3_alarm_mask_select_n``
+``spare_c076_sel1``           A1, A2  ``_078522_`` (old D of             ``mon_alarm`` mask
+                                      ``mon_alarm``),
+                                      ``eco3_alarm_mask_select_n``
+                              B1      ``spare_c076_zero`` (low tie)
+                              B2      ``spare_c076_one`` (high tie)
+                              Y       ``eco3_mon_alarm_next``
+``u_interval.mon_alarm``      D       ``eco3_mon_alarm_next``            moved from ``_078522_``
+``spare_c107_sel0``           A1, B1  ``_073688_`` (partial product)     ``CTRL[5]`` read-back
+                              A2      ``_018525_`` (CTRL select_n)
+                              B2      ``eco3_alarm_mask_n``
+                              Y       ``eco3_read_data_5_product``
+``_138933_`` (AND5)           B       ``eco3_read_data_5_product``       moved from ``_073688_``
+``spare_c075_nor``            A, B    ``_073633_`` (old D of read        ``ID`` bit 1
+                                      data bit 1), ``eco1_id_read``
+                              Y       ``eco3_read_data_1_n``
+``spare_c075_inv0``           A, Y    ``eco3_read_data_1_n``,            ``ID`` bit 1
+                                      ``eco3_read_data_1``
+``u_regs.reg_rdata[1]``       D       ``eco3_read_data_1``               moved from ``_073633_``
+``u_regs.err_threshold[5]``   SI      ``eco3_alarm_mask_n``              moved from
+                                                                         ``eco1_thresh_held_5``
+============================  ======  =================================  =========================
 
 Ten spares are used, in three clusters: the register and six gates of
 ``spare_c076`` (4.5 um from the ``CTRL`` bits' centroid), one AO22 of
