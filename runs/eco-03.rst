@@ -186,7 +186,7 @@ block (capacity) and around the worst tile (reach, 33.85 um).
   most slack (+113.8 ps).
 - With the used spare register under its own name, the proof found no
   relation between it and ``u_regs.ctrl[5]`` and ended ``INCONCLUSIVE``
-  after 10.5 minutes, where the proof of 1.2 took 20 s. The proof's copy of
+  after about ten minutes, where the proof of 1.2 took 20 s. The proof's copy of
   the netlist now names the register after the RTL register it holds
   (``reports/metal_registers.txt``), and the proof then took 25 s.
 
