@@ -16,6 +16,12 @@ Jonesboro-MIM monitor specification (sections 2, 4 and 5). The reference
 model (``model/mim_model.py``) computes every result named here, cycle by
 cycle.
 
+Revision 1.4 gates the clocks of the histogram SRAMs' ports by their own
+enables (specification section 5) and changes nothing that is seen at the
+ports or registers. Every statement of this datasheet holds for 1.3 and 1.4
+alike, and software cannot tell them apart, since both read the same
+``ID``.
+
 1. Streaming inputs
 ===================
 
@@ -151,7 +157,7 @@ answered. Until it does, a testbench must not depend on these cases.
 ----------------
 
 The register map, fields, reset values and clamps are given in section 4 of
-the specification, for revision 1.3 (``ID`` reads 0x4D494D13, and
+the specification, for revisions 1.3 and 1.4 (``ID`` reads 0x4D494D13, and
 ``CTRL[5]`` is ``ALARM_MASK``). A written
 ``DELAY`` or ``CYCLE_LIMIT`` is clamped as a whole word, so 0x101 written to
 ``DELAY`` gives 128. ``ERR_THRESH`` is changed as one 48-bit value by a write

@@ -1300,3 +1300,163 @@ spare list with the used spares marked into ``build/mim_top-eco3/final/``.
 ``metal-scan-shift``, ``metal-views``, ``metal-own-checks`` and
 ``metal-signoff`` rerun the flow's timing, gate, proof, simulation, view
 and check targets on that folder with the patched 1.3 sources.
+
+11. Revision 1.4 SRAM clock gates
+=================================
+
+Revision 1.4 gates each port clock of the eight histogram SRAMs by that
+port's own enable (the specification, section 5), as an ECO on the routed
+1.3 database. The function, ports, pins, outline and every placed cell of
+1.3 stay. Gates, clock buffers and hold cells are added on free sites, the
+nets that they touch are routed again on M1 to M7, and the fill is redone
+in the sites that they take.
+
+11.1 Expected power and drop
+----------------------------
+
+With its port clocks gated, a histogram SRAM view is expected to draw
+0.24 mW on the sign-off workload instead of 7.72 mW, because its read and
+write enables are high in only 1.2% to 1.7% of cycles (run power-01). The
+limits' 1.2 mW stays on each SRAM, and the gates, pin buffers and hold
+cells add 0.03 mW, so the macro is expected at 130.6 mW at TT, and the
+power goal of section 11.5 is 133.2 mW. The drop was solved on the routed
+1.3 grid, fed at the bumps, at the powers of 1.3 and 1.4, and the expected
+drop at each pin is sign-off's 1.3 drop there plus the change between the
+two solves. The worst point of each rail then lies at a port buffer on the
+south edge, where that change is under 0.1 mV. The views are typical-only,
+so these figures are estimates. The parts of the power are given in the
+following table, in mW.
+
+========================================  ========  ============
+Load                                      1.3       1.4 expected
+========================================  ========  ============
+8 fakeregfile_128x64, view and limits     71.34     11.53
+8 fakeram7_64x256, view and limits        59.99     59.99
+Clock tree cells, gates and pin buffers   8.25      8.28
+Registers                                 26.44     26.44
+Combinational logic and hold cells        24.38     24.38
+Total                                     190.40    130.62
+========================================  ========  ============
+
+The drop of each rail is given in the following table.
+
+=====  ===============  ===============  ==================  ====================
+Rail   1.3, sign-off    1.4 expected     Headroom to 21 mV   Worst point of 1.4
+=====  ===============  ===============  ==================  ====================
+VDD    14.6 mV, 2.09%   14.6 mV, 2.09%   6.4 mV              (163.4, 1.35) um
+VSS    17.5 mV, 2.50%   16.9 mV, 2.42%   4.1 mV              (161.8, 1.6) um
+=====  ===============  ===============  ==================  ====================
+
+11.2 Gates and buffers
+----------------------
+
+Each port gets an ``ICGx1_ASAP7_75t_L`` named after the wrapper instance
+of the 1.4 RTL (``g_copy[N].u_hist_copy.u_hist_sram.u_read_cg.u_icg`` and
+``u_write_cg.u_icg``), so that the netlist and the layout name it alike.
+Its CLK takes the leaf net that drives the SRAM's two clock pins in 1.3
+(``sram_clk*``, the net of the SRAM branch's receiver buffer, section 4.2),
+its ENA the net at the SRAM's ``ren_in`` or ``wen_in``, and its SE the
+``scan_en`` net of the copy's data clock gate. The gate cannot drive the
+SRAM's 25 fF clock pin itself: at that load ICGx1 has about 270 ps of slew
+at SS and ICGx4 about 140 ps, against the 60 ps limit. A
+``BUFx12f_ASAP7_75t_L`` (``sram_gclk_buffer_cN_read``, ``_write``) beside
+the pin therefore drives the pin from the gate. The cells to add and the
+nets that the change touches are given in the following table.
+
+=====================================  =====  ================================================
+Item                                   Count  Bound and derivation
+=====================================  =====  ================================================
+Port clock gates (ICGx1)               16     two ports of eight SRAMs
+Pin clock buffers (BUFx12f)            16     one a gate
+Hold cells at SRAM inputs              120    the inputs left under +5 ps at FF by the later
+                                              SRAM clock (about 100, section 11.4), one cell
+                                              each and a few in series
+Nets that gain or lose a pin           63     8 leaves, 16 enable nets, 7 ``scan_en`` nets and
+                                              32 new clock nets
+Nets split by hold cells               240    each hold cell's input net and its own new net
+Cells added (goal)                     152    16 + 16 + 120
+Nets rerouted (goal)                   303    63 + 240
+=====================================  =====  ================================================
+
+The gates and buffers are placed by the detailed placer on the free sites
+nearest their targets, the gate at the leaf's receiver buffer and the clock
+buffer between it and the SRAM's pins, with every cell of 1.3 locked. The
+cells inside a histogram channel join the channel's fence group, as every
+cell there does. The spares of 1.2 stay unused and on their ties, and the
+spare check must pass on the 1.4 layout.
+
+11.3 Insertion delay and slew
+-----------------------------
+
+The gate's clock input is a 2 fF load in place of the 25 fF pin, so the
+receiver buffer speeds up by about as much as the gate takes. The gate and
+the BUFx12f then add about 44 ps at SS and 19 ps at FF to the SRAM clock
+pins, which arrive at 360 to 388 ps at SS and 188 to 206 ps at FF in 1.3.
+The expected slew is about 38 ps at the gate's output and 26 ps at the
+SRAM pin at SS, within the 48 ps aim of the tree. These figures come from
+the stage script's first pass on a scratch copy of the rebuilt 1.3
+database with the flow's extraction (run eco-04, trial 2). A BUFx6f at the
+pin gave 57.4 ps of slew there (trial 1) and was not taken.
+
+11.4 SRAM paths
+---------------
+
+The later SRAM clock helps every path into the SRAM at SS and takes from
+every path out of it. The expected slacks of the flow's extraction are
+given in the following table.
+
+=============================================  ================  ================
+Path                                           1.3 (ps)          1.4 expected (ps)
+=============================================  ================  ================
+Read data into ``fetch_data``, setup at SS     +422.2            about +378
+Inputs into the SRAM, setup at SS              +48.6             about +92
+Enables into the SRAM, setup at SS             +194.5            about +238
+Enables into the gates, setup at SS            --                above +150
+Inputs into the SRAM, hold at FF               +15.5             -7.5 before repair,
+                                                                 +5 or more after
+=============================================  ================  ================
+
+The gate's enable is checked at the gate's own clock, which is about 40 ps
+earlier than the SRAM's pin at SS, so its setup slack is that of the SRAM
+enable less the insertion of the gate and buffer, and its hold at FF is
+about 19 ps better than the SRAM enable's. Hold at the SRAM inputs is
+repaired on the inputs under +5 ps at FF alone, with every other net and
+cell held. The shift mode opens every gate, so its SRAM paths have the same
+clock and the same repair.
+
+11.5 Frozen aspects and goals
+-----------------------------
+
+The sign-off configuration ``signoff/mim_top-eco4.toml`` includes the
+locked limits and the bump feed points, takes the patched 1.4 sources and
+their synthesized netlist as the design, and compares the final layout
+with the rebuilt 1.3 final DEF. It holds ports, pins, pin order, outline,
+placement, the clock tree and the wires and vias of M8, M9, V7 and V8. Its
+``except`` names the 16 gates and the 16 clock buffers, which join the tree,
+and the eight histogram SRAMs, whose clock pins move from the leaf's
+receiver buffer to their own buffers, since the frozen check names a
+changed clock connection by its sink. The hold cells sit on data nets
+alone and need no entry. The goals are those of section 11.2, with
+0 cells removed, resized and moved, and ``power_mw`` at most the expected
+power of section 11.1 with 2% margin.
+
+11.6 Stages
+-----------
+
+The stages are ``17_sram_gates`` (``eco/sram_gates.tcl``), which finds
+each SRAM's clock leaf, enables and ``scan_en`` net by query and stops if
+the structure differs, adds and places the gates and buffers, destroys the
+wires of every touched net and routes them incrementally;
+``18_sram_hold`` (``eco/sram_hold.tcl``), which repairs hold at FF on the
+SRAM inputs under +5 ps; and ``11_finish`` (``eco/sram_gates_finish.tcl``),
+which fills the free sites and writes DEF, GDS, netlist and SPEF into
+``build/mim_top-eco4/final/``. Each stage stops if a cell of 1.3 moved,
+was removed or changed its master. ``eco/sram_gates_report.tcl`` writes
+the clock arrival and slew of every SRAM clock pin and gate, with the
+slacks of the paths that they clock, beside the same table of 1.3 that the
+first stage writes. ``make gates-layout`` builds the stages, and the
+targets ``gates-timing``, ``gates-route-gate``, ``gates-equiv``,
+``gates-check``, ``gates-scan-shift``, ``gates-views``,
+``gates-own-checks`` and ``gates-signoff`` rerun the flow's timing, gate,
+proof, simulation, view and check targets on that folder with the patched
+1.4 sources.

@@ -401,7 +401,9 @@ force, which a write to ``ERR_THRESH_HI`` changes. ``ID`` holds 0x4D494D
 ("MIM") in bits [31:8], the major revision in bits [7:4] and the minor
 revision in bits [3:0]. ``apb_pprot`` is ignored. Revision 1.0 reads
 0x4D494D10, and revisions 1.1 and 1.2 read 0x4D494D11, since 1.2 adds spare
-cells and no function. Before revision 1.3, ``CTRL[5]`` is reserved.
+cells and no function. Revisions 1.3 and 1.4 read 0x4D494D13, since 1.4
+adds clock gates and no function. Before revision 1.3, ``CTRL[5]`` is
+reserved.
 
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
@@ -451,12 +453,39 @@ The two clocks are asynchronous. Every flip-flop resets synchronously.
 Each reset input drives only its own two-stage synchronizer, and its clock
 must run while it is asserted.
 
-The synchronized reset is ORed into the enable of every clock gate, so the
-registers behind a closed gate still take their reset values. The
+The synchronized reset is ORed into the enable of every clock gate in front
+of registers, so the registers behind a closed gate still take their reset
+values. The
 accumulators' gate also opens at every interval end, with or without a
 valid beat, so that the restart is applied. Pipeline valid flip-flops and
 the flip-flops that drive SRAM write enables are not placed behind a clock
 gate.
+
+Each histogram copy's register file has a clock gate on each port in its
+SRAM wrapper (``mim_hist_sram``, revision 1.4). The read gate passes a
+clock edge to ``rclk`` only in a cycle in which the read enable is 1, and
+the write gate passes one to ``wclk`` only in a cycle in which the write
+enable is 1. The gate enables are the enables that the SRAM sees at
+``ren_in`` and ``wen_in``, which are already held at 0 while ``scan_en`` is 1.
+The SRAM ignores its clock while the port's enable is 0, so the gates
+change no value at any port or register, and the read data hold their last
+value between reads as before. The array has no reset, so these two gates
+take no reset in their enables. Each gate's test enable is ``scan_en``, so
+both gates are open throughout the shift, and the array then sees the free
+clock with both enables at 0 and keeps its words. A read and a write in one
+cycle open both gates on the same edge, and a read and a write of one word
+in one cycle give undefined read data, as before, which the forwarding
+never uses. What the register file sees in each mode is given in the
+following table.
+
+=================  =============================  =============================  ==================
+Mode               ``rclk``                       ``wclk``                       Enables
+=================  =============================  =============================  ==================
+Functional         One edge in each cycle with a  One edge in each cycle with a  As requested
+                   read                           write
+Capture            As functional                  As functional                  As requested
+Shift              Free ``core_clk``              Free ``core_clk``              Both 0
+=================  =============================  =============================  ==================
 
 The minimum length and the effect of each reset are given in the following
 table.
