@@ -26,11 +26,13 @@ include flow/flow.mk
 -include scripts/checks.mk
 
 # Revision 1.1 as an ECO on the routed 1.0 database, revision 1.2, its
-# spare cells, as an ECO on the routed 1.1 database, and revision 1.3 as a
-# metal-only change on the routed 1.2 database
+# spare cells, as an ECO on the routed 1.1 database, revision 1.3 as a
+# metal-only change on the routed 1.2 database, and revision 1.4, the
+# histogram SRAM clock gates, as an ECO on the routed 1.3 database
 -include eco/eco.mk
 -include eco/spares.mk
 -include eco/metal.mk
+-include eco/sram_gates.mk
 
 .PHONY: clean
 clean:
@@ -58,8 +60,9 @@ signoff-early: place
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
 # the sign-off command, then the project's own checks, for release 1.0,
 # then for the revision 1.1 ECO on its database, for the revision 1.2
-# spare cells on the 1.1 database and for the revision 1.3 metal-only
-# change on the 1.2 database. Every part runs even when an earlier one
+# spare cells on the 1.1 database, for the revision 1.3 metal-only change
+# on the 1.2 database and for the revision 1.4 clock gates on the 1.3
+# database. Every part runs even when an earlier one
 # fails, and any failure fails the target.
 signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
@@ -68,21 +71,57 @@ signoff: backend views route-gate equiv-final bump-sources-check
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) spares-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) gates-signoff || status=1; \
 	exit $$status
 
-# The test command of the README: the function checks, then the layout at
-# full size through detailed routing with its gate and equivalence proof,
-# the early sign-off of the placed design and the floorplan and scan checks,
-# and the same for the revision 1.1 ECO: its patched design's function
-# checks, the ECO through detailed routing, its gate, its proof and its
-# shift simulation. The revision 1.2 spares follow on the 1.1 database
-# through detailed routing, with their gate, proof and placement check, and
-# the revision 1.3 change on the 1.2 database with its function checks,
-# its gate, its proof, its spare check and its shift simulation.
-ci: model-tests signoff-function reset-x backend route-gate equiv-final scan-shift-final signoff-early check-floorplan \
-  eco-signoff-function eco-mutants-registers eco-route-gate eco-equiv eco-scan-shift \
+# The test command of the README. The function checks read only the
+# patched sources, so they run beside the layout chain, each side pinned to
+# cores of its own. The function side takes the reference model's tests and
+# the sign-off command's lock, design, bench, coverage and mutant checks of
+# 1.0, 1.1, 1.3 and 1.4, with the mutant draws in the modules that 1.1, 1.3
+# and 1.4 change. The layout side takes the four-state reset simulation,
+# the 1.0 layout at full size through detailed routing with its gate,
+# equivalence proof and shift simulation, the early sign-off of the placed
+# design beside the later stages, and the floorplan and scan check, then
+# each ECO on the database before it through detailed routing with its gate,
+# proof and shift simulation or spare check. The sources of the ECOs are
+# patched first, so that neither side rewrites a stamp of the other.
+CI_SOURCES  := eco-src metal-src gates-src
+CI_HELD     := $(addprefix -o ,$(ECO_BLOCK)/src.sha256 $(METAL_BLOCK)/src.sha256 $(GATES_BLOCK)/src.sha256)
+CI_FUNCTION := model-tests signoff-function eco-signoff-function eco-mutants-registers \
+  metal-signoff-function metal-mutants-registers gates-signoff-function gates-mutants-sram
+CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
+  eco-route-gate eco-equiv eco-scan-shift \
   spares-route-gate spares-equiv spares-check \
-  metal-signoff-function metal-mutants-registers metal-route-gate metal-equiv metal-check metal-scan-shift
+  metal-route-gate metal-equiv metal-check metal-scan-shift \
+  gates-route-gate gates-equiv gates-check gates-scan-shift
+CI_FUNCTION_CPUS ?= 8-14
+CI_LAYOUT_CPUS   ?= 0-7
+
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory $(CI_SOURCES)
+	@mkdir -p $(BUILD)/ci
+	@status=0; \
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory $(CI_HELD) ci-function \
+	  > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
+	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory $(CI_HELD) ci-layout || status=1; \
+	wait $$function || { status=1; echo "ci: function checks failed"; }; \
+	cat $(BUILD)/ci/function.log; \
+	exit $$status
+
+ci-function: $(CI_FUNCTION)
+
+# The early sign-off reads only the placed DEF, so it runs beside the rest
+ci-layout:
+	$(MAKE) --no-print-directory reset-x place
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early \
+	  > $(BUILD)/ci/early.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory $(CI_LAYOUT) || status=1; \
+	wait $$early || { status=1; echo "ci: early sign-off failed"; }; \
+	cat $(BUILD)/ci/early.log; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Bump feed points of the sign-off drop

@@ -118,7 +118,7 @@ metal-views: metal-layout
 metal-bump-sources-check: metal-layout
 	$(METAL_MAKE) bump-sources-check
 
-.PHONY: metal-signoff metal-handoff handoff handoff-1.2
+.PHONY: metal-signoff metal-handoff handoff-1.2
 metal-signoff: metal-views metal-route-gate metal-equiv metal-bump-sources-check metal-src
 	status=0; \
 	signoff run $(METAL_CONFIG) --out $(SIGNOFF_OUT)/$(METAL_NAME) || status=1; \
@@ -130,8 +130,6 @@ metal-signoff: metal-views metal-route-gate metal-equiv metal-bump-sources-check
 # spares' block.
 metal-handoff: metal-views
 	$(METAL_MAKE) block-handoff HANDOFF_REVISION=1.3 HANDOFF_EXTRA=$(METAL_BLOCK)/final/$(SPARE_LIST)
-
-handoff: metal-handoff
 
 handoff-1.2: spares-handoff
 

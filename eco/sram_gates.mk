@@ -1,0 +1,158 @@
+# =============================================================================
+# sram_gates.mk
+# Revision 1.4 SRAM clock gates as an ECO on the routed 1.3 database
+# =============================================================================
+
+GATES_NAME      := $(TOP)-eco4
+GATES_BLOCK     := $(BUILD)/$(GATES_NAME)
+GATES_SRC       := $(GATES_BLOCK)/src
+GATES_PATCHES   := $(METAL_PATCHES) $(sort $(wildcard eco/rev-1.4-*.patch))
+GATES_RTL_FILES := $(addprefix $(GATES_SRC)/,$(RTL_FILES))
+GATES_DESIGN    := $(GATES_BLOCK)/design.json
+GATES_FINAL_DB  := $(GATES_BLOCK)/layout/11_finish.odb
+GATES_CONFIG    := signoff/$(GATES_NAME).toml
+
+# Revision 1.4 keeps the ID of 1.3, since no register changes
+GATES_ID        := $(METAL_ID)
+
+# The 1.4 block is built from the 1.0 block's make only
+ifeq ($(BLOCK),$(BUILD)/$(TOP))
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+
+# The frozen sources are copied, and the 1.1, 1.3 and 1.4 patches are
+# applied to the copy in that order
+$(GATES_BLOCK)/src.sha256: content-check
+	$(call content_stamp,$@,$(ECO_COPIED) $(GATES_PATCHES),$(GATES_SRC) $(GATES_PATCHES))
+
+$(GATES_DESIGN): $(GATES_BLOCK)/src.sha256 scripts/eco_design.py
+	rm -rf $(GATES_SRC)
+	mkdir -p $(GATES_SRC)
+	cp --parents $(ECO_COPIED) $(GATES_SRC)/
+	for patch in $(GATES_PATCHES); do \
+	  patch -d $(GATES_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	! find $(GATES_SRC) -name '*.rej' | grep .
+	python3 scripts/eco_design.py --design $(GATES_SRC)/design.json --prefix $(GATES_SRC) --out $@
+
+.PHONY: gates-src gates-synth
+gates-src: $(GATES_DESIGN)
+
+GATES_MAKE = $(MAKE) --no-print-directory BLOCK=$(GATES_BLOCK) RTL_FILES='$(GATES_RTL_FILES)' \
+  RESET_X_ARGS=+id_value=$(GATES_ID) -o $(GATES_FINAL_DB)
+
+# The 1.4 RTL is synthesized as the reference of the equivalence proof
+# only. The layout adds its gates by hand.
+gates-synth: $(GATES_DESIGN)
+	$(GATES_MAKE) synth
+
+# -----------------------------------------------------------------------------
+# Stages on the routed 1.3 database
+# -----------------------------------------------------------------------------
+
+# $(1) script, $(2) stage database
+define gates_stage
+	@mkdir -p $(GATES_BLOCK)/layout $(GATES_BLOCK)/logs
+	@echo "eco: $(1) -> $(2)"
+	@BLOCK=$(GATES_BLOCK) ECO_START=$(METAL_FINAL_DB) \
+	  $(FLOW_PIN) $(PNR) eco/$(1).tcl > $(GATES_BLOCK)/logs/$(2).log 2>&1 \
+	  || { rm -f $(GATES_BLOCK)/layout/$(2).odb; tail -n 30 $(GATES_BLOCK)/logs/$(2).log; exit 1; }
+endef
+
+# The change keeps the 1.0 floorplan and M7 reservation, which the cell and
+# abstract checks read, and the chains of 1.3, since the gates are no scan
+# cells
+$(GATES_BLOCK)/layout/17_sram_gates.odb: $(ECO_COMMON) $(call stamps,eco/sram_gates.tcl eco/sram_clock_table.tcl \
+  $(METAL_FINAL_DB) $(FLOW_SDC_FILES))
+	$(call gates_stage,sram_gates,17_sram_gates)
+	@mkdir -p $(GATES_BLOCK)/reports $(GATES_BLOCK)/scan
+	cp $(LAYOUT)/1_floorplan.def $(GATES_BLOCK)/layout/1_floorplan.def
+	cp $(FINAL_REPORTS)/reserve.rpt $(GATES_BLOCK)/reports/reserve.rpt
+	cp $(METAL_BLOCK)/scan/chains.txt $(GATES_BLOCK)/scan/chains.txt
+
+$(GATES_BLOCK)/layout/18_sram_hold.odb: $(ECO_COMMON) $(call stamps,eco/sram_hold.tcl \
+  $(GATES_BLOCK)/layout/17_sram_gates.odb)
+	$(call gates_stage,sram_hold,18_sram_hold)
+
+# The spare list of 1.3 stands, since 1.4 uses no spare
+$(GATES_FINAL_DB): $(ECO_COMMON) $(call stamps,eco/sram_gates_finish.tcl $(GATES_BLOCK)/layout/18_sram_hold.odb \
+  $(FLOW_DIR)/gds.py)
+	$(call gates_stage,sram_gates_finish,11_finish)
+	cp $(METAL_BLOCK)/final/$(SPARE_LIST) $(GATES_BLOCK)/final/$(SPARE_LIST)
+
+# Arrival and slew at every SRAM clock pin and gate, against 1.3
+$(GATES_BLOCK)/reports/sram_clock.rpt: $(ECO_COMMON) $(call stamps,eco/sram_gates_report.tcl eco/sram_clock_table.tcl \
+  $(GATES_FINAL_DB))
+	$(call gates_stage,sram_gates_report,sram_gates_report)
+
+.PHONY: gates-layout gates-timing gates-route-gate gates-equiv
+gates-layout: $(GATES_FINAL_DB)
+
+gates-timing: gates-layout $(GATES_BLOCK)/reports/sram_clock.rpt
+	$(GATES_MAKE) final-timing loops
+
+gates-route-gate: gates-timing
+	$(GATES_MAKE) route-gate
+
+# The final netlist against the patched 1.4 RTL and its synthesis. The
+# used spare register of 1.3 takes the name of the RTL register it holds,
+# as in the 1.3 proof.
+gates-equiv: gates-layout gates-synth
+	$(GATES_MAKE) equiv-final EQUIV_RENAME=$(METAL_BLOCK)/reports/metal_registers.txt
+
+# -----------------------------------------------------------------------------
+# Own checks, views and sign-off of revision 1.4
+# -----------------------------------------------------------------------------
+
+.PHONY: gates-check gates-scan-shift gates-reset-x gates-own-checks gates-views gates-bump-sources-check
+gates-check: gates-layout
+	$(GATES_MAKE) check-spares
+
+gates-scan-shift: gates-layout
+	$(GATES_MAKE) scan-shift-final
+
+gates-reset-x: gates-scan-shift
+	$(GATES_MAKE) reset-x-netlist
+
+gates-own-checks: gates-layout gates-synth
+	$(GATES_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares'
+
+gates-views: gates-layout
+	$(GATES_MAKE) views
+
+# The change leaves the grid as it was, so the committed feed points hold
+gates-bump-sources-check: gates-layout
+	$(GATES_MAKE) bump-sources-check
+
+.PHONY: gates-signoff gates-handoff handoff handoff-1.3
+gates-signoff: gates-views gates-route-gate gates-equiv gates-bump-sources-check gates-src
+	status=0; \
+	signoff run $(GATES_CONFIG) --out $(SIGNOFF_OUT)/$(GATES_NAME) || status=1; \
+	$(MAKE) gates-own-checks || status=1; \
+	exit $$status
+
+# The hand-off set of revision 1.4 carries the spare list of 1.3 beside the
+# views. The 1.3 set stays available from its own block.
+gates-handoff: gates-views
+	$(GATES_MAKE) block-handoff HANDOFF_REVISION=1.4 HANDOFF_EXTRA=$(GATES_BLOCK)/final/$(SPARE_LIST)
+
+handoff: gates-handoff
+
+handoff-1.3: metal-handoff
+
+# -----------------------------------------------------------------------------
+# Function checks of revision 1.4
+# -----------------------------------------------------------------------------
+
+.PHONY: gates-signoff-function gates-mutants-sram
+gates-signoff-function: $(GATES_DESIGN)
+	signoff run $(GATES_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GATES_NAME)-function
+
+# A draw of mutants in the histogram SRAM wrapper and the clock gate
+# wrapper, where the revision 1.4 logic lies, scored under the same bars
+gates-mutants-sram: $(GATES_DESIGN)
+	signoff run signoff/$(GATES_NAME)-sram.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(GATES_NAME)-sram
+
+endif
