@@ -10,10 +10,12 @@ SPARE_START    := $(ECO_BLOCK)/final/$(TOP).def
 SPARE_LIST     := $(TOP).spares.txt
 
 # Spare placement and tie-off, checked on any block that has spares: the
-# final DEF against the DEF that the spares were added to
+# final DEF against the DEF that the spares were added to, with the cells
+# that a later revision adds listed in CHECK_LATER_CELLS
 .PHONY: check-spares
 check-spares:
-	$(call run_check,spares,check_spares.tcl,CHECK_DEF=$(FINAL_DEF) CHECK_START_DEF=$(SPARE_START))
+	$(call run_check,spares,check_spares.tcl,CHECK_DEF=$(FINAL_DEF) CHECK_START_DEF=$(SPARE_START) \
+	  CHECK_LATER_CELLS=$(CHECK_LATER_CELLS))
 
 # The revision 1.2 function is that of 1.1, so the spares' block reads the
 # patched sources and the synthesized netlist of the 1.1 ECO

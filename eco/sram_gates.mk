@@ -107,8 +107,11 @@ gates-equiv: gates-layout gates-synth
 # -----------------------------------------------------------------------------
 
 .PHONY: gates-check gates-scan-shift gates-reset-x gates-own-checks gates-views gates-bump-sources-check
+# The gates, buffers and hold cells of 1.4 are new beside the spares
+GATES_CELLS := $(GATES_BLOCK)/reports/eco_cells.txt
+
 gates-check: gates-layout
-	$(GATES_MAKE) check-spares
+	$(GATES_MAKE) check-spares CHECK_LATER_CELLS=$(GATES_CELLS)
 
 gates-scan-shift: gates-layout
 	$(GATES_MAKE) scan-shift-final
@@ -117,7 +120,7 @@ gates-reset-x: gates-scan-shift
 	$(GATES_MAKE) reset-x-netlist
 
 gates-own-checks: gates-layout gates-synth
-	$(GATES_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares'
+	$(GATES_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' CHECK_LATER_CELLS=$(GATES_CELLS)
 
 gates-views: gates-layout
 	$(GATES_MAKE) views

@@ -73,6 +73,23 @@ if {$start_count == 0} {
   exit 1
 }
 
+# Cells that a later revision adds on purpose, listed one a line by name.
+# They count apart from the spares and must not be among the start cells.
+set later_names [dict create]
+if {[info exists ::env(CHECK_LATER_CELLS)] && $::env(CHECK_LATER_CELLS) ne ""} {
+  set in [open $::env(CHECK_LATER_CELLS)]
+  foreach line [split [read $in] \n] {
+    if {![string match #* $line] && [regexp {^(\S+)} $line -> name]} {
+      dict set later_names $name 1
+    }
+  }
+  close $in
+  if {[dict size $later_names] == 0} {
+    puts "check_spares: no cells read from $::env(CHECK_LATER_CELLS)"
+    exit 1
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Final layout
 # -----------------------------------------------------------------------------
@@ -87,6 +104,7 @@ set block [ord::get_db_block]
 set clusters  [dict create]
 set strangers {}
 set missing   {}
+set later     0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -95,7 +113,14 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^(spare_c\d+)_(\w+)$} $name -> cluster role]} {
     dict set clusters $cluster $role $inst
+  } elseif {[dict exists $later_names $name] && ![dict exists $start_names $name]} {
+    incr later
   } elseif {![dict exists $start_names $name]} {
+    lappend strangers $name
+  }
+}
+foreach name [dict keys $later_names] {
+  if {[$block findInst $name] eq "NULL" || [dict exists $start_names $name]} {
     lappend strangers $name
   }
 }
@@ -105,7 +130,8 @@ foreach name [dict keys $start_names] {
   }
 }
 result [expr {[dict size $clusters] > 0 && [llength $strangers] == 0 && [llength $missing] == 0}] "names" \
-  "[dict size $clusters] clusters named spare_cNNN, [llength $strangers] other new cells, [llength $missing] start cells missing"
+  "[dict size $clusters] clusters named spare_cNNN, $later cells of later revisions as listed,\
+  [llength $strangers] other new cells, [llength $missing] start cells missing"
 foreach name [lrange [concat $strangers $missing] 0 9] {
   puts "      $name"
 }
