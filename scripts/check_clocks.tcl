@@ -223,12 +223,47 @@ foreach miss $sram_lost {
   say "      $miss"
 }
 
+# A port clock gate in front of an SRAM pin, through its pin buffer, takes
+# the branch's early edge at its own clock pin, and the pin behind it lags
+# by the gate and the buffer, which hold repair at the SRAM inputs covers.
+# The branch is then judged at the gate.
+proc driver_pin {pin} {
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc branch_pin {pin} {
+  set buffer [driver_pin $pin]
+  if {$buffer eq ""} {
+    return $pin
+  }
+  set input [get_pins -quiet "[get_full_name [get_cells -of_objects $buffer]]/A"]
+  if {$input eq ""} {
+    return $pin
+  }
+  set gate [driver_pin $input]
+  if {$gate ne "" && [string match ICG* [get_property [get_cells -of_objects $gate] ref_name]]} {
+    return [get_pins "[get_full_name [get_cells -of_objects $gate]]/CLK"]
+  }
+  return $pin
+}
+
+set branch_pins {}
+set gated 0
+foreach pin $sram_found {
+  set branch [branch_pin $pin]
+  if {$branch ne $pin} {
+    incr gated
+  }
+  lappend branch_pins $branch
+}
+say [format "SRAM clock pins judged at their port clock gate: %d" $gated]
+
 foreach {corner property} $corners {
   set mean  [dict get $core_mean $corner]
   set late  {}
   set lead  1e9
   set first ""
-  foreach pin $sram_found {
+  foreach pin $branch_pins {
     set ahead [expr {$mean - [get_property $pin $property]}]
     if {$ahead <= 0} {
       lappend late [format "%s %.1f ps after the mean" [get_full_name $pin] [expr {-$ahead}]]
@@ -238,9 +273,9 @@ foreach {corner property} $corners {
       set first [get_full_name $pin]
     }
   }
-  result [expr {[llength $sram_found] > 0 && [llength $late] == 0}] "SRAM early branch $corner" \
+  result [expr {[llength $branch_pins] > 0 && [llength $late] == 0}] "SRAM early branch $corner" \
     [format "%d of %d before the register mean, least lead %.1f ps at %s" \
-      [expr {[llength $sram_found] - [llength $late]}] [llength $sram_found] $lead $first]
+      [expr {[llength $branch_pins] - [llength $late]}] [llength $branch_pins] $lead $first]
   foreach miss $late {
     say "      $miss"
   }
