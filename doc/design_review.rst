@@ -495,8 +495,134 @@ room. Two neighbours a net is a fair allowance here, because the clock
 leaf, the ``scan_en`` net and the live reset are long. The fix of M1 adds
 no net, and that of M2 adds one, which raises the bound to 81.
 
-5. Status of the cover
+5. Revision 1.4
+===============
+
+The port clock gates of revision 1.4 (specification, section 5, and physical
+datasheet, section 11) were worked through apart from their design, from the
+specification, the patched RTL and the trial layout in
+``build/mim_top-eco4``, with the rebuilt 1.3 layout as its start. The cases
+were a read and a write of one word on one edge, back-to-back hits on one bin
+and on the two bins of one word at spacings of 1 to 4 cycles, the clear, a
+readout at the end of draining, an update in the first cycle after a core
+reset, the gate latches from an unknown start, scan shift and capture, the
+enable's setup and hold at each gate, hold at the SRAM inputs, the path from
+the SRAM into ``fetch_data``, and the order of the gated SRAM clocks against
+their input registers in zero-delay simulation. One copy with its wrapper and
+models was simulated against a counting model in the 1.3 and 1.4 RTL, in the
+four-state simulator and in the bench's simulator, over these cases, 3,000
+cycles of random traffic, 64 shift cycles with a capture and a core reset
+during traffic. It compared 392 words with no
+error, and its check at each port edge found no input already changed by that
+edge. Every same-word collision that the model flagged (368 in one run) was
+replaced by forwarding, and the 1.3 and 1.4 cycle traces were identical. In
+the shift each port took 64 edges in 64 cycles with no read or write, and no
+word changed. The bench on the 1.4 RTL passed 7 of 7 runs (``workload``,
+``hist_repeat``, ``saturation``, ``reset_core``, ``reset_apb``,
+``reset_both`` and ``hist_ctrl``). The four-state reset testbench passed on
+the 1.4 RTL and on the final netlist, with every gate latch known from the
+fourth ``core_clk`` edge and no unknown SRAM clock after the release. Each
+copy of the 1.3 and 1.4 final netlists was cut out with its SRAM, gates,
+clock paths and input cones back to the launching registers and run for
+2,000 cycles on random register data, and none of the 16 runs showed a race
+or a missing edge. The simulator showed no race even with six extra stages
+in front of the SRAM clocks, so the margin was also counted in primitive
+stages of the cell models. The SRAM clock pins are 13 stages from
+``core_clk`` (11 in 1.3), their inputs change 16 to 18 stages down, and each
+gate's enable changes 7 stages or more after its clock. Static timing on the
+final DEF and SPEF gave at least +5.0 ps of hold at every SRAM input at FF in
+both modes (+15.5 ps in 1.3), +158.9 ps of enable setup at the gates at SS and
++78.5 ps of hold at FF, +378.2 ps from the SRAM into ``fetch_data`` at SS
+(+422.2 ps in 1.3), and at most 1.1 ps between the ``rclk`` and ``wclk``
+arrivals of one SRAM (0.6 ps in 1.3). The clock slew check passed at SS in
+both modes with 55.2 ps. The cases held apart from the findings below. The
+model judges a same-word read by the write enable at the read edge, which
+still works with two gate nets, and the register file's timing view sets no
+relation between ``rclk`` and ``wclk``. A readout issued in the first idle
+cycle after the last write read the new word in 8 of 8 cases, three cycles
+before the earliest readout that the top can issue. The reset rule holds,
+because the array and its read data have no reset and nothing uses the read
+data after a reset before the next read, and the table of modes holds as
+written. A compare of the 1.3 and 1.4 final netlists found the same ports,
+138 new cells, and no other change than the 16 SRAM clock pins and the 101
+SRAM inputs behind hold cells, so the ID and the interface datasheet's claim
+stand. The findings, and what is proposed for each, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 16 register-file clock pins now follow a gate and a BUFx12f and
+       arrive at 404.0 to 432.1 ps at SS and 207.2 to 224.8 ps at FF, while
+       the register mean of the 1.3 layout is 420.6 ps and 219.4 ps. Run on
+       the trial layout, the check of the early SRAM branch (physical
+       datasheet, section 4) fails in both corners. At SS 10 of the 24 SRAM
+       clock pins arrive after the mean, by up to 11.5 ps at ``wclk`` of
+       ``g_copy[3]``, and at FF 8 of them, by up to 5.4 ps. On the 1.3
+       layout the same check passes with 31.9 ps and 13.4 ps of lead.
+       ``gates-own-checks`` and ``gates-signoff`` therefore fail, and
+       section 11 does not revise the rule of section 4, which the hold cells
+       of section 11.4 now replace.
+     - medium
+     - Judge the early branch at the clock pins of the 16 gates, which lead
+       the register mean by 54.1 ps or more at SS and 25.6 ps or more at FF,
+       and keep the pin rule for the line-buffer SRAMs. Section 4 states
+       that the gated register-file pins arrive later and take their hold at
+       FF from the hold cells, and the clock check follows a gated pin back
+       to its gate.
+     - ``gates-own-checks`` (``check-clocks``, early branch at SS and FF)
+       on the final 1.4 layout.
+   * - G2
+     - The register-file model acts only on an edge whose port enable is 1,
+       and no check counts the edges. With the enables of both gates tied to
+       1 in ``mim_hist_sram``, the copy testbench gives the cycle trace of
+       the unchanged 1.4 RTL, and ``workload``, ``hist_repeat`` and
+       ``hist_ctrl`` pass. A gate that does not close, which is the whole
+       function of the revision, passes every bench run.
+     - low
+     - None in 1.4, since the testbench is held fixed for the power figures
+       of this revision. After 1.4 the bench is to count the port edges of
+       each register file in cycles with ``scan_en`` at 0 and fail on an
+       edge whose enable was 0 or on an enable of 1 without an edge. The
+       item stands open. The mutant draw of 1.4 cannot reach the gates
+       either, because the sign-off boxes the SRAM wrapper as a macro.
+     - The sign-off's power goal of at most 133.2 mW (signoff-09), which a
+       gate left open would miss, since the free clocks of 1.3 give
+       190.4 mW. No bench run.
+   * - G3
+     - The frozen check of the sign-off compares the driver of every clock
+       pin with the 1.3 final DEF. The eight SRAMs
+       (``g_copy[N].u_hist_copy.u_hist_sram.u_sram``) now hang on
+       ``sram_gclk_buffer_cN_read`` and ``_write`` in place of
+       ``sram_clk_receiver*``, and no pattern of ``except`` matched them.
+       Four patterns (``sram_hold_*``, ``sram_clk*``, ``sram_gclk_c*`` and
+       ``sram_pin_clk_c*``) matched no change in the kept aspects, because
+       the hold cells lie off the clock tree and nets are not compared
+       there. The first sign-off of the trial layout failed the frozen check
+       on both counts (``clock_tree: 8 changes`` and ``4 frozen.except
+       names that match no change``).
+     - medium
+     - ``except`` adds ``*u_hist_sram.u_sram``, with the reason that their
+       clock pins move to the pin buffers, and drops the four unused
+       patterns. Section 11.5 lists the same.
+     - Sign-off of ``mim_top-eco4`` (frozen check).
+
+6. Status of the cover
 ======================
+
+The runs named for G1 and G3 pass on the final layout of revision 1.4 (run
+eco-04 and its whole sign-off signoff-09): the clock check judges the 16
+gated pins at their gates (least lead 40.1 ps at SS and 23.1 ps at FF over
+the 24 branch pins), and the frozen check passes with the gates, their
+buffers and the eight SRAMs excused. The power goal named for G2 passes at
+130.4 mW, and G2 itself stays open while the testbench is held fixed.
 
 The runs named for M1 to M4 pass on the final layout of revision 1.3 (run
 eco-03, commit 994020a, and its whole sign-off signoff-08, commit e871fce).

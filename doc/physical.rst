@@ -508,6 +508,15 @@ The register skew without derates is 41.4 ps at SS, 30.9 ps at TT and 25.9
 ps at FF. The SRAM clock pins arrive 30.3 ps (SS), 21.5 ps (TT) and 16.0 ps
 (FF) ahead of the register mean at their latest.
 
+Revision 1.4 puts a port clock gate and a pin buffer between the branch
+and each histogram SRAM clock pin (section 11), so those 16 pins lag the
+branch by the gate and the buffer and arrive up to 11.5 ps after the
+register mean at SS and 5.4 ps at FF. The early branch is then judged at
+the gates' clock pins, which lead the mean by at least 54 ps at SS and 25
+ps at FF, and hold at the SRAM inputs behind the gates is met by the hold
+cells of section 11.4. The project's clock check (``check-clocks``) judges
+every SRAM clock pin that a gate drives through its buffer at that gate.
+
 5. Scan
 =======
 
