@@ -63,6 +63,9 @@ bench-1.3      testbench     7a0df3d  --        --        --         --        -
 eco-03         ECO to GDS    994020a  +10.2     0         +7.1       --        0    27,276
 signoff-08     sign-off      e871fce  +14.3     0         +7.5       --        0    27,276
 release-1.3    sign-off      0cd9f02  +14.3     0         +7.5       --        0    27,276
+power-01       power         e54fe84  --        --        --         --        --   --
+eco-04         ECO to GDS    61c3bd0  +10.2     0         +5.0       --        0    27,291
+signoff-09     sign-off      550ab95  +14.3     0         +2.6       --        0    27,291
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -126,6 +129,14 @@ commit 0cd9f02: ``make signoff`` from a fresh clone, signing off 1.0, 1.1,
 1.2 and the metal-only change, and ``signoff run --release`` of the 1.3
 configuration, all passing (``release-1.3.rst``).
 
+Revision 1.4 gates the histogram SRAMs' port clocks by their enables. Run
+power-01 split the power of 1.3 and derived the power and drop expected of
+1.4 before any 1.4 layout (``power-01.rst``). Run eco-04 adds the gates,
+their pin buffers and hold cells on the rebuilt 1.3 database, with two
+trials on a scratch copy before it (``eco-04.rst``), and run signoff-09 is
+the whole sign-off of its configuration (``signoff-09.rst``). Their area
+counts the 138 new cells.
+
 2. RTL freeze
 =============
 
@@ -135,4 +146,7 @@ reset rules require. Every run from route-02 on uses this RTL. A later RTL
 change needs a reason from a report, a review or a failing test, and CI
 checks coverage from the freeze on. The RTL of 1.0 stays frozen under
 revision 1.1, whose RTL change is the patch ``eco/rev-1.1-rtl.patch`` on a
-copy. Revision 1.2 changes neither RTL nor testbench.
+copy. Revision 1.2 changes neither RTL nor testbench. Revisions 1.3 and
+1.4 change the RTL by the patches ``eco/rev-1.3-rtl.patch`` and
+``eco/rev-1.4-rtl.patch``, applied after those of 1.1, and 1.4 changes no
+testbench.

@@ -14,8 +14,8 @@ splits the power of 1.3 and derives the power and static drop expected of
 1.4 before any 1.4 layout exists. It read the whole sign-off of 1.3 (run
 signoff-08, ``build/signoff/mim_top-eco3``) and the routed 1.3 database
 (``build/mim_top-eco3/layout/11_finish.odb``, 2824550d70ca, the layout of
-release 1.3 at commit 0cd9f02), with the two new scripts on commit
-d6c0116. The SRAM views are typical-only, so every power and drop figure of
+release 1.3 at commit 0cd9f02), with the two scripts of commit e54fe84
+on the files of commit d6c0116. The SRAM views are typical-only, so every power and drop figure of
 this record rests on them and is an estimate.
 
 The figures were produced by two commands. The first takes 5 s:

@@ -55,3 +55,17 @@ mim_top-eco3,setup_slack_ns,0.014303
 mim_top-eco3,synth_cells,80517
 mim_top-eco3,timed_endpoints,62542
 mim_top-eco3,wire_length_um,568433
+mim_top-eco4,bench_symbols_per_cycle,16
+mim_top-eco4,cell_area_um2,12594.6
+mim_top-eco4,core_area_um2,42610
+mim_top-eco4,die_area_um2,43519.3
+mim_top-eco4,excepted_endpoints,2286
+mim_top-eco4,exceptions,14
+mim_top-eco4,hold_slack_ns,0.002616
+mim_top-eco4,max_delays_ns,0.709
+mim_top-eco4,period_ns,0.709
+mim_top-eco4,power_mw,130.35
+mim_top-eco4,setup_slack_ns,0.014303
+mim_top-eco4,synth_cells,80446
+mim_top-eco4,timed_endpoints,60910
+mim_top-eco4,wire_length_um,571525
