@@ -148,14 +148,13 @@ bump-sources-check: $(LAYOUT)/11_finish.odb
 # -----------------------------------------------------------------------------
 
 # The routed layout of the release before fill, cells and macros only: the
-# spare ECO's routed stage. The layout view draws no cells below about 1,000
-# pixels, so the picture is drawn wide and then reduced to a small palette
-# image.
-PICTURE_STAGE := $(SPARE_BLOCK)/layout/15_spares
+# 1.4 hold stage. The layout view draws no cells below about 1,000 pixels,
+# so the picture is drawn wide and then reduced to a small palette image.
+PICTURE_STAGE := $(GATES_BLOCK)/layout/18_sram_hold
 
 .PHONY: readme-picture
 readme-picture: $(PICTURE_STAGE).odb
-	@mkdir -p $(SPARE_BLOCK)/reports $(SPARE_BLOCK)/logs
-	PICTURE_DEF=$(PICTURE_STAGE).def PICTURE_PNG=$(SPARE_BLOCK)/reports/layout_wide.png PICTURE_WIDTH=1200 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(SPARE_BLOCK)/logs/readme_picture.log 2>&1
-	magick $(SPARE_BLOCK)/reports/layout_wide.png -resize 640x -colors 16 runs/layout.png
+	@mkdir -p $(GATES_BLOCK)/reports $(GATES_BLOCK)/logs
+	PICTURE_DEF=$(PICTURE_STAGE).def PICTURE_PNG=$(GATES_BLOCK)/reports/layout_wide.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(GATES_BLOCK)/logs/readme_picture.log 2>&1
+	magick $(GATES_BLOCK)/reports/layout_wide.png -resize 640x -colors 16 runs/layout.png

@@ -11,18 +11,21 @@ Jonesboro-MIM integration datasheet
 flat ASAP7 macro and placed twice on the chip. It holds 91,731 standard cells
 and 16 SRAMs, runs ``core_clk`` at 1.41 GHz (709 ps) and ``pclk`` at 250 MHz,
 and takes its supply from bumps on its own M9 straps. This datasheet
-describes revision 1.3 (``ID`` reads 0x4D494D13), whose layout is that of
-run eco-03: the base layers of revision 1.2 (run eco-02) unchanged, with
-ten of its spare cells wired in M1 to M7 for the alarm mask (section 12).
-Its whole sign-off is run signoff-08, and the release run release-1.3
-(commit 0cd9f02) repeated it from a fresh clone. Revision 1.2 added 1,190 spare cells
+describes revision 1.4 (``ID`` reads 0x4D494D13, as in 1.3), whose layout
+is that of run eco-04: the layout of revision 1.3 with the clocks of the
+histogram SRAMs' ports gated by their enables (section 13). Its whole
+sign-off is run signoff-09. Revision 1.3 (run eco-03, release 1.3 at
+commit 0cd9f02) wired ten spare cells of revision 1.2 in M1 to M7 for the
+alarm mask (section 12), on the base layers of revision 1.2 (run eco-02)
+unchanged. Revision 1.2 added 1,190 spare cells
 in 119 clusters to the routed layout of revision 1.1 (run eco-01), and
 revision 1.1 was a functional ECO on the routed layout of release 1.0 (run
 route-06, commit c3b2d8f). Every figure below names the run it comes from.
 Figures of route-06, signoff-05, clock-tree-02 and views-02 were taken on
 the 1.0 layout, and they hold for the later revisions because none changed
-the outline, the pins, the grid or any placed cell, and only 1.3 added a
-sink to the clock tree. The standard-cell count of 91,731 is that of
+the outline, the pins, the grid or any placed cell. Only 1.3 and 1.4
+changed the clock tree: 1.3 added one register, and 1.4 gates the
+histogram SRAMs' clock pins (section 13). The standard-cell count of 91,731 is that of
 revision 1.1 and leaves out the spare and tie cells of revision 1.2.
 
 Revision 1.1 changes only the register file: a write to ``ERR_THRESH_LO``
@@ -526,7 +529,54 @@ clusters within 50 um of the register block hold 58 registers, 57 AO22s,
 56 inverters, 27 NOR2s and 29 NAND2s, still above a change of the size of
 revision 1.1 (the physical datasheet, section 9.3).
 
-13. Known weaknesses
+13. Revision 1.4
+================
+
+Revision 1.4 gates each port clock of the eight histogram SRAMs by that
+port's own enable, inside the macro (the specification, section 5). Its
+ports, pins, outline, abstract, register map and ``ID`` (0x4D494D13) are
+those of 1.3, and so are the scan chains, since the gates are no scan
+cells. In the shift mode every gate is open.
+
+The change adds 16 clock gates (``ICGx1_ASAP7_75t_L``, named
+``g_copy[N].u_hist_copy.u_hist_sram.u_read_cg.u_icg`` and
+``u_write_cg.u_icg``), 16 clock buffers that drive the SRAM clock pins
+from them (``sram_gclk_buffer_cN_read`` and ``_write``), and 106 hold
+cells (``sram_hold_*``) on SRAM inputs, on free sites of the 1.3 layout
+(the physical datasheet, section 11). No cell of 1.3 moved or changed.
+
+Power and current are given by region in the following table, at TT on
+the sign-off workload (runs signoff-08 and signoff-09). Every figure rests
+on the typical-only SRAM views and on the specification's access power per
+SRAM, so it is an estimate.
+
+=======================================  ================  ================
+Region                                   1.3               1.4
+=======================================  ================  ================
+North band, 8 fakeregfile_128x64         71.3 mW, 102 mA   11.5 mW, 16 mA
+Lane groups, 8 fakeram7_64x256           60.0 mW, 86 mA    60.0 mW, 86 mA
+Standard cells                           59.1 mW, 84 mA    58.8 mW, 84 mA
+Whole macro, each rail                   190.4 mW, 272 mA  130.4 mW, 186 mA
+=======================================  ================  ================
+
+The drop of the macro at that power, fed at the bumps of section 5.2, is
+2.09% on VDD and 2.41% on VSS (run signoff-09), which leaves the chip 6.4
+mV and 4.1 mV. The worst VSS point moves from the north-east corner to a
+port buffer at the south edge, so the north band no longer binds.
+
+Inside the macro the histogram SRAM clock pins now arrive about 44 ps later
+at SS and 19 ps later at FF than in 1.3 (the physical datasheet, section
+11.3). The register insertion and the port budgets are those of 1.3, since
+no path from or to a port passes through a histogram SRAM. The views were
+written again from the 1.4 layout and read back as before. Against the 1.3
+views, every functional arc lies within 2.3 ps (``cb_data[122]``, one of
+the corrected-bit inputs at the north edge, whose paths run beside the new
+cells and wires), and the shift mode's setup
+of ``scan_en`` to ``core_clk`` grows by 10.7 ps at SS, because the 16 gates
+hang their test enables on the ``scan_en`` tree. Every other shift arc
+lies within 0.1 ps.
+
+14. Known weaknesses
 ====================
 
 - Four mutants survive that no legal run at the ports can show, one of them

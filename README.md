@@ -14,36 +14,31 @@ metal-only changes, ten of which revision 1.3 uses.
 
 ![Routed mim_top, cells and macros](runs/layout.png)
 
-The picture shows the base layers of revision 1.2 (run eco-02, commit
-67c9149, the layout of route-06 with the cells of both ECOs), cells and
-macros only, which revision 1.3 keeps cell for cell: the eight line-buffer
-SRAMs in two rows of four lane groups, the histogram SRAMs in four pairs
-along the north edge with their pipelines in the channels between them, and
-the LLR capture band along the south edge.
+The picture shows the routed layout of revision 1.4 before fill (run
+eco-04, commit 61c3bd0), cells and macros only: the eight line-buffer SRAMs
+in two rows of four lane groups, the histogram SRAMs in four pairs along
+the north edge with their pipelines in the channels between them, and the
+LLR capture band along the south edge.
 
-**The macro is signed off and released as mim_top 1.3, commit 0cd9f02.**
-Revision 1.3 adds `CTRL[5]` (`ALARM_MASK`), which holds
-`mon_alarm` low while the chip's software brings the link up, without
-stopping the `ALARM` bits from being set or read, and `ID` reads
-0x4D494D13 (`doc/plan.rst`, section 3.9). It is a metal-only change on the
-base layers of 1.2: ten spare cells of three clusters beside the register
-block are wired in M1 to M7 and their vias, the mask register joins scan
-chain 13 on an ungated clock leaf, and no cell was added, removed, moved or
-resized (run eco-03, `doc/physical.rst`, section 10). Ports, pins, outline,
-base layers, fill and the M8 and M9 grid are those of 1.2, and the hand-off
-set's spare list marks the used spares. On the release commit `make
-signoff` from a fresh clone, with an empty build folder and home folder,
-rebuilt the 1.0, 1.1 and 1.2 layouts byte for byte, made the change and
-signed off all four configurations with the project's own checks passing
-(`SIGNOFF PASS mim_top-eco3: 29 passed`), and `signoff run --release` of
-the 1.3 configuration in the checkout ended in `SIGNOFF PASS mim_top-eco3:
-30 passed` against the locked limits, the frozen 1.2 layout and the
-change's goals (`runs/release-1.3.rst`). Every target below is met.
+**Revision 1.4 is signed off (run signoff-09, commit 550ab95) at 130.4 mW,
+against 190.4 mW for release 1.3.** It gates the clock of each port of the
+eight histogram SRAMs by that port's own enable, since those ports are
+requested in under 2% of the workload's cycles (`doc/plan.rst`, section 5,
+run power-01). The histogram SRAM views fall from 61.7 mW to 1.9 mW, and
+the static drop from 2.09% and 2.50% to 2.09% on VDD and 2.42% on VSS. The
+change is an ECO on the routed 1.3 database: 16 clock gates, 16 pin
+buffers and 106 hold cells on free sites, no cell of 1.3 moved, removed or
+resized, 281 nets rerouted in M1 to M7 (run eco-04, `doc/physical.rst`,
+section 11). Function, ports, pins, outline, registers, `ID`
+(0x4D494D13), scan chains and the M8 and M9 grid are those of 1.3. `signoff
+run signoff/mim_top-eco4.toml` ended in `SIGNOFF PASS mim_top-eco4: 29
+passed` against the locked limits, the frozen 1.3 layout and the change's
+goals, and the project's own checks passed. Every target below is met.
 Power, IR drop and the paths through the SRAMs rest on the SRAMs'
-typical-only views, so those figures are estimates. What remains open is listed under Known weaknesses. The
-hand-off set and what the chip must provide are described in the
-integration datasheet (`doc/integration.rst`), and the tools that the flow
-runs in `tools/README.rst`.
+typical-only views, so those figures are estimates. What remains open is
+listed under Known weaknesses. The hand-off set and what the chip must
+provide are described in the integration datasheet (`doc/integration.rst`),
+and the tools that the flow runs in `tools/README.rst`.
 
 Earlier releases stay buildable from the committed files, each byte for
 byte:
@@ -56,115 +51,90 @@ byte:
 - 1.2 (commit a047e1c, `runs/release-1.2.rst`): the spare-cell script of
   `eco/` on the rebuilt 1.1 database, `make spares-layout`, `make
   handoff-1.2`.
+- 1.3 (commit 0cd9f02, `runs/release-1.3.rst`): the metal-only script of
+  `eco/` on the rebuilt 1.2 database, `make metal-layout`, `make
+  handoff-1.3`.
 
-Revision 1.3 is the metal-only script of `eco/` on the rebuilt 1.2
-database (`make metal-layout`, `make handoff`).
+Revision 1.4 is the clock-gate scripts of `eco/` on the rebuilt 1.3
+database (`make gates-layout`, `make handoff`).
 
 ## Targets
 
 The targets of the specification are compared with the measured figures of
-revision 1.3 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`. The release run,
-release-1.3 on commit 0cd9f02, rebuilt the layouts of route-06, eco-01,
-eco-02 and eco-03 byte for byte and repeated every sign-off figure of
-signoff-08.
+revision 1.4 in the following table. Each figure names the run and the
+commit it comes from; runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | release-1.3, 0cd9f02 |
-| Hold at FF, routed | slack >= 0 | +7.5 ps sign-off (both modes) | release-1.3, 0cd9f02 |
-| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | release-1.3, 0cd9f02 |
-| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | release-1.3, 0cd9f02 |
-| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | release-1.3, 0cd9f02 |
-| Cells | about 80,000 | 80,517 synthesized (patched 1.3 RTL), 91,731 routed, spares apart | release-1.3, 0cd9f02 |
-| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 1,428 with tie cells (1.56%), 10 in use | release-1.3, 0cd9f02 (`make metal-check`) |
-| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst, unused spares only | release-1.3, 0cd9f02 (`make metal-check`) |
-| SLVT share | at most 28% of cells | 25.4% routed, spares apart | release-1.3, 0cd9f02 (`make metal-own-checks`) |
-| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | release-1.3, 0cd9f02 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps, setup slack >= 0 | +14.3 ps sign-off, +10.2 ps flow | signoff-09, 550ab95 |
+| Hold at FF, routed | slack >= 0 | +2.6 ps sign-off functional (a histogram SRAM input), +7.5 ps shift | signoff-09, 550ab95 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-09, 550ab95 |
+| Shift mode, 200 MHz | slack >= 0 | +32.6 ps setup, +7.5 ps hold | signoff-09, 550ab95 |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +69.0 ps worst | eco-04, 61c3bd0 (`make gates-timing`) |
+| Cells | about 80,000 | 80,446 synthesized (patched 1.4 RTL), 91,869 routed, spares apart | signoff-09, 550ab95 |
+| Spare cells | 1% to 2% of the routed cells | 1,190 spares (1.30%), 10 in use, none by 1.4 | signoff-09, 550ab95 (`make gates-check`) |
+| Spare reach | every register and SRAM pin within 25 um of a cluster | 23.50 um worst, unused spares only | signoff-09, 550ab95 (`make gates-check`) |
+| SLVT share | at most 28% of cells | 25.4% routed, spares apart | signoff-09, 550ab95 (`make gates-own-checks`) |
+| Outline | 1.4:1, long edges north and south | 246.83 x 176.31 um, 1.400:1, die 43,519.3 um2 (goal 43,520), unchanged from 1.0 | signoff-09, 550ab95 |
 | Starting utilization | 62% | 62.03% (release 1.0 netlist) | route-06, c3b2d8f |
-| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | release-1.3, 0cd9f02 (`make metal-own-checks`) |
-| Clock slew, every tree pin | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF | release-1.3, 0cd9f02 (`make metal-own-checks`) |
-| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | release-1.3, 0cd9f02 (`make metal-own-checks`) |
-| Router violations, wiring faults | 0 | 0, 0 | release-1.3, 0cd9f02 |
-| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD, 2.50% VSS at 190.4 mW (estimate) | release-1.3, 0cd9f02 |
-| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | release-1.3, 0cd9f02 |
-| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | release-1.3, 0cd9f02 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | release-1.3, 0cd9f02 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.3, 0cd9f02 |
-| Mutants of the registers, interval unit and top alone | 85% of all, 70% in control | 30 of 30, 20 of 20 | CI of release-1.3, 0cd9f02 |
-| Equivalence, 1.3 netlist to patched 1.3 RTL | proved | equivalent | release-1.3, 0cd9f02 (`make metal-equiv`) |
-| Frozen 1.2 layout | ports, pins, outline, placement, base layers, M8 and M9 kept | 0 cells added, moved, removed or resized, 30 nets rerouted (bound 81) | release-1.3, 0cd9f02 |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | signoff-09, 550ab95 (`make gates-own-checks`) |
+| Clock slew, every tree pin, gates included | 60 ps | 55.2 ps SS, 40.5 ps TT, 33.8 ps FF, both modes | signoff-09, 550ab95 (`make gates-own-checks`) |
+| Port registers against mean arrival | within 30 ps | +17.5 ps SS, +9.2 ps FF | signoff-09, 550ab95 (`make gates-own-checks`) |
+| Router violations, wiring faults | 0 | 0, 0 | eco-04, 61c3bd0 |
+| Static IR drop, fed at the bumps | at most 3% per rail | 2.09% VDD (6.4 mV left), 2.42% VSS (4.1 mV left) at 130.4 mW (estimate) | signoff-09, 550ab95 |
+| Power at TT on the workload | at most 133.2 mW, the plan's 130.6 mW with 2% (160 mW ceiling) | 130.4 mW (estimate), 190.4 mW in 1.3 | signoff-09, 550ab95 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-09, 550ab95 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-09, 550ab95 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-09, 550ab95 |
+| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | signoff-09, 550ab95 |
+| Mutants of the clock gate wrapper and top alone | 85% of all, 70% in control | 26 of 30, 18 of 20 (none can fall in the boxed SRAM wrapper) | eco-04, 61c3bd0 (`make gates-mutants-sram`) |
+| Equivalence, 1.4 netlist to patched 1.4 RTL | proved | equivalent | eco-04, 61c3bd0 (`make gates-equiv`) |
+| Frozen 1.3 layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 138 cells added (bound 152), 0 moved, removed or resized, 281 nets rerouted (bound 303) | signoff-09, 550ab95 |
 
 ## Known weaknesses
 
-- In release 1.0 and in the 1.1 and 1.3 draws alike, four mutants survive that no
-  legal run at the ports can show (`runs/mutants.rst`): an inverted clock
-  on one line-buffer SRAM (the SRAM does the same operations half a cycle
-  early), the bridge's `armed` flag
-  stuck at 1 (no legal reset length reaches it), an inverted test enable on
-  one clock gate (power only) and, in control logic, an acknowledge that
-  falls one core cycle late (no wait state is added at the design's
-  clocks).
-- The SRAM power of the drop and power checks is the views' own power plus
-  the specification's 3.5 mW and 1.2 mW a macro, since the sign-off adds
-  the per-macro figures of the limits to what the views state. That gives
-  131.3 mW of SRAMs against 37.6 mW, so power (190.3 mW) and drop are
-  pessimistic estimates. The drop is solved at the bump offset of the
-  physical datasheet only, and it leaves the chip 0.50% of the 3% on VSS
-  (`doc/physical.rst`, section 3). On route-04 other offsets read up to
-  0.71 points worse on VDD and 0.14 on VSS (`runs/review-01.rst`).
-- The register insertion of `core_clk` spreads over 41.4 ps at SS on
-  route-06, against 22.9 ps on route-04, and the SLVT share is 2.6 points
-  under its limit (`runs/clock-tree-02.rst`, `runs/route-06.rst`).
-- Revision 1.1 commits the threshold in the core cycle in which the write
-  to `ERR_THRESH_HI` reaches the register file, which the ports cannot
-  show. The testbench checks the port-level bounds of the interface
-  datasheet, section 5.2, over 88 commits, and the equivalence proof ties
-  the ECO's netlist to the patched RTL. A held word loaded on the setup
-  phase's fields alone would pass the bench, since the specification leaves
-  the held word open after an APB reset in mid-write (`runs/bench-1.1.rst`).
-- The ECO's address decode loads the request fields' nets, so the shift
-  mode's setup slack fell from +80.5 ps to +33.7 ps (`runs/signoff-06.rst`),
-  and to +32.6 ps in revision 1.2, where the router moved neighbouring
-  wires of that path to make room for tie nets (`runs/eco-02.rst`).
-- The spares' reach leaves 1.5 um to the 25 um limit (23.50 um worst), and
-  about half of the tiles reach their points partly through neighbouring
-  clusters, since their centres fall on SRAMs. The procedure for a spare
-  register's clock leaf, scan stitch and hold at FF (`doc/physical.rst`,
-  section 9.4) has been timed for the one register of revision 1.3 only,
-  on an ungated leaf beside its chain neighbours; a register in a gated
-  pipeline has not been tried. After the base is fixed the only delay
-  cells are each cluster's BUFx2 and inverter pairs.
-- The unused spares are outside the scan chains and drive nothing, so a
-  manufacturing fault in one is found only once a metal change has put it
-  into use, and the used spares of 1.3 have had no fault simulation.
-- The leaf of `CTRL[4:0]` was full, so the mask register hangs on a
-  neighbouring ungated leaf and is clocked 9.0 to 9.5 ps before the other
-  `CTRL` bits at SS (`runs/eco-03.rst`).
-- The proof of the 1.3 netlist names the used spare register after the RTL
-  register it holds in its own copy of the netlist
-  (`reports/metal_registers.txt`), since under its spare's name the proof
-  found no relation and gave no answer. The sign-off's own equivalence
-  check paired them unaided.
-- A second draw of the register, interval and top mutants with another
-  seed caught 17 of 20 in control logic; its three survivors lie in the
-  1.0 interval control and have not been followed up, and one may not be
-  visible at the ports (`runs/bench-1.3.rst`).
-- The 1.3 bench checks the mask at the ports only: the core cycle in which
-  a write of `CTRL` takes effect is not observable, so `mon_alarm` is
-  judged against the mask from the rise of `apb_pready` on, and either
-  value is accepted during the transfer (`runs/bench-1.3.rst`).
-- The Liberty views carry no arcs for the ports that a mode makes false
-  (`scan_in` and `scan_out` in the functional mode, the functional ports in
-  the shift mode, run views-03). Their clock-to-output arcs carry no
-  derate, so the chip must derate the macro's cells by 5%, and their
-  read-back comparison checks one point of each table (the physical
-  datasheet, section 7).
-- The sign-off's `rtl` check rests 52 of 46,101 compare points on random
+- Nothing in the testbench counts the SRAM clock edges, so a gate that
+  never closes passes every bench run; only the sign-off's power goal
+  catches it. The mutant draws cannot reach the gates either, since the
+  sign-off boxes the SRAM wrapper as a macro. The testbench is held fixed
+  for 1.4, so the edge check waits for the next revision (design review,
+  finding G2).
+- Hold at FF is +2.6 ps at the worst histogram SRAM input: the hold stage
+  repaired to the flow's 5 ps margin, and the sign-off reads 2.4 ps less
+  (`runs/eco-04.rst`).
+- Software cannot tell 1.4 from 1.3, since both read `ID` 0x4D494D13; the
+  register map is the same and no register changed.
+- Mutant survivors stand open, each with its cause in its run record: the
+  three of release 1.0 in the whole draw that no legal run at the ports can
+  show (`runs/mutants.rst`), six in the top in the 1.4 draw
+  (`runs/eco-04.rst`), and three in the 1.0 interval control from the
+  second draw of 1.3 (`runs/bench-1.3.rst`). Their tests wait until the
+  testbench leaves the lock.
+- Power and drop are pessimistic estimates: the sign-off adds the
+  specification's 3.5 mW and 1.2 mW a macro to the views' own power. The
+  drop is solved at the bump offset of the integration datasheet, section
+  5.2, only, and leaves the chip 4.1 mV of the 3% on VSS.
+- The register insertion of `core_clk` spreads over 41.4 ps at SS, and the
+  gated histogram SRAM pins arrive up to 11.5 ps after the register mean at
+  SS, their hold being met by hold cells (`doc/physical.rst`, section 4.2).
+- The shift mode's setup slack is +32.6 ps, on the register file's address
+  decode, and the shift-mode setup of `scan_en` in the timing views grew by
+  10.7 ps in 1.4, since the gates' test enables hang on its tree.
+- The spares' reach leaves 1.5 um to the 25 um limit, the procedure for a
+  spare register has been tried on one ungated leaf only, and no spare has
+  had a fault simulation (`runs/eco-03.rst`).
+- The core cycle in which a write of `ERR_THRESH_HI` or `CTRL` takes effect
+  is not observable at the ports, so the bench judges those writes at the
+  ports' bounds (`runs/bench-1.1.rst`, `runs/bench-1.3.rst`).
+- The proof of the final netlist names the used spare register of 1.3
+  after the RTL register it holds, since under the spare's name the proof
+  gave no answer (`tools/README.rst`).
+- The Liberty views carry no arcs for the ports that a mode makes false and
+  no derate, and their read-back compares one point of each table (the
+  physical datasheet, section 7).
+- The sign-off's `rtl` check rests 50 of 46,216 compare points on random
   cycles rather than a proof, and its DRC deck ran on 90 of the die's 450
-  windows (`runs/signoff-05.rst`).
-- The check of the drop before routing (`make ir`) uses the 98 mW budget,
-  not the workload's power, and is not in CI.
+  windows (`runs/signoff-09.rst`).
 
 ## Building and testing
 
@@ -172,37 +142,38 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, the four-state reset simulation, the
-1.0 layout at full size through detailed routing with its gate on router
-violations and slack, the equivalence proof of the routed netlist, the scan
-shift simulation of the routed netlist, the early sign-off of the placed
-design, and the floorplan and scan check. It then runs the same function
-checks on the patched revision 1.1 design, the mutant draw in its
-registers, and the ECO on the routed 1.0 database through detailed routing
-with its gate, its equivalence proof against the patched RTL and its shift
-simulation, then the revision 1.2 spares on the 1.1 database through
-detailed routing with their gate, their equivalence proof against the
-patched RTL and the spare check, and the revision 1.3 change on the 1.2
-database with the function checks and register draw of its patched
-design, its gate, its proof against the patched RTL, the spare check and
-its shift simulation. The layout stages are make targets of their own
-(`make place`, `make backend`, `make eco-layout`, `make spares-layout`,
-`make metal-layout`); `make signoff` rebuilds the 1.0 macro to GDS and its
-hand-off views, runs the whole sign-off and the project's own checks (`make
-own-checks`) on it, then applies the ECO and does the same for revision 1.1
-(`signoff/mim_top-eco1.toml`, `make eco-own-checks`), adds the spares and
-does the same for revision 1.2 (`signoff/mim_top-eco2.toml`, `make
-spares-own-checks`), and makes the metal-only change and does the same for
-revision 1.3 (`signoff/mim_top-eco3.toml`, `make metal-own-checks`). `make
-handoff` collects the revision 1.3 macro's layout, abstract, timing views
-of both modes, netlist, parasitics, constraints, loop report and spare
-list in `build/mim_top-eco3/handoff/` with a manifest, and `make
-handoff-1.2`, `make handoff-1.1` and `make handoff-1.0` the earlier sets in
-their own folders. The sign-off
-drop is fed at the bump points of `signoff/mim_top.bumps.toml`, which
-`make bump-sources` writes from the routed layout and `make signoff` checks
-against it. The build folder is `build/`.
+It first patches the sources of each revision, then runs two sides at
+once, each on cores of its own (8 for the layout, 7 for the rest). One side
+runs the reference model's tests and the sign-off command's lock, design,
+bench, coverage and mutant checks of the 1.0 design and of the patched 1.1,
+1.3 and 1.4 designs, with the mutant draws in the modules that 1.1, 1.3 and
+1.4 change. The other runs the four-state reset simulation, the 1.0 layout
+at full size through detailed routing with its gate on router violations
+and slack, the equivalence proof and shift simulation of the routed
+netlist, the early sign-off of the placed design beside the later stages,
+and the floorplan and scan check, then each revision on the database
+before it through detailed routing: the 1.1 ECO, the 1.2 spares, the 1.3
+metal-only change and the 1.4 clock gates, each with its gate, its proof
+against its patched RTL and its shift simulation or spare check. No check
+leaves CI for 1.4. The layout stages are make targets of their own (`make
+place`, `make backend`, `make eco-layout`, `make spares-layout`, `make
+metal-layout`, `make gates-layout`); `make signoff` rebuilds the 1.0 macro
+to GDS and its hand-off views, runs the whole sign-off and the project's
+own checks (`make own-checks`) on it, then does the same for each later
+revision on the database before it: the ECO of revision 1.1
+(`signoff/mim_top-eco1.toml`, `make eco-own-checks`), the spares of 1.2
+(`signoff/mim_top-eco2.toml`, `make spares-own-checks`), the metal-only
+change of 1.3 (`signoff/mim_top-eco3.toml`, `make metal-own-checks`) and
+the clock gates of 1.4 (`signoff/mim_top-eco4.toml`, `make
+gates-own-checks`). `make handoff` collects the revision 1.4 macro's
+layout, abstract, timing views of both modes, netlist, parasitics,
+constraints, loop report and spare list in `build/mim_top-eco4/handoff/`
+with a manifest, and `make handoff-1.3`, `make handoff-1.2`, `make
+handoff-1.1` and `make handoff-1.0` the earlier sets in their own folders.
+The sign-off drop is fed at the bump points of
+`signoff/mim_top.bumps.toml`, which `make bump-sources` writes from the
+routed layout and `make signoff` checks against it. The build folder is
+`build/`.
 
 The project needs these tools on the path: the machine's `signoff` command
 (the project's sign-off), the synthesis, layout, simulation and equivalence
@@ -227,6 +198,6 @@ applies.
 | `doc/interface.rst` | What is seen at the ports and registers |
 | `doc/physical.rst` | Floorplan, grid, clocking, scan and hand-off views of the layout |
 | `doc/integration.rst` | Views, outline, pins, power, clocks, budgets, resets and scan for the chip |
-| `doc/design_review.rst` | Review findings of the design, of revision 1.1, of the spare-cell plan and of revision 1.3, and their covering runs |
-| `eco/` | Revisions 1.1 and 1.3: RTL and testbench patches and the layout scripts of each change; revision 1.2: the spare-cell scripts |
+| `doc/design_review.rst` | Review findings of the design, of revision 1.1, of the spare-cell plan and of revisions 1.3 and 1.4, and their covering runs |
+| `eco/` | Revisions 1.1, 1.3 and 1.4: RTL and testbench patches and the layout scripts of each change; revision 1.2: the spare-cell scripts |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
