@@ -1356,6 +1356,15 @@ VDD    14.6 mV, 2.09%   14.6 mV, 2.09%   6.4 mV              (163.4, 1.35) um
 VSS    17.5 mV, 2.50%   16.9 mV, 2.42%   4.1 mV              (161.8, 1.6) um
 =====  ===============  ===============  ==================  ====================
 
+No further recovery that an ECO can make without moving or resizing a
+placed cell is worth its cost (run power-01, section 6). Gating the
+registers whose data rarely change, the only candidate above 1% of the
+expected power, saves at most 2.2 mW with the enables that the netlist
+already has, and takes 39 or more gates, 914 clock pins moved off their
+leaves and hold repair on their paths. The line-buffer SRAMs are enabled in
+98.9% of cycles, so gating their clocks saves 0.21 mW net, and a Vt swap
+saves 0.19 mW of leakage but resizes cells.
+
 11.2 Gates and buffers
 ----------------------
 
@@ -1469,3 +1478,18 @@ targets ``gates-timing``, ``gates-route-gate``, ``gates-equiv``,
 ``gates-own-checks`` and ``gates-signoff`` rerun the flow's timing, gate,
 proof, simulation, view and check targets on that folder with the patched
 1.4 sources.
+
+11.7 Result
+-----------
+
+The stages met the plan (run eco-04, and its whole sign-off signoff-09):
+16 gates, 16 pin buffers and 106 hold cells added against the bound of
+152, no cell of 1.3 moved, removed or resized, and 281 nets rerouted
+against 303, of which 11 are neighbours that the router moved. The SRAM
+clock pins arrive 44 ps later at SS and 19 ps later at FF with 26 ps of
+slew, the gates' enables have +158.9 ps of setup at SS and +78.5 ps of
+hold at FF, and the read data reach ``fetch_data`` with +378.2 ps. The
+hold stage left every SRAM input at +5.0 ps or more in the flow, and the
+sign-off reads the worst at +2.6 ps. Power at TT is 130.4 mW against the
+130.6 mW expected, and the drop 2.09% on VDD and 2.42% on VSS, as
+expected.
