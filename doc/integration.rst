@@ -14,7 +14,8 @@ and takes its supply from bumps on its own M9 straps. This datasheet
 describes revision 1.4 (``ID`` reads 0x4D494D13, as in 1.3), whose layout
 is that of run eco-04: the layout of revision 1.3 with the clocks of the
 histogram SRAMs' ports gated by their enables (section 13). Its whole
-sign-off is run signoff-09. Revision 1.3 (run eco-03, release 1.3 at
+sign-off is run signoff-09, and the release run release-1.4 (commit
+8ccfc93) repeated it from a fresh clone. Revision 1.3 (run eco-03, release 1.3 at
 commit 0cd9f02) wired ten spare cells of revision 1.2 in M1 to M7 for the
 alarm mask (section 12), on the base layers of revision 1.2 (run eco-02)
 unchanged. Revision 1.2 added 1,190 spare cells

@@ -66,6 +66,7 @@ release-1.3    sign-off      0cd9f02  +14.3     0         +7.5       --        0
 power-01       power         e54fe84  --        --        --         --        --   --
 eco-04         ECO to GDS    61c3bd0  +10.2     0         +5.0       --        0    27,291
 signoff-09     sign-off      550ab95  +14.3     0         +2.6       --        0    27,291
+release-1.4    sign-off      8ccfc93  +14.3     0         +2.6       --        0    27,291
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -135,7 +136,10 @@ power-01 split the power of 1.3 and derived the power and drop expected of
 their pin buffers and hold cells on the rebuilt 1.3 database, with two
 trials on a scratch copy before it (``eco-04.rst``), and run signoff-09 is
 the whole sign-off of its configuration (``signoff-09.rst``). Their area
-counts the 138 new cells.
+counts the 138 new cells. Run release-1.4 is release 1.4, commit 8ccfc93:
+``make signoff`` from a fresh clone, signing off 1.0 to 1.3 and the clock
+gates, and ``signoff run --release`` of the 1.4 configuration, all passing
+(``release-1.4.rst``).
 
 2. RTL freeze
 =============

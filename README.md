@@ -20,8 +20,8 @@ in two rows of four lane groups, the histogram SRAMs in four pairs along
 the north edge with their pipelines in the channels between them, and the
 LLR capture band along the south edge.
 
-**Revision 1.4 is signed off (run signoff-09, commit 550ab95) at 130.4 mW,
-against 190.4 mW for release 1.3.** It gates the clock of each port of the
+**The macro is signed off and released as mim_top 1.4, commit 8ccfc93, at
+130.4 mW against 190.4 mW for release 1.3.** It gates the clock of each port of the
 eight histogram SRAMs by that port's own enable, since those ports are
 requested in under 2% of the workload's cycles (`doc/plan.rst`, section 5,
 run power-01). The histogram SRAM views fall from 61.7 mW to 1.9 mW, and
@@ -30,10 +30,15 @@ change is an ECO on the routed 1.3 database: 16 clock gates, 16 pin
 buffers and 106 hold cells on free sites, no cell of 1.3 moved, removed or
 resized, 281 nets rerouted in M1 to M7 (run eco-04, `doc/physical.rst`,
 section 11). Function, ports, pins, outline, registers, `ID`
-(0x4D494D13), scan chains and the M8 and M9 grid are those of 1.3. `signoff
-run signoff/mim_top-eco4.toml` ended in `SIGNOFF PASS mim_top-eco4: 29
-passed` against the locked limits, the frozen 1.3 layout and the change's
-goals, and the project's own checks passed. Every target below is met.
+(0x4D494D13), scan chains and the M8 and M9 grid are those of 1.3. On the
+release commit `make signoff` from a fresh clone, with an empty build
+folder and home folder, rebuilt the 1.0 to 1.3 layouts byte for byte, made
+the change and signed off all five configurations with the project's own
+checks passing (`SIGNOFF PASS mim_top-eco4: 29 passed`), and `signoff run
+--release` of the 1.4 configuration in the checkout ended in `SIGNOFF PASS
+mim_top-eco4: 30 passed` against the locked limits and testbench, the
+frozen 1.3 layout and the change's goals (`runs/release-1.4.rst`). Every
+target below is met.
 Power, IR drop and the paths through the SRAMs rest on the SRAMs'
 typical-only views, so those figures are estimates. What remains open is
 listed under Known weaknesses. The hand-off set and what the chip must
@@ -62,7 +67,9 @@ database (`make gates-layout`, `make handoff`).
 
 The targets of the specification are compared with the measured figures of
 revision 1.4 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`.
+commit it comes from; runs are recorded in `runs/`. The release run,
+release-1.4 on commit 8ccfc93, rebuilt the layouts of route-06 and eco-01
+to eco-04 byte for byte and repeated every sign-off figure of signoff-09.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
