@@ -94,7 +94,7 @@ to eco-04 byte for byte and repeated every sign-off figure of signoff-09.
 | DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-09, 550ab95 |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-09, 550ab95 |
 | Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | signoff-09, 550ab95 |
-| Mutants of the clock gate wrapper and top alone | 85% of all, 70% in control | 26 of 30, 18 of 20 (none can fall in the boxed SRAM wrapper) | eco-04, 61c3bd0 (`make gates-mutants-sram`) |
+| Mutants of the clock gate wrapper and top alone | 85% of all, 70% in control | 26 of 30, 18 of 20 (none can fall in the boxed SRAM wrapper) | CI of release-1.4, 8ccfc93 (`make gates-mutants-sram`) |
 | Equivalence, 1.4 netlist to patched 1.4 RTL | proved | equivalent | eco-04, 61c3bd0 (`make gates-equiv`) |
 | Frozen 1.3 layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 138 cells added (bound 152), 0 moved, removed or resized, 281 nets rerouted (bound 303) | signoff-09, 550ab95 |
 
