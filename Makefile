@@ -98,8 +98,12 @@ CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
 CI_FUNCTION_CPUS ?= 8-14
 CI_LAYOUT_CPUS   ?= 0-7
 
-.PHONY: ci ci-function ci-layout
-ci:
+# A CI run from an empty build folder peaks at 9.3 GB there, so the room is
+# checked first to report a full disk as such rather than as a failed stage.
+CI_DISK_GB ?= 12
+
+.PHONY: ci ci-disk ci-function ci-layout
+ci: ci-disk
 	$(MAKE) --no-print-directory $(CI_SOURCES)
 	@mkdir -p $(BUILD)/ci
 	@status=0; \
@@ -109,6 +113,14 @@ ci:
 	wait $$function || { status=1; echo "ci: function checks failed"; }; \
 	cat $(BUILD)/ci/function.log; \
 	exit $$status
+
+ci-disk:
+	@mkdir -p $(BUILD)
+	@free=$$(df -Pk $(BUILD)/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(CI_DISK_GB) ]; then \
+	  echo "ci: $${free:-no} GB free in $(BUILD), $(CI_DISK_GB) GB needed"; exit 1; \
+	fi; \
+	echo "ci: $$free GB free in $(BUILD)"
 
 ci-function: $(CI_FUNCTION)
 

@@ -134,3 +134,25 @@ only the release run in the checkout did. No committed view is compared
 by the sign-off (``rebuilt``), and no fault is listed for any
 configuration. No bench run counts the SRAM clock edges (design review,
 finding G2), and no fault simulation of the gates or spares was run.
+
+4. CI at the landing
+====================
+
+The landing's CI of commit d1fce59 stopped with exit code 2 after 443 s.
+The machine's disk, which also held the build folders of the release runs,
+was full, and the 1.2 spare stage failed to stamp its scripts:
+
+.. code-block:: text
+
+   cut: write error: No space left on device
+   make[3]: *** [flow/flow.mk:32: build/mim_top-eco2/stamps/flow/common.tcl.sha] Error 1
+   ERROR coverage     1 of 2 items passed, 17 s
+   ERROR mutants      0 of 1 items passed, 26 s
+
+The coverage and mutant builds of 1.3 failed for the same reason. Nothing
+in the design, the flow or the checks was at fault. The fresh clones of the
+release runs (63 GB) were removed, and CI in a fresh clone of d1fce59 with
+an empty home folder then passed in 14.6 min, with 9.3 GB in its build
+folder at the peak. ``make ci`` now checks first that the build folder has
+12 GB free (``CI_DISK_GB``) and stops with the figure otherwise, which it
+was seen to do with ``CI_DISK_GB=1000``.

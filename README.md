@@ -149,8 +149,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It first patches the sources of each revision, then runs two sides at
-once, each on cores of its own (8 for the layout, 7 for the rest). One side
+It first checks that the build folder has 12 GB free, since a run peaks
+at 9.3 GB there. It then patches the sources of each revision and runs two
+sides at once, each on cores of its own (8 for the layout, 7 for the
+rest). One side
 runs the reference model's tests and the sign-off command's lock, design,
 bench, coverage and mutant checks of the 1.0 design and of the patched 1.1,
 1.3 and 1.4 designs, with the mutant draws in the modules that 1.1, 1.3 and
