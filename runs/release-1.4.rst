@@ -155,4 +155,5 @@ release runs (63 GB) were removed, and CI in a fresh clone of d1fce59 with
 an empty home folder then passed in 14.6 min, with 9.3 GB in its build
 folder at the peak. ``make ci`` now checks first that the build folder has
 12 GB free (``CI_DISK_GB``) and stops with the figure otherwise, which it
-was seen to do with ``CI_DISK_GB=1000``.
+was seen to do with ``CI_DISK_GB=1000``. CI of commit 046861a, which adds
+the check, passed in a fresh clone with an empty home folder in 15.4 min.
