@@ -117,7 +117,7 @@
    endtask
  
    task automatic test_reset_apb();
-@@ -3033,6 +3106,7 @@
+@@ -3045,6 +3118,7 @@
      // One below: the error alarm
      wait_pulses(1);
      reg_write(A_ERR_THRESH_LO, 199);
@@ -125,7 +125,7 @@
      m_err_thresh = 199;
      wait_pulses(2);
      reg_expect(A_ALARM, 32'h1, "ALARM with errors above the threshold");
-@@ -3046,6 +3120,7 @@
+@@ -3058,6 +3132,7 @@
  
      wait_pulses(1);
      reg_write(A_ERR_THRESH_LO, 32'hFFFF_FFFF);
@@ -133,7 +133,7 @@
      m_err_thresh = 48'h0000_FFFF_FFFF;
      alarm_clear_pending = 1'b1;
      reg_write(A_ALARM, 32'h1);
-@@ -3060,8 +3135,8 @@
+@@ -3072,8 +3147,8 @@
  
      // The threshold is 48 bits wide
      wait_pulses(1);
@@ -143,7 +143,7 @@
      m_err_thresh = 48'h0001_0000_0000;
      wait_pulses(3);
      reg_expect(A_ALARM, 32'h0, "ALARM with a threshold of 2^32");
-@@ -3104,6 +3179,7 @@
+@@ -3135,6 +3210,7 @@
      serve_until(cyc + 10);
      traffic(100, 3, 100, 0);
      reg_write(A_ERR_THRESH_LO, 10);
@@ -151,7 +151,7 @@
      m_err_thresh = 10;
      ctrl_write(ACC_EN | FRAME_MODE | ERR_ALARM_EN);
      wait_pulses(2);
-@@ -3129,6 +3205,445 @@
+@@ -3160,6 +3236,445 @@
      serve_until(cyc + 10);
    endtask
  
@@ -597,7 +597,7 @@
    task automatic test_hist_ctrl();
      logic [31:0] data;
      int          clear_from;
-@@ -3200,9 +3715,10 @@
+@@ -3236,9 +3751,10 @@
      reg_expect(A_INTERVAL, 32'h55BB_77DD, "INTERVAL after a write with pstrb 1010");
      m_interval = 32'h55BB_77DD;
      reg_write(A_ERR_THRESH_LO, 32'h0102_0304, 4'b1000);
@@ -609,7 +609,7 @@
      reg_write(A_ERR_THRESH_HI, 32'h0000_1234, 4'b0001);
      reg_expect(A_ERR_THRESH_HI, 32'h0000_FF34, "ERR_THRESH_HI after a write with pstrb 0001");
      reg_write(A_BURST_THRESH, 32'h0000_1234);
-@@ -3227,6 +3743,8 @@
+@@ -3263,6 +3779,8 @@
      reg_expect(A_DELAY, 32'd128, "DELAY after 0x07 written to byte 1");
      reg_write(A_DELAY, 32'h0000_0040, 4'b0001);
      reg_expect(A_DELAY, 32'h40, "DELAY after 0x40 written to byte 0");
@@ -618,7 +618,7 @@
      reg_write(A_CYCLE_LIMIT, 32'hE000_0005);
      reg_expect(A_CYCLE_LIMIT, 32'h1000_0000, "CYCLE_LIMIT written 0xE0000005");
      reg_write(A_CYCLE_LIMIT, 32'h1000_0001);
-@@ -3235,6 +3753,10 @@
+@@ -3271,6 +3789,10 @@
      reg_expect(A_CYCLE_LIMIT, 32'd1, "CYCLE_LIMIT written 0");
      reg_write(A_CYCLE_LIMIT, 32'h0000_2000, 4'b0010);
      reg_expect(A_CYCLE_LIMIT, 32'h0000_2001, "CYCLE_LIMIT after 0x20 written to byte 1");
@@ -629,7 +629,7 @@
  
      // Single high bits of both clamped registers
      clamp_bit_walk(A_DELAY, 100, "DELAY");
-@@ -3328,6 +3850,62 @@
+@@ -3422,6 +3944,62 @@
    // Main sequence
    // --------------------------------------------------------------------------
  
@@ -692,7 +692,7 @@
    initial begin
      int seed;
  
-@@ -3397,25 +3975,7 @@
+@@ -3491,25 +4069,7 @@
        test_seed = 1;
      end
  
@@ -719,7 +719,7 @@
  
      for (int i = 0; i < RING; i++) begin
        llrv_ring[i] = 1'b0;
-@@ -3467,21 +4027,21 @@
+@@ -3561,21 +4121,21 @@
      end
  
      $display("INFO test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);

@@ -287,7 +287,7 @@
      // Frames, then markers stopped with beats still valid, then resumed
      set_interval(3);
      set_cycle_limit(700);
-@@ -3725,8 +3926,9 @@
+@@ -3761,8 +3962,9 @@
      reg_expect(A_BURST_THRESH, 32'h0000_0034, "BURST_THRESH reserved bits");
      reg_write(A_BURST_THRESH, 32'h0000_0077, 4'b1110);
      reg_expect(A_BURST_THRESH, 32'h0000_0034, "BURST_THRESH after a write with pstrb 1110");
@@ -299,7 +299,7 @@
      reg_write(A_DELAY, 32'h0000_0000);
      reg_expect(A_DELAY, 32'd2, "DELAY written 0");
      reg_write(A_DELAY, 32'h0000_00FF);
-@@ -3814,6 +4016,325 @@
+@@ -3908,6 +4110,325 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -625,7 +625,7 @@
    // Stimulus digest
    // --------------------------------------------------------------------------
  
-@@ -3901,6 +4422,7 @@
+@@ -3995,6 +4516,7 @@
        "frames":      test_frames();
        "alarm":       test_alarm();
        "thresh":      test_thresh();
@@ -633,7 +633,7 @@
        "hist_ctrl":   test_hist_ctrl();
        default:       fail($sformatf("unknown test %s", name));
      endcase
-@@ -4013,6 +4535,18 @@
+@@ -4107,6 +4629,18 @@
      alarm_free_from = 0;
      alarm_err_from = 0;
      alarm_clear_pending = 1'b0;
@@ -652,7 +652,7 @@
      loads_by_limit = 0;
      loads_total = 0;
      model_core_reset();
-@@ -4043,6 +4577,7 @@
+@@ -4137,6 +4671,7 @@
        end
      end
  

@@ -3006,6 +3006,18 @@ module mim_top_tb;
       fail("no snapshot ended by the cycle limit while frame markers were stopped");
     end
 
+    // One-frame intervals (INTERVAL = 0 counts as 1), with frames far
+    // shorter than the cycle limit
+    set_interval(0);
+    ctrl_write(ACC_EN | FRAME_MODE);
+    loads_by_limit = 0;
+    serve_until(cyc + 100, 3);
+    ctrl_write(0);
+    serve_until(cyc + 10);
+    if (loads_by_limit != 0) begin
+      fail($sformatf("%0d snapshots ended by the cycle limit with one-frame intervals", loads_by_limit));
+    end
+
     // Clamps of CYCLE_LIMIT
     set_cycle_limit(0);
     reg_expect(A_CYCLE_LIMIT, 32'd1, "CYCLE_LIMIT written 0");
@@ -3099,6 +3111,25 @@ module mim_top_tb;
     wait_core(20);
     reg_expect(A_ALARM, 32'h2, "ALARM after a run above BURST_THRESH");
 
+    // The same in the X polarization, a run ending in each copy
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 4; group++) begin
+      alarm_clear_pending = 1'b1;
+      reg_write(A_ALARM, 32'h2);
+      m_alarm_burst = 1'b0;
+      alarm_free_from = cyc + 8;
+      alarm_clear_pending = 1'b0;
+      reg_expect(A_ALARM, 32'h0, "ALARM after clearing the burst bit");
+      plan_reset();
+      plan_beats(6);
+      plan_run(0, 3, 4 * group + 1, 21);
+      plan_beats(6);
+      plan_start();
+      wait_plan_done();
+      wait_core(20);
+      reg_expect(A_ALARM, 32'h2, $sformatf("ALARM after an X run above BURST_THRESH into copy %0d", group));
+    end
+
     // Both bits, cleared one at a time
     ctrl_write(0);
     serve_until(cyc + 10);
@@ -3133,6 +3164,11 @@ module mim_top_tb;
     logic [31:0] data;
     int          clear_from;
     int          clear_to;
+    int          enable_from;
+    int          enable_to;
+    int          runs_from;
+    int          counted_low;
+    int          counted_high;
     logic [11:0] unlisted [10];
     logic [11:0] unaligned [4];
     bit          error;
@@ -3289,6 +3325,64 @@ module mim_top_tb;
       end
     end
     hist_check_range(0, 31);
+
+    // Runs that end while a clear runs are not counted, even once HIST_EN is
+    // set again. Every beat carries a long run in each polarization, into
+    // bin 8 of copy 2 and bin 6 of copy 7.
+    set_delay(8);
+    traffic(0, 0, 0, 0);
+    plan_reset();
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < 320; beat++) begin
+      void'(plan_beat(0));
+      plan_run(0, beat, 8, 8);
+      plan_run(1, beat, 12, 6);
+    end
+    plan_start();
+    runs_from = cyc;
+    wait_core(gen_delay + 40);
+    reg_write(A_HIST_CLEAR, test_rand());
+    clear_from = apb_from;
+    clear_to = apb_to;
+    m_ctrl = HIST_EN;
+    reg_write(A_CTRL, 32'(HIST_EN));
+    enable_from = apb_from;
+    enable_to = apb_to;
+    wait_plan_done();
+    ctrl_write(0);
+
+    // Counted are the runs after the clear ended, which lies 128 cycles after
+    // a start within the clear's transfer. The margins cover the burst
+    // unit's lead over the accumulator cycle.
+    counted_low = 0;
+    counted_high = 0;
+    /*verilator unroll_disable*/
+    for (int a = runs_from; a < cyc; a++) begin
+      if (beat_v[a] && a >= ((clear_to + 128 > enable_to) ? clear_to + 128 : enable_to) + 8) begin
+        counted_low++;
+      end
+      if (beat_v[a] && a >= ((clear_from + 128 > enable_from) ? clear_from + 128 : enable_from) - 8) begin
+        counted_high++;
+      end
+    end
+    $display("INFO hist_ctrl: HIST_EN set by cycle %0d during the clear of cycles %0d to %0d + 128, %0d to %0d runs to count",
+             enable_to, clear_from, clear_to, counted_low, counted_high);
+    if (enable_to + 8 >= clear_from + 128 - 8) begin
+      fail("HIST_EN reached the core too late to meet the clear, so the case checks nothing");
+    end
+    hist_wait_idle();
+    reg_read(A_HIST_X + 12'd32, data);
+    if (int'(data) < counted_low || int'(data) > counted_high) begin
+      fail($sformatf("HIST_X[8] reads %0d after runs across a clear, expected %0d to %0d",
+                     data, counted_low, counted_high));
+    end
+    reg_read(A_HIST_Y + 12'd24, data);
+    if (int'(data) < counted_low || int'(data) > counted_high) begin
+      fail($sformatf("HIST_Y[6] reads %0d after runs across a clear, expected %0d to %0d",
+                     data, counted_low, counted_high));
+    end
+    hist_clear();
+    hist_check_range(4, 12);
   endtask
 
   // --------------------------------------------------------------------------
