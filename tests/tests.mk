@@ -31,7 +31,7 @@ long-tests-rtl: $(LONG_RTL) $(LONG_MODELS) $(LONG_TB)
 	/usr/bin/time -f '%e s' -o $(LONG_BUILD)/rtl/time.txt \
 	  $(LONG_BUILD)/rtl/obj/interval_count_tb > $(LONG_BUILD)/rtl/run.log 2>&1
 	grep -v '^- ' $(LONG_BUILD)/rtl/run.log | tail -n 1 | grep -qx 'BENCH PASS'
-	@echo "PASS  interval_count on the RTL of $(LONG_SRC), $$(cat $(LONG_BUILD)/rtl/time.txt)"
+	@echo "PASS  interval_count on the RTL of $(LONG_SRC), $$(tail -n 1 $(LONG_BUILD)/rtl/time.txt)"
 
 # -----------------------------------------------------------------------------
 # The same test on a copy with bit 25 stuck at 0
@@ -52,4 +52,4 @@ long-tests-fault: $(RTL_FILES) $(LONG_MODELS) $(LONG_TB) $(LONG_FAULT)
 	  $(LONG_BUILD)/fault/obj/interval_count_tb > $(LONG_BUILD)/fault/run.log 2>&1 || true
 	grep -q '^ERROR .*INTERVAL_COUNT' $(LONG_BUILD)/fault/run.log
 	grep -qx 'BENCH FAIL.*' $(LONG_BUILD)/fault/run.log
-	@echo "PASS  interval_count fails on the faulted copy, $$(cat $(LONG_BUILD)/fault/time.txt)"
+	@echo "PASS  interval_count fails on the faulted copy, $$(tail -n 1 $(LONG_BUILD)/fault/time.txt)"
