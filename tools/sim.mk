@@ -91,3 +91,15 @@ reset-x-netlist:
 	grep -E '^(unknown|read|reset|presetn|core_rst_n|mon_alarm|PASS|FAIL)' $(RESET_X_NETLIST_DIR)/sim.log; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "reset-x-netlist: %.1f s\n", end - start }'; \
 	test $$status -eq 0 && grep -qx 'PASS' $(RESET_X_NETLIST_DIR)/sim.log
+
+# -----------------------------------------------------------------------------
+# Start states
+# -----------------------------------------------------------------------------
+
+# Registers start unknown in four states. $(call SIM_START_ONES,MODULES) and
+# $(call SIM_START_RANDOM,MODULES,SEED) start every instance of the named
+# modules, with all below it, from all ones or from a seeded draw instead.
+# The draw depends on the instance path, so two copies of a design drawn in
+# one run start apart.
+SIM_START_ONES   = --two-state=1 $(addprefix --two-state-module ,$(1))
+SIM_START_RANDOM = --two-state=random:$(2) $(addprefix --two-state-module ,$(1))
