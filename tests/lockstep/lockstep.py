@@ -275,6 +275,35 @@ def lockstep_top(entry, design, ports):
         add("  end")
         add("")
 
+    if "sequence" in entry:
+        add("  // Register writes stood in for by forces on both copies")
+        add("  int sequence_from;")
+        add("")
+        add("  initial begin")
+        add("    if ($value$plusargs(\"lockstep_sequence=%d\", sequence_from)) begin")
+        add("      wait (after_reset);")
+        add("      wait (u_bench.cyc >= sequence_from);")
+        for step in entry["sequence"]:
+            if step[0] == "wait":
+                add(f"      @(posedge {original}.core_clk iff ({expand(step[1], original)}));")
+                add("      #0.0002;")
+            elif step[0] == "cycles":
+                add(f"      repeat ({step[1]}) @(posedge {original}.core_clk);")
+                add("      #0.0002;")
+            elif step[0] == "force":
+                add(f"      force {original}.{step[1]} = {step[2]};")
+                add(f"      force {mutant}.{step[1]} = {step[2]};")
+                add(f"      $display(\"LOCKSTEP force %s = %s at cycle %0d\", \"{step[1]}\", \"{step[2]}\", u_bench.cyc);")
+            elif step[0] == "release":
+                add(f"      release {original}.{step[1]};")
+                add(f"      release {mutant}.{step[1]};")
+                add(f"      $display(\"LOCKSTEP release %s at cycle %0d\", \"{step[1]}\", u_bench.cyc);")
+            else:
+                fail(f"unknown step {step[0]} of {name_of(entry)}")
+        add("    end")
+        add("  end")
+        add("")
+
     if "pulse" in entry:
         condition, cycles = entry["pulse"]
         add("  // Short core reset on both copies")

@@ -39,6 +39,9 @@ def run(plusargs, period=None, start="x", bench=True, legal=True):
 #   pulse    (condition, cycles): under +lockstep_pulse=CYCLE, core_rst_n of
 #            both copies is held low for that many cycles from the first
 #            core edge after CYCLE at which the condition holds
+#   sequence steps run on both copies under +lockstep_sequence=CYCLE:
+#            ("wait", condition), ("cycles", count), ("force", path, value)
+#            and ("release", path)
 #   runs     extra runs
 SURVIVORS = [
     {
@@ -82,10 +85,28 @@ SURVIVORS = [
         ],
     },
     {
-        "revision": "1.4", "number": 100, "expect": "equal",
+        "revision": "1.4", "number": 100, "expect": "differs",
         "probe": "hist_count_en",
+        "cause": "a long run that ends while a clear runs with HIST_EN set again is counted",
         "effects": ["hist_valid", "g_copy[0].u_hist_copy.in_valid"],
+        # No run clears the histogram while error traffic runs. In the
+        # counting part of hist_ctrl the sequence stands in for writes of
+        # CTRL.HIST_EN = 0, HIST_CLEAR once HIST_IDLE is 1, and HIST_EN = 1
+        # again 12 cycles into the clear, a case that the specification,
+        # section 3.8, defines.
+        "sequence": [
+            ("wait", "{hist_en}"),
+            ("cycles", 200),
+            ("force", "hist_en", "1'b0"),
+            ("wait", "{hist_idle}"),
+            ("force", "u_hist_readout.clear_start", "1'b1"),
+            ("cycles", 1),
+            ("release", "u_hist_readout.clear_start"),
+            ("cycles", 12),
+            ("release", "hist_en"),
+        ],
         "runs": [
+            run("+test=hist_ctrl +lockstep_sequence=0", bench=False),
             run("+test=hist_ctrl +seed=2"),
             run("+test=hist_ctrl +seed=3"),
         ],
@@ -100,14 +121,18 @@ SURVIVORS = [
         ],
     },
     {
-        "revision": "1.4", "number": 27, "expect": "equal",
+        "revision": "1.4", "number": 27, "expect": "differs",
         "probe": "g_pol[0].u_burst.over_threshold",
-        "effects": ["long_burst_over", "u_interval.long_burst_over", "u_interval.alarm_status"],
-        # The bursts of reset_apb cross the threshold with the burst alarm
-        # off, so the alarm is forced on in both copies just before them
+        "cause": "a long run over the threshold in lanes 8 to 11 of polarization 0 alone sets no burst alarm",
+        "effects": ["long_burst_over", "u_interval.long_burst_over", "u_interval.burst_set", "u_interval.alarm_status"],
+        # In reset_apb a long run crosses the threshold in those lanes alone
+        # at cycle 3016, with the burst alarm off. The alarm is forced on in
+        # both copies from cycle 3014, as a write of CTRL.BURST_ALARM_EN
+        # would set it, and not earlier, since an earlier run would set the
+        # sticky alarm in both.
         "force": {"lockstep_force": ("burst_alarm_en", "1'b1")},
         "runs": [
-            run("+test=reset_apb +lockstep_force=3000", bench=False),
+            run("+test=reset_apb +lockstep_force=3014", bench=False),
             run("+test=alarm,thresh,mask +seed=2"),
             run("+test=alarm,thresh,mask +seed=3"),
             run("+test=workload +seed=2"),
