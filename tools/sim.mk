@@ -1,6 +1,6 @@
 # =============================================================================
 # sim.mk
-# Scan shift and four-state reset simulations
+# Scan shift, four-state reset and bench simulations
 # =============================================================================
 
 SIM_SEED       ?= 1
@@ -103,3 +103,21 @@ reset-x-netlist:
 # one run start apart.
 SIM_START_ONES   = --two-state=1 $(addprefix --two-state-module ,$(1))
 SIM_START_RANDOM = --two-state=random:$(2) $(addprefix --two-state-module ,$(1))
+
+# -----------------------------------------------------------------------------
+# Bench runs on RTL and netlists
+# -----------------------------------------------------------------------------
+
+# A source list holds one file a line. A netlist bench is built once in the
+# Verilator-compatible mode, and each run of the binary starts from random
+# register and memory states, as the sign-off's gate simulation does.
+
+# $(1) source list, $(2) top, $(3) seed, $(4) plusargs, $(5) log
+sim_rtl_run = $(SIM) --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+
+# $(1) source list, $(2) top, $(3) defines, $(4) build folder
+sim_binary_build = $(SIM_BUILD) $(addprefix +define+,$(3)) --top-module $(2) -Mdir $(4) -o $(2) \
+  -f $(1) > $(4).log 2>&1
+
+# $(1) binary, $(2) seed, $(3) plusargs, $(4) log
+sim_binary_run = $(1) +verilator+rand+reset+2 +verilator+seed+$(2) $(3) > $(4) 2>&1

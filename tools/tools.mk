@@ -18,10 +18,11 @@ export FLOW_HOME PLATFORM_DIR SYNTH_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC LANES
 # Tool commands
 # -----------------------------------------------------------------------------
 
-SYNTH   = gatesyn
-PNR     = laypnr -exit -no_splash -threads $(THREADS)
-SIM     = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
-EQCHECK = eqcheck
+SYNTH     = gatesyn
+PNR       = laypnr -exit -no_splash -threads $(THREADS)
+SIM       = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_BUILD = poppy verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS)
+EQCHECK   = eqcheck
 
 # -----------------------------------------------------------------------------
 # Content stamps
