@@ -120,7 +120,10 @@ gates-reset-x: gates-scan-shift
 	$(GATES_MAKE) reset-x-netlist
 
 gates-own-checks: gates-layout gates-synth
-	$(GATES_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' CHECK_LATER_CELLS=$(GATES_CELLS)
+	status=0; \
+	$(GATES_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' CHECK_LATER_CELLS=$(GATES_CELLS) || status=1; \
+	$(MAKE) --no-print-directory gates-sram-clock-netlists || status=1; \
+	exit $$status
 
 gates-views: gates-layout
 	$(GATES_MAKE) views
@@ -157,5 +160,89 @@ gates-signoff-function: $(GATES_DESIGN)
 # wrapper, where the revision 1.4 logic lies, scored under the same bars
 gates-mutants-sram: $(GATES_DESIGN)
 	signoff run signoff/$(GATES_NAME)-sram.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(GATES_NAME)-sram
+
+# -----------------------------------------------------------------------------
+# SRAM port clock check of revision 1.4
+# -----------------------------------------------------------------------------
+
+# The wrapper testbench holds the unchanged bench and counts the edges at
+# every histogram register file's rclk and wclk. Each run must end in the
+# wrapper's pass line after the bench's own.
+GATES_CLOCK_DIR   := $(GATES_BLOCK)/sram_clock
+GATES_CLOCK_TOP   := mim_sram_clock_tb
+GATES_CLOCK_BENCH := $(GATES_SRC)/tb/mim_top_tb.sv $(GATES_SRC)/tb/mim_sram_clock_tb.sv
+GATES_CLOCK_TOOL  := python3 scripts/sram_clock/sram_clock.py
+GATES_CLOCK_SEED  ?= 1
+GATES_CLOCK_TESTS ?= workload hist_repeat hist_ctrl
+
+# $(1) folder, $(2) histogram SRAM wrapper in place of the 1.4 one
+define gates_clock_rtl_list
+	@mkdir -p $(1)
+	@printf '%s\n' $(patsubst $(GATES_SRC)/rtl/mim_hist_sram.v,$(2),$(GATES_RTL_FILES)) $(SRAM_MODELS) \
+	  $(ICG_MODEL) $(GATES_CLOCK_BENCH) > $(1)/files.f
+endef
+
+# $(1) target name, $(2) start time
+gates_clock_time = awk -v start=$(2) -v end=$$(date +%s.%N) 'BEGIN { printf "$(1): %.1f s\n", end - start }'
+
+.PHONY: gates-sram-clock gates-sram-clock-synth gates-sram-clock-final \
+  gates-sram-clock-netlists
+
+# Every bench run of the 1.4 design on its RTL
+gates-sram-clock: $(GATES_DESIGN)
+	$(call gates_clock_rtl_list,$(GATES_CLOCK_DIR)/rtl,$(GATES_SRC)/rtl/mim_hist_sram.v)
+	@start=$$(date +%s.%N); status=0; \
+	$(GATES_CLOCK_TOOL) runs --design $(GATES_DESIGN) > $(GATES_CLOCK_DIR)/rtl/runs.txt || exit 1; \
+	while IFS='	' read -r test plusargs <&3; do \
+	  log=$(GATES_CLOCK_DIR)/rtl/$$test.log; \
+	  $(call sim_rtl_run,$(GATES_CLOCK_DIR)/rtl/files.f,$(GATES_CLOCK_TOP),$(GATES_CLOCK_SEED),$$plusargs,$$log) < /dev/null; \
+	  run_status=$$?; \
+	  $(GATES_CLOCK_TOOL) judge --log $$log --name "rtl $$test" --status $$run_status || status=1; \
+	done 3< $(GATES_CLOCK_DIR)/rtl/runs.txt; \
+	$(call gates_clock_time,$@,$$start); \
+	exit $$status
+
+# The netlists are taken as they lie, since a prerequisite would rerun the
+# layout. The binary is built once and its runs go side by side.
+# $(1) name, $(2) netlist
+define gates_clock_netlist
+	test -f $(2)
+	@mkdir -p $(GATES_CLOCK_DIR)/$(1)
+	python3 scripts/scan_shift/cell_models.py --netlist $(2) --kit $(CELL_VERILOG_DIR) --local $(ICG_MODEL) \
+	  --out $(GATES_CLOCK_DIR)/$(1)/cells.v
+	@printf '%s\n' $(GATES_CLOCK_DIR)/$(1)/cells.v $(ICG_MODEL) $(SRAM_MODELS) $(2) $(GATES_CLOCK_BENCH) \
+	  > $(GATES_CLOCK_DIR)/$(1)/files.f
+	$(GATES_CLOCK_TOOL) runs --design $(GATES_DESIGN) --only '$(GATES_CLOCK_TESTS)' > $(GATES_CLOCK_DIR)/$(1)/runs.txt
+	@start=$$(date +%s.%N); status=0; \
+	rm -rf $(GATES_CLOCK_DIR)/$(1)/obj $(GATES_CLOCK_DIR)/$(1)/*.status; \
+	$(call sim_binary_build,$(GATES_CLOCK_DIR)/$(1)/files.f,$(GATES_CLOCK_TOP),MIM_NETLIST,$(GATES_CLOCK_DIR)/$(1)/obj) \
+	  || { tail -n 20 $(GATES_CLOCK_DIR)/$(1)/obj.log; exit 1; }; \
+	$(call gates_clock_time,$(1) build,$$start); \
+	while IFS='	' read -r test plusargs <&3; do \
+	  log=$(GATES_CLOCK_DIR)/$(1)/$$test.log; \
+	  { $(call sim_binary_run,$(GATES_CLOCK_DIR)/$(1)/obj/$(GATES_CLOCK_TOP),$(GATES_CLOCK_SEED),$$plusargs,$$log) \
+	    < /dev/null; echo $$? > $$log.status; } & \
+	done 3< $(GATES_CLOCK_DIR)/$(1)/runs.txt; \
+	wait; \
+	while IFS='	' read -r test plusargs <&3; do \
+	  log=$(GATES_CLOCK_DIR)/$(1)/$$test.log; \
+	  $(GATES_CLOCK_TOOL) judge --log $$log --name "$(1) $$test seed $(GATES_CLOCK_SEED)" \
+	    --status "$$(cat $$log.status 2>/dev/null || echo 1)" || status=1; \
+	done 3< $(GATES_CLOCK_DIR)/$(1)/runs.txt; \
+	$(call gates_clock_time,gates-sram-clock-$(1),$$start); \
+	exit $$status
+endef
+
+gates-sram-clock-synth: $(GATES_DESIGN)
+	$(call gates_clock_netlist,synth,$(GATES_BLOCK)/synth/$(TOP).v)
+
+gates-sram-clock-final: $(GATES_DESIGN)
+	$(call gates_clock_netlist,final,$(GATES_BLOCK)/final/$(TOP).v)
+
+gates-sram-clock-netlists:
+	status=0; \
+	$(MAKE) --no-print-directory gates-sram-clock-synth || status=1; \
+	$(MAKE) --no-print-directory gates-sram-clock-final || status=1; \
+	exit $$status
 
 endif
