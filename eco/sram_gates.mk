@@ -172,6 +172,7 @@ GATES_CLOCK_DIR   := $(GATES_BLOCK)/sram_clock
 GATES_CLOCK_TOP   := mim_sram_clock_tb
 GATES_CLOCK_BENCH := $(GATES_SRC)/tb/mim_top_tb.sv $(GATES_SRC)/tb/mim_sram_clock_tb.sv
 GATES_CLOCK_TOOL  := python3 scripts/sram_clock/sram_clock.py
+GATES_CLOCK_CASES := tests/cases/hist_sram_cases.txt
 GATES_CLOCK_SEED  ?= 1
 GATES_CLOCK_TESTS ?= workload hist_repeat hist_ctrl
 
@@ -185,7 +186,7 @@ endef
 # $(1) target name, $(2) start time
 gates_clock_time = awk -v start=$(2) -v end=$$(date +%s.%N) 'BEGIN { printf "$(1): %.1f s\n", end - start }'
 
-.PHONY: gates-sram-clock gates-sram-clock-synth gates-sram-clock-final \
+.PHONY: gates-sram-clock gates-sram-clock-cases gates-sram-clock-synth gates-sram-clock-final \
   gates-sram-clock-netlists
 
 # Every bench run of the 1.4 design on its RTL
@@ -199,6 +200,33 @@ gates-sram-clock: $(GATES_DESIGN)
 	  run_status=$$?; \
 	  $(GATES_CLOCK_TOOL) judge --log $$log --name "rtl $$test" --status $$run_status || status=1; \
 	done 3< $(GATES_CLOCK_DIR)/rtl/runs.txt; \
+	$(call gates_clock_time,$@,$$start); \
+	exit $$status
+
+# Each bad copy of the wrapper in the table must fail its runs with the
+# table's first error, after the good RTL has passed
+gates-sram-clock-cases: gates-sram-clock
+	@start=$$(date +%s.%N); status=0; count=0; \
+	while IFS='|' read -r copy test first absent verdict <&3; do \
+	  copy=$$(echo $$copy); test=$$(echo $$test); first=$$(echo $$first); \
+	  absent=$$(echo $$absent); verdict=$$(echo $$verdict); \
+	  case "$$copy" in ''|'#'*) continue ;; esac; \
+	  folder=$(GATES_CLOCK_DIR)/cases/$${copy%.v}; \
+	  mkdir -p $$folder; \
+	  printf '%s\n' $(filter-out $(GATES_SRC)/rtl/mim_hist_sram.v,$(GATES_RTL_FILES)) tests/cases/$$copy \
+	    $(SRAM_MODELS) $(ICG_MODEL) $(GATES_CLOCK_BENCH) > $$folder/files.f; \
+	  plusargs=$$($(GATES_CLOCK_TOOL) runs --design $(GATES_DESIGN) --only $$test | cut -f 2); \
+	  if [ -z "$$plusargs" ] || [ ! -f tests/cases/$$copy ]; then \
+	    echo "FAIL  $$copy $$test: no such copy or run"; status=1; continue; \
+	  fi; \
+	  log=$$folder/$$test.log; \
+	  $(call sim_rtl_run,$$folder/files.f,$(GATES_CLOCK_TOP),$(GATES_CLOCK_SEED),$$plusargs,$$log) < /dev/null; \
+	  run_status=$$?; \
+	  $(GATES_CLOCK_TOOL) judge --log $$log --name "$${copy%.v} $$test" --status $$run_status \
+	    $${first:+--first "$$first"} $${absent:+--absent "$$absent"} $${verdict:+--verdict "$$verdict"} || status=1; \
+	  count=$$((count + 1)); \
+	done 3< $(GATES_CLOCK_CASES); \
+	[ $$count -gt 0 ] || { echo "FAIL  no case in $(GATES_CLOCK_CASES)"; status=1; }; \
 	$(call gates_clock_time,$@,$$start); \
 	exit $$status
 
