@@ -1,7 +1,7 @@
 --- a/tb/mim_top_tb.sv
 +++ b/tb/mim_top_tb.sv
-@@ -4015,6 +4015,67 @@
-     hist_check_range(0, 31);
+@@ -4109,6 +4109,67 @@
+     hist_check_range(4, 12);
    endtask
  
 +  // Shift and capture with histogram traffic, then both resets
@@ -68,7 +68,7 @@
    // --------------------------------------------------------------------------
    // Alarm mask
    // --------------------------------------------------------------------------
-@@ -4424,6 +4485,7 @@
+@@ -4518,6 +4579,7 @@
        "thresh":      test_thresh();
        "mask":        test_mask();
        "hist_ctrl":   test_hist_ctrl();
