@@ -34,6 +34,11 @@ include flow/flow.mk
 -include eco/metal.mk
 -include eco/sram_gates.mk
 
+# Tests outside the bench: the long test of INTERVAL_COUNT and the lockstep
+# runs of the mutant survivors
+-include tests/tests.mk
+-include tests/lockstep.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BLOCK)
@@ -79,17 +84,19 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # cores of its own. The function side takes the reference model's tests and
 # the sign-off command's lock, design, bench, coverage and mutant checks of
 # 1.0, 1.1, 1.3 and 1.4, with the mutant draws in the modules that 1.1, 1.3
-# and 1.4 change. The layout side takes the four-state reset simulation,
-# the 1.0 layout at full size through detailed routing with its gate,
-# equivalence proof and shift simulation, the early sign-off of the placed
-# design beside the later stages, and the floorplan and scan check, then
-# each ECO on the database before it through detailed routing with its gate,
-# proof and shift simulation or spare check. The sources of the ECOs are
+# and 1.4 change, the SRAM port clock check of 1.4 with its bad copies, and
+# the lockstep runs of the mutant survivors. The layout side takes the
+# four-state reset simulation, the 1.0 layout at full size through detailed
+# routing with its gate, equivalence proof and shift simulation, the early
+# sign-off of the placed design beside the later stages, and the floorplan
+# and scan check, then each ECO on the database before it through detailed
+# routing with its gate, proof and shift simulation or spare check. The sources of the ECOs are
 # patched first, so that neither side rewrites a stamp of the other.
 CI_SOURCES  := eco-src metal-src gates-src
 CI_HELD     := $(addprefix -o ,$(ECO_BLOCK)/src.sha256 $(METAL_BLOCK)/src.sha256 $(GATES_BLOCK)/src.sha256)
 CI_FUNCTION := model-tests signoff-function eco-signoff-function eco-mutants-registers \
-  metal-signoff-function metal-mutants-registers gates-signoff-function gates-mutants-sram
+  metal-signoff-function metal-mutants-registers gates-signoff-function gates-mutants-sram \
+  gates-sram-clock-cases lockstep lockstep-bad
 CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
   eco-route-gate eco-equiv eco-scan-shift \
   spares-route-gate spares-equiv spares-check \

@@ -453,12 +453,17 @@ def judge(entry, records):
     legal = [record for record in records if record["legal"]]
     differing = [record for record in legal if record["differs"]]
     probe_total = sum(record.get("probe", 0) for record in legal)
-    if entry["expect"] == "equal" and differing:
-        problems.append(f"listed as equal, but {len(differing)} runs differ, first "
+    if entry["expect"] not in ("equal", "differs", "unreached"):
+        problems.append(f"unknown expectation {entry['expect']}")
+    if entry["expect"] in ("equal", "unreached") and differing:
+        problems.append(f"listed as {entry['expect']}, but {len(differing)} runs differ, first "
                         f"{differing[0]['name']}: {differing[0]['first']}")
     if entry["expect"] == "differs" and not differing:
         problems.append("listed as differing, but every run is equal")
-    if probe_total == 0 and entry["probe"]:
+    if entry["expect"] == "unreached":
+        if probe_total > 0:
+            problems.append(f"listed as unreached, but {entry['probe']} differed in {probe_total} cycles")
+    elif probe_total == 0 and entry["probe"]:
         problems.append(f"{entry['probe']} never differed, so the mutated state was not reached")
     return problems, differing, probe_total
 

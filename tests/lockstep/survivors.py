@@ -28,7 +28,9 @@ def run(plusargs, period=None, start="x", bench=True, legal=True):
 
 
 # A mutant's entry:
-#   expect   equal or differs, the verdict the list holds for it
+#   expect   equal, differs or unreached, the verdict the list holds for
+#            it; unreached means that no legal run makes the mutated net
+#            differ, so the mutant stays open without a run that closes it
 #   probe    the mutated net, by its path below the design top
 #   effects  nets behind it, counted for the record only
 #   deposit  (path, value) written into both copies at +lockstep_deposit=CYCLE
@@ -190,7 +192,7 @@ SURVIVORS = [
         ],
     },
     {
-        "revision": "1.0", "number": 15, "expect": "equal",
+        "revision": "1.0", "number": 15, "expect": "unreached",
         "probe": "u_apb_bridge.armed",
         "effects": ["u_apb_bridge.reg_valid", "u_apb_bridge.xfer_ack"],
         # A core reset of three cycles while a request is high, far below
