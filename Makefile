@@ -67,8 +67,9 @@ signoff-early: place
 # then for the revision 1.1 ECO on its database, for the revision 1.2
 # spare cells on the 1.1 database, for the revision 1.3 metal-only change
 # on the 1.2 database and for the revision 1.4 clock gates on the 1.3
-# database. Every part runs even when an earlier one
-# fails, and any failure fails the target.
+# database, and last the long test of INTERVAL_COUNT on the 1.0 and 1.4 RTL,
+# which is too long for CI. Every part runs even when an earlier one fails,
+# and any failure fails the target.
 signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
@@ -77,6 +78,8 @@ signoff: backend views route-gate equiv-final bump-sources-check
 	$(MAKE) spares-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) gates-signoff || status=1; \
+	$(MAKE) long-tests || status=1; \
+	$(MAKE) long-tests-rtl LONG_SRC=$(GATES_SRC) || status=1; \
 	exit $$status
 
 # The test command of the README. The function checks read only the

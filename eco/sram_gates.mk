@@ -140,9 +140,11 @@ gates-signoff: gates-views gates-route-gate gates-equiv gates-bump-sources-check
 	exit $$status
 
 # The hand-off set of revision 1.4 carries the spare list of 1.3 beside the
-# views. The 1.3 set stays available from its own block.
+# views. Its manifest names release 1.4.1, the 1.4 macro with the tests that
+# followed it. The 1.3 set stays available from its own block.
 gates-handoff: gates-views
-	$(GATES_MAKE) block-handoff HANDOFF_REVISION=1.4 HANDOFF_EXTRA=$(GATES_BLOCK)/final/$(SPARE_LIST)
+	$(GATES_MAKE) block-handoff HANDOFF_REVISION=1.4.1 HANDOFF_RUN=release-1.4.1 \
+	  HANDOFF_EXTRA=$(GATES_BLOCK)/final/$(SPARE_LIST)
 
 handoff: gates-handoff
 
