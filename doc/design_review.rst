@@ -587,15 +587,20 @@ following table.
        ``hist_ctrl`` pass. A gate that does not close, which is the whole
        function of the revision, passes every bench run.
      - low
-     - None in 1.4, since the testbench is held fixed for the power figures
-       of this revision. After 1.4 the bench is to count the port edges of
-       each register file in cycles with ``scan_en`` at 0 and fail on an
-       edge whose enable was 0 or on an enable of 1 without an edge. The
-       item stands open. The mutant draw of 1.4 cannot reach the gates
-       either, because the sign-off boxes the SRAM wrapper as a macro.
-     - The sign-off's power goal of at most 133.2 mW (signoff-09), which a
-       gate left open would miss, since the free clocks of 1.3 give
-       190.4 mW. No bench run.
+     - None in 1.4, since the testbench was held fixed for the power figures
+       of this revision. Release 1.4.1 adds the edge check: a wrapper of the
+       bench counts the edges at each register file's ``rclk`` and ``wclk``
+       in every cycle and fails on an edge whose enable was 0 with
+       ``scan_en`` at 0, on an enable of 1 without an edge, and in shift on
+       a port without one edge a cycle or with an enable of 1. The bench
+       gains a shift and capture run. The mutant draw of 1.4 still cannot
+       reach the gates, because the sign-off boxes the SRAM wrapper as a
+       macro, so seven bad copies of the wrapper stand in. Closed.
+     - ``gates-sram-clock`` on the 1.4 RTL (12 runs), the synthesized and
+       the final netlist (``gates-sram-clock-netlists``, in
+       ``gates-own-checks``), and ``gates-sram-clock-cases`` in CI, where
+       the copy with both enables tied high fails at cycle 41 (run
+       bench-1.4.1). The power goal of at most 133.2 mW stands beside them.
    * - G3
      - The frozen check of the sign-off compares the driver of every clock
        pin with the 1.3 final DEF. The eight SRAMs
@@ -622,7 +627,9 @@ eco-04 and its whole sign-off signoff-09): the clock check judges the 16
 gated pins at their gates (least lead 40.1 ps at SS and 23.1 ps at FF over
 the 24 branch pins), and the frozen check passes with the gates, their
 buffers and the eight SRAMs excused. The power goal named for G2 passes at
-130.4 mW, and G2 itself stays open while the testbench is held fixed.
+130.4 mW. The edge check named for G2 passes on the 1.4 RTL and on both
+1.4 netlists, and fails on each of the seven bad copies of the SRAM
+wrapper (run bench-1.4.1, release 1.4.1), so G2 is closed.
 
 The runs named for M1 to M4 pass on the final layout of revision 1.3 (run
 eco-03, commit 994020a, and its whole sign-off signoff-08, commit e871fce).
