@@ -161,3 +161,16 @@ catch it would test the RTL's latency rather than the specification.
   bench's catch rate over a second draw is unknown.
 - The four survivors were tried at the bench's period only, apart from the
   one run of mutant 105 at 2.5 ns.
+
+7. Lockstep runs
+================
+
+In release 1.4.1 each survivor was run beside the unchanged design in a
+lockstep comparison of every output, from the bench's own stimulus
+(``make lockstep``, ``bench-1.4.1.rst``, section 4). The inverted SRAM clock
+(5) and the inverted test enable (17) change their own nets in over 750,000
+cycles and the SRAM read data and the copy's data registers behind them,
+and no output in any of 29 runs, so both are shown unobservable. No legal
+run reaches the state of ``armed`` stuck at 1 (15), and the run now fails
+if one does. The late acknowledge (105) changes ``apb_pready`` by one wait
+state at a ``core_clk`` of 2.5 ns only. The last two stay open as above.
