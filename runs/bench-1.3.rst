@@ -251,7 +251,7 @@ survivors lie in the interval control of release 1.0 (the flag for an
 ``INTERVAL`` of 1, the reset value of the running flag and the gate enable
 of the accumulators at a restart). They were not followed up, and the
 last may have no effect at the ports, since the gate then only opens more
-often.
+often. Release 1.4.1 follows them up (``bench-1.4.1.rst``).
 
 6. Not checked
 ==============

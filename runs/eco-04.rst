@@ -175,6 +175,7 @@ reaches), the reset value of ``metric_valid_pipe``, the valid term of
 in ``hist_count_en`` and the synchronized reset of ``sum_valid_pipe``. The
 causes are reasoned from the bench's runs, not shown by a run of their
 own, and the tests for them wait until the testbench leaves the lock.
+Release 1.4.1 follows them up (``bench-1.4.1.rst``).
 
 6. What failed or went unchecked
 ================================
