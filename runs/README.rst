@@ -67,6 +67,8 @@ power-01       power         e54fe84  --        --        --         --        -
 eco-04         ECO to GDS    61c3bd0  +10.2     0         +5.0       --        0    27,291
 signoff-09     sign-off      550ab95  +14.3     0         +2.6       --        0    27,291
 release-1.4    sign-off      8ccfc93  +14.3     0         +2.6       --        0    27,291
+bench-1.4.1    testbench     a290ff8  --        --        --         --        --   --
+release-1.4.1  sign-off      a290ff8  +14.3     0         +2.6       --        0    27,291
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -141,6 +143,15 @@ counts the 138 new cells. Run release-1.4 is release 1.4, commit 8ccfc93:
 gates, and ``signoff run --release`` of the 1.4 configuration, all passing
 (``release-1.4.rst``).
 
+Release 1.4.1 is the 1.4 macro with the tests that its held testbench had
+left open. Run bench-1.4.1 adds the port clock check of the histogram
+SRAMs, tests for the survivors of three mutant draws with the draws run
+again, and lockstep runs of the survivors that show nothing at the ports
+(``bench-1.4.1.rst``). Run release-1.4.1 is release 1.4.1, commit a290ff8:
+``make signoff`` from a fresh clone with the new testbench, signing off 1.0
+to 1.4 on layouts rebuilt byte for byte, and ``signoff run --release`` of
+the 1.4 configuration (``release-1.4.1.rst``).
+
 2. RTL freeze
 =============
 
@@ -152,5 +163,6 @@ checks coverage from the freeze on. The RTL of 1.0 stays frozen under
 revision 1.1, whose RTL change is the patch ``eco/rev-1.1-rtl.patch`` on a
 copy. Revision 1.2 changes neither RTL nor testbench. Revisions 1.3 and
 1.4 change the RTL by the patches ``eco/rev-1.3-rtl.patch`` and
-``eco/rev-1.4-rtl.patch``, applied after those of 1.1, and 1.4 changes no
-testbench.
+``eco/rev-1.4-rtl.patch``, applied after those of 1.1. Release 1.4 changed
+no testbench, and release 1.4.1 adds ``eco/rev-1.4-tb.patch`` after the 1.1
+and 1.3 testbench patches, with the RTL of 1.4.

@@ -20,25 +20,34 @@ in two rows of four lane groups, the histogram SRAMs in four pairs along
 the north edge with their pipelines in the channels between them, and the
 LLR capture band along the south edge.
 
-**The macro is signed off and released as mim_top 1.4, commit 8ccfc93, at
-130.4 mW against 190.4 mW for release 1.3.** It gates the clock of each port of the
-eight histogram SRAMs by that port's own enable, since those ports are
-requested in under 2% of the workload's cycles (`doc/plan.rst`, section 5,
-run power-01). The histogram SRAM views fall from 61.7 mW to 1.9 mW, and
-the static drop from 2.09% and 2.50% to 2.09% on VDD and 2.42% on VSS. The
-change is an ECO on the routed 1.3 database: 16 clock gates, 16 pin
-buffers and 106 hold cells on free sites, no cell of 1.3 moved, removed or
-resized, 281 nets rerouted in M1 to M7 (run eco-04, `doc/physical.rst`,
-section 11). Function, ports, pins, outline, registers, `ID`
-(0x4D494D13), scan chains and the M8 and M9 grid are those of 1.3. On the
-release commit `make signoff` from a fresh clone, with an empty build
-folder and home folder, rebuilt the 1.0 to 1.3 layouts byte for byte, made
-the change and signed off all five configurations with the project's own
-checks passing (`SIGNOFF PASS mim_top-eco4: 29 passed`), and `signoff run
---release` of the 1.4 configuration in the checkout ended in `SIGNOFF PASS
-mim_top-eco4: 30 passed` against the locked limits and testbench, the
-frozen 1.3 layout and the change's goals (`runs/release-1.4.rst`). Every
-target below is met.
+**The macro is signed off and released as mim_top 1.4.1, commit a290ff8:
+the 1.4 macro, unchanged, with the tests that the held testbench of 1.4 had
+left open** (`runs/bench-1.4.1.rst`, `runs/release-1.4.1.rst`). A wrapper of
+the bench now counts the edges at every histogram register file's port
+clock in every cycle and fails on an edge without its enable, an enable
+without an edge, or a port that is not clocked once a cycle in shift, on
+the 1.4 RTL and on both 1.4 netlists, and seven bad copies of the SRAM
+wrapper are seen to fail it in CI. The mutant survivors have tests or
+lockstep runs, and the bench gains a shift and capture run.
+
+Release 1.4 (commit 8ccfc93) gates the clock of each port of the eight
+histogram SRAMs by that port's own enable, since those ports are requested
+in under 2% of the workload's cycles (`doc/plan.rst`, section 5, run
+power-01), at 130.4 mW against 190.4 mW for release 1.3. The histogram SRAM
+views fall from 61.7 mW to 1.9 mW, and the static drop from 2.09% and
+2.50% to 2.09% on VDD and 2.42% on VSS. The change is an ECO on the routed
+1.3 database: 16 clock gates, 16 pin buffers and 106 hold cells on free
+sites, no cell of 1.3 moved, removed or resized, 281 nets rerouted in M1 to
+M7 (run eco-04, `doc/physical.rst`, section 11). Function, ports, pins,
+outline, registers, `ID` (0x4D494D13), scan chains and the M8 and M9 grid
+are those of 1.3. On the 1.4.1 commit `make signoff` from a fresh clone,
+with an empty build folder and home folder, rebuilt the 1.0 to 1.4 layouts
+byte for byte and signed off all five configurations with the new
+testbench and the project's own checks passing (`SIGNOFF PASS
+mim_top-eco4: 29 passed`), and `signoff run --release` of the 1.4
+configuration in the checkout ended in `SIGNOFF PASS mim_top-eco4: 30
+passed` against the locked limits, the frozen 1.3 layout and the change's
+goals (`runs/release-1.4.1.rst`). Every target below is met.
 Power, IR drop and the paths through the SRAMs rest on the SRAMs'
 typical-only views, so those figures are estimates. What remains open is
 listed under Known weaknesses. The hand-off set and what the chip must
@@ -60,16 +69,21 @@ byte:
   `eco/` on the rebuilt 1.2 database, `make metal-layout`, `make
   handoff-1.3`.
 
-Revision 1.4 is the clock-gate scripts of `eco/` on the rebuilt 1.3
-database (`make gates-layout`, `make handoff`).
+- 1.4 (commit 8ccfc93, `runs/release-1.4.rst`): the clock-gate scripts
+  of `eco/` on the rebuilt 1.3 database, with the testbench of 1.3.
+
+Release 1.4.1 is the same macro (`make gates-layout`, `make handoff`) with
+the 1.4 testbench patch `eco/rev-1.4-tb.patch`, the port clock check and
+the tests of the survivors.
 
 ## Targets
 
 The targets of the specification are compared with the measured figures of
 revision 1.4 in the following table. Each figure names the run and the
-commit it comes from; runs are recorded in `runs/`. The release run,
-release-1.4 on commit 8ccfc93, rebuilt the layouts of route-06 and eco-01
-to eco-04 byte for byte and repeated every sign-off figure of signoff-09.
+commit it comes from; runs are recorded in `runs/`. The release runs,
+release-1.4 on commit 8ccfc93 and release-1.4.1 on commit a290ff8, rebuilt
+the layouts of route-06 and eco-01 to eco-04 byte for byte and repeated
+every sign-off figure of signoff-09.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -92,31 +106,43 @@ to eco-04 byte for byte and repeated every sign-off figure of signoff-09.
 | Power at TT on the workload | at most 133.2 mW, the plan's 130.6 mW with 2% (160 mW ceiling) | 130.4 mW (estimate), 190.4 mW in 1.3 | signoff-09, 550ab95 |
 | Throughput | 16 symbols per cycle | 16 (bench run `workload`) | signoff-09, 550ab95 |
 | DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-09, 550ab95 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | signoff-09, 550ab95 |
-| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | signoff-09, 550ab95 |
-| Mutants of the clock gate wrapper and top alone | 85% of all, 70% in control | 26 of 30, 18 of 20 (none can fall in the boxed SRAM wrapper) | CI of release-1.4, 8ccfc93 (`make gates-mutants-sram`) |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.4% branches (97.6% in 1.4) | release-1.4.1, a290ff8 |
+| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | release-1.4.1, a290ff8 |
+| Mutants of the clock gate wrapper and top alone | 85% of all, 70% in control | 26 of 30, 19 of 20 (18 in 1.4; none can fall in the boxed SRAM wrapper) | bench-1.4.1, 6648d55 (`make gates-mutants-sram`) |
+| Histogram SRAM port clocks | one edge in each cycle with the port enabled, none without, one a cycle in shift | every cycle of 12 RTL runs and 3 runs of each 1.4 netlist; 7 of 7 bad copies caught | bench-1.4.1, a290ff8 (`make gates-sram-clock`, `gates-sram-clock-netlists`, `gates-sram-clock-cases`) |
 | Equivalence, 1.4 netlist to patched 1.4 RTL | proved | equivalent | eco-04, 61c3bd0 (`make gates-equiv`) |
 | Frozen 1.3 layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 138 cells added (bound 152), 0 moved, removed or resized, 281 nets rerouted (bound 303) | signoff-09, 550ab95 |
 
 ## Known weaknesses
 
-- Nothing in the testbench counts the SRAM clock edges, so a gate that
-  never closes passes every bench run; only the sign-off's power goal
-  catches it. The mutant draws cannot reach the gates either, since the
-  sign-off boxes the SRAM wrapper as a macro. The testbench is held fixed
-  for 1.4, so the edge check waits for the next revision (design review,
-  finding G2).
+- The sign-off's mutant draw cannot reach the 1.4 port clock gates, since
+  it boxes the SRAM wrapper as a macro, and its bench may not reach inside
+  the design. The edge check is therefore a wrapper of the bench, run by
+  make (`gates-sram-clock`, `gates-sram-clock-netlists`), and seven bad
+  copies of the wrapper stand in for mutants (`runs/bench-1.4.1.rst`). It
+  runs in zero delay, so a glitch at a gated pin is not seen.
 - Hold at FF is +2.6 ps at the worst histogram SRAM input: the hold stage
   repaired to the flow's 5 ps margin, and the sign-off reads 2.4 ps less
   (`runs/eco-04.rst`).
 - Software cannot tell 1.4 from 1.3, since both read `ID` 0x4D494D13; the
   register map is the same and no register changed.
-- Mutant survivors stand open, each with its cause in its run record: the
-  three of release 1.0 in the whole draw that no legal run at the ports can
-  show (`runs/mutants.rst`), six in the top in the 1.4 draw
-  (`runs/eco-04.rst`), and three in the 1.0 interval control from the
-  second draw of 1.3 (`runs/bench-1.3.rst`). Their tests wait until the
-  testbench leaves the lock.
+- Mutant survivors that stay open: `armed` stuck at 1 in the APB bridge
+  (1.0-15), whose state no legal run reaches, so only a proof under the
+  reset rule would close it; the late fall of the acknowledge (1.0-105),
+  which adds a wait state at a `core_clk` of 2.5 ns, a count that the
+  specification leaves open; and bit 25 of `INTERVAL_COUNT` (1.4-12),
+  which the 1.4 draw keeps because only the long test reaches it. Six
+  more of the 1.4 and 1.3 draws, and two of 1.0, are shown unobservable by
+  lockstep runs rather than a proof (`runs/bench-1.4.1.rst`, section 4).
+- The long test of `INTERVAL_COUNT` takes about two minutes a design, so
+  CI does not run it; `make signoff` and `make long-tests` do. It stops
+  just past 2^25 intervals, without the wrap at 2^32.
+- The bench fails on the unchanged design at other clock periods: at a
+  `core_clk` of 2.5 ns reads at the sixth `pclk` edge after a core reset
+  still end with `apb_pslverr`, and at 0.5 ns a read at the third edge
+  completes. The interface datasheet, section 5.5, gives that window in
+  `pclk` edges with no clock ratio, and the design meets it at the
+  design's clocks only. This stays open for a later revision.
 - Power and drop are pessimistic estimates: the sign-off adds the
   specification's 3.5 mW and 1.2 mW a macro to the views' own power. The
   drop is solved at the bump offset of the integration datasheet, section
@@ -156,7 +182,10 @@ rest). One side
 runs the reference model's tests and the sign-off command's lock, design,
 bench, coverage and mutant checks of the 1.0 design and of the patched 1.1,
 1.3 and 1.4 designs, with the mutant draws in the modules that 1.1, 1.3 and
-1.4 change. The other runs the four-state reset simulation, the 1.0 layout
+1.4 change, the port clock check of 1.4 on its RTL with the seven bad
+copies of the SRAM wrapper (`make gates-sram-clock-cases`), and the
+lockstep runs of the mutant survivors (`make lockstep`, `make
+lockstep-bad`). The other runs the four-state reset simulation, the 1.0 layout
 at full size through detailed routing with its gate on router violations
 and slack, the equivalence proof and shift simulation of the routed
 netlist, the early sign-off of the placed design beside the later stages,
@@ -174,7 +203,10 @@ revision on the database before it: the ECO of revision 1.1
 (`signoff/mim_top-eco2.toml`, `make spares-own-checks`), the metal-only
 change of 1.3 (`signoff/mim_top-eco3.toml`, `make metal-own-checks`) and
 the clock gates of 1.4 (`signoff/mim_top-eco4.toml`, `make
-gates-own-checks`). `make handoff` collects the revision 1.4 macro's
+gates-own-checks`, which also runs the port clock check on the 1.4
+synthesized and final netlists), and ends with the long test of
+`INTERVAL_COUNT` on the 1.0 and 1.4 RTL (`make long-tests`, about two
+minutes a design), which CI does not run. `make handoff` collects the revision 1.4 macro's
 layout, abstract, timing views of both modes, netlist, parasitics,
 constraints, loop report and spare list in `build/mim_top-eco4/handoff/`
 with a manifest, and `make handoff-1.3`, `make handoff-1.2`, `make
@@ -209,4 +241,5 @@ applies.
 | `doc/integration.rst` | Views, outline, pins, power, clocks, budgets, resets and scan for the chip |
 | `doc/design_review.rst` | Review findings of the design, of revision 1.1, of the spare-cell plan and of revisions 1.3 and 1.4, and their covering runs |
 | `eco/` | Revisions 1.1, 1.3 and 1.4: RTL and testbench patches and the layout scripts of each change; revision 1.2: the spare-cell scripts |
+| `tests/` | Reference model tests, unit benches, the long test, the lockstep runs of mutant survivors and the project's bad inputs (`tests/cases/`) |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
