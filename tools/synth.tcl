@@ -94,8 +94,9 @@ read_sdc -read_dir /opt/signoff $func_sdc
 # A leak price of 0.1 in place of 0.04 holds SLVT near a fifth of the cells,
 # under the 28% ceiling. The 5% derate on top of the constraints leaves room
 # for placement. Nets to eight or more data pins get their buffers here, so
-# the path report shows them as the layout will.
-set_layout_estimate -figures {leak_price 0.1 derate 0.05 pin_trees 8}
+# the path report shows them as the layout will. A faster grade sets its own
+# figures.
+set_layout_estimate -figures [setting SYNTH_FIGURES {leak_price 0.1 derate 0.05 pin_trees 8}]
 
 synthesize -stages $out_dir/stages
 

@@ -50,7 +50,11 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 
 SYNTH_INPUTS   = $(RTL_FILES) tools/synth.tcl $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc))
-SYNTH_SETTINGS = top=$(TOP) lanes=$(LANES) platform=$(PLATFORM_DIR)
+SYNTH_SETTINGS = top=$(TOP) lanes=$(LANES) platform=$(PLATFORM_DIR) $(if $(SYNTH_FIGURES),figures=$(SYNTH_FIGURES))
+
+# Mapping figures of synthesis, where a grade sets its own
+SYNTH_FIGURES ?=
+export SYNTH_FIGURES
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
