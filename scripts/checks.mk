@@ -95,3 +95,48 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
+
+# -----------------------------------------------------------------------------
+# Drop-in check of revision 2.0
+# -----------------------------------------------------------------------------
+
+# Revision 2.0 must keep the outline, signal pins, supply pins and M9 straps
+# of release 1.4. Its abstract and final DEF are taken as they lie, so the
+# check fails until the grade's layout has been finished.
+DROPIN_CHECK     := python3 scripts/check_dropin.py
+DROPIN_REFERENCE := $(BUILD)/$(TOP)-eco4/final/$(TOP)
+DROPIN_CANDIDATE := $(BUILD)/$(TOP)-1500/final/$(TOP)
+DROPIN_REPORT    := $(BUILD)/$(TOP)-1500/checks/dropin.rpt
+DROPIN_BAD_DIR   := $(BUILD)/checks/dropin_bad
+DROPIN_MOVER     := tests/cases/gen_moved_pin.py
+
+# The bad copy moves apb_paddr[3] by three M4 tracks along the west edge,
+# past apb_paddr[4]
+DROPIN_BAD_MOVE  := --pin 'apb_paddr[3]' --along y --tracks 3
+DROPIN_BAD_FIRST := DIFF def.place apb_paddr[3] reference W ( 42 148524 ) N candidate W ( 42 148668 ) N
+
+# $(1) candidate views without their suffix, $(2) report
+dropin_check = $(FLOW_PIN) $(DROPIN_CHECK) --reference-lef $(DROPIN_REFERENCE).lef \
+  --reference-def $(DROPIN_REFERENCE).def --candidate-lef $(1).lef --candidate-def $(1).def --report $(2)
+
+.PHONY: check-dropin check-dropin-self check-dropin-bad
+
+check-dropin:
+	@$(call dropin_check,$(DROPIN_CANDIDATE),$(DROPIN_REPORT))
+
+check-dropin-self:
+	@$(call dropin_check,$(DROPIN_REFERENCE),$(DROPIN_BAD_DIR)/self.rpt)
+
+# The copy must fail the check with the expected first difference, after
+# 1.4 has passed against itself
+check-dropin-bad: check-dropin-self
+	@rm -f $(DROPIN_BAD_DIR)/$(TOP).def $(DROPIN_BAD_DIR)/$(TOP).lef $(DROPIN_BAD_DIR)/moved_pin.rpt
+	@$(FLOW_PIN) python3 $(DROPIN_MOVER) --def $(DROPIN_REFERENCE).def --lef $(DROPIN_REFERENCE).lef \
+	  $(DROPIN_BAD_MOVE) --out $(DROPIN_BAD_DIR)
+	@$(call dropin_check,$(DROPIN_BAD_DIR)/$(TOP),$(DROPIN_BAD_DIR)/moved_pin.rpt) > /dev/null \
+	  && { cat $(DROPIN_BAD_DIR)/moved_pin.rpt; echo "check-dropin-bad: the moved pin passed the check"; exit 1; } || true
+	@first=$$(grep -m 1 '^DIFF' $(DROPIN_BAD_DIR)/moved_pin.rpt | tr -s ' '); \
+	grep -q '^check_dropin: FAIL' $(DROPIN_BAD_DIR)/moved_pin.rpt && [ "$$first" = '$(DROPIN_BAD_FIRST)' ] \
+	  || { cat $(DROPIN_BAD_DIR)/moved_pin.rpt; echo "check-dropin-bad: expected first difference: $(DROPIN_BAD_FIRST)"; exit 1; }; \
+	grep -E '^(DIFF|FAIL)|^check_dropin' $(DROPIN_BAD_DIR)/moved_pin.rpt; \
+	echo "check-dropin-bad: the moved pin failed as expected"
