@@ -38,6 +38,7 @@ include flow/flow.mk
 # runs of the mutant survivors
 -include tests/tests.mk
 -include tests/lockstep.mk
+-include tests/reset_window.mk
 
 .PHONY: clean
 clean:
