@@ -34,6 +34,10 @@ include flow/flow.mk
 -include eco/metal.mk
 -include eco/sram_gates.mk
 
+# Revision 2.0, the 1.5 GHz grade, built anew from the 1.4 RTL with its own
+# patches, constraints and a patched copy of the layout scripts
+-include flow/grade.mk
+
 # Tests outside the bench: the long test of INTERVAL_COUNT and the lockstep
 # runs of the mutant survivors
 -include tests/tests.mk

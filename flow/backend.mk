@@ -12,7 +12,17 @@ BACKEND_HOOKS  = $(wildcard $(FLOW_HOOKS)/pnr_cts_*.tcl $(FLOW_HOOKS)/pnr_route_
 # -----------------------------------------------------------------------------
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT)/6_place.odb $(BACKEND_TCL) $(FLOW_SDC_FILES) $(BACKEND_HOOKS)))
-$(eval $(call layout_stage,8_groute,groute,$(LAYOUT)/7_cts.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))
+# A layout that places its spare cells in the flow does so between the tree
+# and global routing. The released layouts took theirs by an ECO.
+FLOW_SPARES ?=
+ifeq ($(FLOW_SPARES),1)
+$(eval $(call layout_stage,7_spares,spares,$(LAYOUT)/7_cts.odb $(BACKEND_TCL)))
+GROUTE_START := $(LAYOUT)/7_spares.odb
+else
+GROUTE_START := $(LAYOUT)/7_cts.odb
+endif
+
+$(eval $(call layout_stage,8_groute,groute,$(GROUTE_START) $(BACKEND_TCL) $(BACKEND_HOOKS)))
 $(eval $(call layout_stage,9_droute,droute,$(LAYOUT)/8_groute.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))
 $(eval $(call layout_stage,9_scan_hold,scan_hold,$(LAYOUT)/9_droute.odb $(BACKEND_TCL) $(SHIFT_SDC)))
 $(eval $(call layout_stage,10_eco,eco,$(LAYOUT)/9_scan_hold.odb $(BACKEND_TCL) $(BACKEND_HOOKS)))

@@ -64,7 +64,9 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) $(FLOW_SDC_FILES)))
 $(eval $(call layout_stage,2_reserve,reserve,$(LAYOUT)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_reserve.odb))
-$(eval $(call layout_stage,4_pins,pins,$(LAYOUT)/3_pdn.odb))
+# A layout that takes its pins from a table names the table here
+FLOW_PIN_TABLE ?=
+$(eval $(call layout_stage,4_pins,pins,$(LAYOUT)/3_pdn.odb $(FLOW_PIN_TABLE)))
 $(eval $(call layout_stage,5_scan,scan,$(LAYOUT)/4_pins.odb))
 $(eval $(call layout_stage,6_place,place,$(LAYOUT)/5_scan.odb $(FLOW_DIR)/stitch.tcl $(FLOW_SDC_FILES) \
   $(wildcard $(FLOW_HOOKS)/pnr_place_*.tcl)))

@@ -12,6 +12,9 @@ FINAL_SPEF    := $(BLOCK)/final/$(TOP).spef
 SHIFT_FINAL   := $(BLOCK)/scan_shift_final
 OWN_CHECKS    := check-clocks check-clock-slew check-cells check-final scan-shift-final reset-x reset-x-netlist
 
+# A layout with scripts and settings of its own runs its copy of the checks
+CHECK_SCRIPTS ?= scripts
+
 # The final views are taken as they lie, like the placed database of the
 # shift simulation, so that no check reruns a layout stage
 
@@ -22,7 +25,7 @@ define run_check
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/$(1).rpt
 	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECKS_DIR)/$(1).rpt $(3) \
-	  $(FLOW_PIN) $(PNR) scripts/$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	  $(FLOW_PIN) $(PNR) $(CHECK_SCRIPTS)/$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
 	test -f $(CHECKS_DIR)/$(1).rpt \
 	  || grep -E '^(PASS|FAIL|N/A) |^      |^check_' $(CHECKS_DIR)/$(1).log > $(CHECKS_DIR)/$(1).rpt; \
 	cat $(CHECKS_DIR)/$(1).rpt; \
@@ -66,7 +69,7 @@ clock-report-%:
 	@rm -f $(CHECKS_DIR)/clock_insertion_$*.rpt
 	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECKS_DIR)/clock_insertion_$*.rpt CHECK_CORNER=$* \
 	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FUNC_SDC) \
-	  $(FLOW_PIN) $(PNR) scripts/clock_insertion.tcl > $(CHECKS_DIR)/clock_insertion_$*.log 2>&1; status=$$?; \
+	  $(FLOW_PIN) $(PNR) $(CHECK_SCRIPTS)/clock_insertion.tcl > $(CHECKS_DIR)/clock_insertion_$*.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/clock_insertion_$*.rpt 2>/dev/null; \
 	grep -q '^clock_insertion: ' $(CHECKS_DIR)/clock_insertion_$*.rpt 2>/dev/null \
 	  || { tail -n 20 $(CHECKS_DIR)/clock_insertion_$*.log; status=1; }; \
