@@ -26,6 +26,7 @@ set port_registers   {u_llr_capture.beat_* u_cb_capture.in_*}
 set tile_columns     12
 set tile_rows        9
 set control_clusters 4
+set channel_clusters 4
 
 # Largest first, so that the registers find room before the gaps fill up.
 # Each entry is role, master and the tie net of every input.
@@ -448,6 +449,42 @@ while {1} {
   }
 }
 
+# Clusters whose every cell lies in a histogram channel, as the spare check
+# counts them
+proc clusters_in {region} {
+  set inside 0
+  dict for {name cluster} $::clusters {
+    set all 1
+    foreach {role master_name pins} $::cluster_cells {
+      set group [[$::block findInst ${name}_$role] getGroup]
+      if {$group eq "NULL" || [$group getRegion] ne $region} {
+        set all 0
+      }
+    }
+    incr inside $all
+  }
+  return $inside
+}
+
+# Each histogram channel holds at least four clusters for its pipelines, as
+# in 1.2. A channel short of them gets more on its centre line, at the
+# quarter points first and then between them.
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  foreach fraction {0.125 0.375 0.625 0.875 0.25 0.75 0.5} {
+    if {[clusters_in $region] >= $channel_clusters} {
+      break
+    }
+    set y [expr {[$box yMin] + $fraction * [$box dy]}]
+    set added [add_cluster $x $y channel]
+    puts [format "spares: %s added in %s at %.2f um" $added [$region getName] [microns $y]]
+  }
+  if {[clusters_in $region] < $channel_clusters} {
+    error "spares: [$region getName] holds [clusters_in $region] clusters, $channel_clusters needed"
+  }
+}
+
 check_placement -verbose
 connect_supplies
 
@@ -481,18 +518,7 @@ dict for {name cluster} $clusters {
 
 set channel_counts {}
 foreach region [$block getRegions] {
-  set inside 0
-  dict for {name cluster} $clusters {
-    set all 1
-    foreach {role master_name pins} $cluster_cells {
-      if {[[$block findInst ${name}_$role] getGroup] eq "NULL"
-          || [[[$block findInst ${name}_$role] getGroup] getRegion] ne $region} {
-        set all 0
-      }
-    }
-    incr inside $all
-  }
-  lappend channel_counts "[$region getName] $inside"
+  lappend channel_counts "[$region getName] [clusters_in $region]"
 }
 
 set out [open $report_dir/spares.rpt w]
