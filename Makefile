@@ -68,7 +68,8 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
-# the sign-off command, then the project's own checks, for release 1.0,
+# the sign-off command, then the project's own checks, first for revision
+# 2.0, the 1.5 GHz grade built anew from RTL, then for release 1.0,
 # then for the revision 1.1 ECO on its database, for the revision 1.2
 # spare cells on the 1.1 database, for the revision 1.3 metal-only change
 # on the 1.2 database and for the revision 1.4 clock gates on the 1.3
@@ -77,6 +78,7 @@ signoff-early: place
 # and any failure fails the target.
 signoff: backend views route-gate equiv-final bump-sources-check
 	status=0; \
+	$(MAKE) grade-signoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
@@ -98,18 +100,27 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # routing with its gate, equivalence proof and shift simulation, the early
 # sign-off of the placed design beside the later stages, and the floorplan
 # and scan check, then each ECO on the database before it through detailed
-# routing with its gate, proof and shift simulation or spare check. The sources of the ECOs are
-# patched first, so that neither side rewrites a stamp of the other.
-CI_SOURCES  := eco-src metal-src gates-src
-CI_HELD     := $(addprefix -o ,$(ECO_BLOCK)/src.sha256 $(METAL_BLOCK)/src.sha256 $(GATES_BLOCK)/src.sha256)
+# routing with its gate, proof and shift simulation or spare check. Revision
+# 2.0 adds its function checks, its mutant draw in the APB slave, its SRAM
+# port clock check and the reset-window test to the function side, and its
+# layout at full size through detailed routing with its gate, proof, shift
+# simulation, floorplan, spare and drop-in checks and its early sign-off to
+# the layout side. The sources of the ECOs and of 2.0 are patched first, so
+# that neither side rewrites a stamp of the other.
+CI_SOURCES  := eco-src metal-src gates-src grade-src
+CI_HELD     := $(addprefix -o ,$(ECO_BLOCK)/src.sha256 $(METAL_BLOCK)/src.sha256 $(GATES_BLOCK)/src.sha256 \
+  $(GRADE_BLOCK)/src.sha256)
 CI_FUNCTION := model-tests signoff-function eco-signoff-function eco-mutants-registers \
   metal-signoff-function metal-mutants-registers gates-signoff-function gates-mutants-sram \
-  gates-sram-clock-cases lockstep lockstep-bad
+  gates-sram-clock-cases lockstep lockstep-bad \
+  grade-signoff-function grade-mutants-apb grade-sram-clock reset-window reset-window-bench
 CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
   eco-route-gate eco-equiv eco-scan-shift \
   spares-route-gate spares-equiv spares-check \
   metal-route-gate metal-equiv metal-check metal-scan-shift \
-  gates-route-gate gates-equiv gates-check gates-scan-shift
+  gates-route-gate gates-equiv gates-check gates-scan-shift \
+  grade-route-gate grade-equiv grade-check-floorplan grade-check-spares grade-scan-shift \
+  grade-views check-dropin check-dropin-bad pin-table-check
 CI_FUNCTION_CPUS ?= 8-14
 CI_LAYOUT_CPUS   ?= 0-7
 
@@ -146,6 +157,7 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early \
 	  > $(BUILD)/ci/early.log 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory $(CI_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory grade-early || status=1; \
 	wait $$early || { status=1; echo "ci: early sign-off failed"; }; \
 	cat $(BUILD)/ci/early.log; \
 	exit $$status

@@ -89,4 +89,4 @@ ir:      $(BLOCK)/reports/ir.rpt
 
 check-floorplan: $(LAYOUT)/6_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT)/6_place.def CHECK_NETLIST=$(NETLIST) \
-	  CHECK_CHAINS=$(BLOCK)/scan/chains.txt openroad -no_init -exit scripts/check_floorplan.tcl
+	  CHECK_CHAINS=$(BLOCK)/scan/chains.txt openroad -no_init -exit $(CHECK_SCRIPTS)/check_floorplan.tcl

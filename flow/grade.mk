@@ -13,18 +13,21 @@ GRADE_PERIOD_NS := 0.666
 # The trial of the physical datasheet builds the 1.4 RTL at the grade's
 # period in a folder of its own, through placement only
 GRADE_TRIAL    ?=
-GRADE_BLOCK    := $(BUILD)/$(GRADE_NAME)$(if $(GRADE_TRIAL),-trial)
+# An experiment of the layout builds in a folder of its own
+GRADE_VARIANT  ?=
+GRADE_BLOCK    := $(BUILD)/$(GRADE_NAME)$(if $(GRADE_TRIAL),-trial)$(GRADE_VARIANT)
 GRADE_SRC      := $(GRADE_BLOCK)/src
 GRADE_RTL_PATCHES := $(GATES_PATCHES) $(if $(GRADE_TRIAL),,$(sort $(wildcard eco/rev-2.0-*.patch)))
 GRADE_FLOW_PATCH  := flow/rev-2.0-flow.patch
-GRADE_COPIED   := $(ECO_COPIED) $(sort $(wildcard flow/*.tcl flow/*.py scripts/*.tcl))
+GRADE_COPIED   := $(ECO_COPIED) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*.tcl))
 GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_DESIGN   := $(GRADE_BLOCK)/design.json
 GRADE_FLOW     := $(GRADE_SRC)/flow
 
-# A leak price of 0.16 in place of 0.1 holds SLVT near a fifth of the cells
-# at 666 ps, where 0.1 gave 30% (physical datasheet, section 12)
-GRADE_SYNTH_FIGURES := leak_price 0.16 derate 0.05 pin_trees 8
+# A leak price of 0.25 in place of 0.1 maps 16% of the cells to SLVT at
+# 666 ps, where 0.1 gave 30%, and leaves the layout's repair room under the
+# 28% ceiling (physical datasheet, section 12.2)
+GRADE_SYNTH_FIGURES ?= leak_price 0.25 derate 0.05 pin_trees 8
 
 # Every signal pin of 1.4, as the grade's pin stage places them. The table
 # is generated from the rebuilt 1.4 final DEF and committed, and
@@ -85,6 +88,127 @@ grade-place grade-cts grade-groute: grade-%: $(GRADE_DESIGN)
 
 grade-layout: $(GRADE_DESIGN)
 	$(GRADE_MAKE) finish
+
+# -----------------------------------------------------------------------------
+# Timing, gate, proof and views
+# -----------------------------------------------------------------------------
+
+GRADE_FINAL_DB := $(GRADE_BLOCK)/layout/11_finish.odb
+GRADE_PLACED   := $(GRADE_BLOCK)/layout/6_place.def
+
+.PHONY: grade-timing grade-route-gate grade-equiv grade-views grade-early
+grade-timing: grade-layout
+	$(GRADE_MAKE) final-timing loops
+
+grade-route-gate: grade-timing
+	$(GRADE_MAKE) route-gate
+
+# The final netlist against the 2.0 RTL and its synthesis
+grade-equiv: grade-layout
+	$(GRADE_MAKE) equiv-final
+
+grade-views: grade-layout
+	$(GRADE_MAKE) views
+
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) --out $(SIGNOFF_OUT)/$(GRADE_NAME)-early
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# The flow places the spare cells before routing, whose repair adds and
+# removes buffers, so the spare check's start is the final layout without
+# its spares
+GRADE_SPARE_START := $(GRADE_BLOCK)/checks/spare_start.def
+
+$(GRADE_SPARE_START): $(GRADE_FINAL_DB) scripts/spare_start.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_start.py --def $(GRADE_BLOCK)/final/$(TOP).def --out $@
+
+.PHONY: grade-check-floorplan grade-scan-shift grade-reset-x grade-check-spares grade-own-checks \
+  grade-bump-sources-check grade-sram-clock grade-sram-clock-netlists
+grade-check-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+grade-scan-shift: grade-layout
+	$(GRADE_MAKE) scan-shift-final
+
+grade-reset-x: grade-layout
+	$(GRADE_MAKE) reset-x reset-x-netlist
+
+grade-check-spares: $(GRADE_SPARE_START)
+	$(GRADE_MAKE) check-spares SPARE_START=$(GRADE_SPARE_START)
+
+# The grade keeps the M9 straps of 1.4, so the committed feed points of
+# 1.4 must be those of its layout too
+grade-bump-sources-check: grade-layout
+	$(GRADE_MAKE) bump-sources-check
+
+# The 2.0 RTL keeps every module of 1.4 but those that its patch names, so
+# every other file must equal its 1.4 copy byte for byte
+GRADE_CHANGED_RTL := $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(wildcard eco/rev-2.0-*.patch)))
+
+.PHONY: grade-rtl-diff
+grade-rtl-diff: $(GRADE_DESIGN) $(GATES_DESIGN)
+	@status=0; \
+	for file in $(RTL_FILES); do \
+	  if cmp -s $(GATES_SRC)/$$file $(GRADE_SRC)/$$file; then \
+	    echo "same     $$file"; \
+	  elif echo ' $(GRADE_CHANGED_RTL) ' | grep -q " $$file "; then \
+	    echo "patched  $$file"; \
+	  else \
+	    echo "CHANGED  $$file, which no 2.0 patch names"; status=1; \
+	  fi; \
+	done; \
+	[ -n "$(GRADE_CHANGED_RTL)" ] || { echo "grade-rtl-diff: no RTL file in the 2.0 patches"; status=1; }; \
+	exit $$status
+
+# The port clock check of the histogram SRAMs, on the 2.0 RTL and both
+# netlists, with the runs of the grade's bench at its period
+GRADE_CLOCK_MAKE = $(MAKE) --no-print-directory -o $(GRADE_DESIGN) GATES_BLOCK=$(GRADE_BLOCK) \
+  GATES_SRC=$(GRADE_SRC) GATES_DESIGN=$(GRADE_DESIGN) GATES_RTL_FILES='$(GRADE_RTL_FILES)'
+
+grade-sram-clock: $(GRADE_DESIGN)
+	$(GRADE_CLOCK_MAKE) gates-sram-clock
+
+grade-sram-clock-netlists: grade-layout grade-synth
+	$(GRADE_CLOCK_MAKE) gates-sram-clock-netlists
+
+grade-own-checks: grade-layout grade-synth $(GRADE_SPARE_START)
+	status=0; \
+	$(GRADE_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' SPARE_START=$(GRADE_SPARE_START) || status=1; \
+	$(MAKE) --no-print-directory grade-sram-clock grade-sram-clock-netlists || status=1; \
+	$(MAKE) --no-print-directory check-dropin pin-table-check grade-rtl-diff || status=1; \
+	$(MAKE) --no-print-directory reset-window reset-window-bench || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: grade-signoff grade-signoff-function grade-mutants-apb
+grade-signoff-function: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE_NAME)-function
+
+# A draw of mutants in the APB slave, the module that 2.0 changes
+grade-mutants-apb: $(GRADE_DESIGN)
+	signoff run signoff/$(GRADE_NAME)-apb.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(GRADE_NAME)-apb
+
+grade-signoff: grade-views grade-route-gate grade-equiv grade-bump-sources-check
+	status=0; \
+	signoff run $(GRADE_CONFIG) --out $(SIGNOFF_OUT)/$(GRADE_NAME) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+.PHONY: grade-handoff
+grade-handoff: grade-views grade-timing
+	$(GRADE_MAKE) block-handoff HANDOFF_REVISION=2.0 HANDOFF_RUN=release-2.0 \
+	  HANDOFF_EXTRA=$(GRADE_BLOCK)/final/$(SPARE_LIST)
 
 # -----------------------------------------------------------------------------
 # Pin table of 1.4

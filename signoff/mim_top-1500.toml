@@ -104,8 +104,8 @@ reason = "revision 2.0 is a second speed grade that the chip's floorplan, bumps 
 # Goals
 # -----------------------------------------------------------------------------
 
-# The expected power of the plan, 140.2 mW, with 2% margin, which is below
-# the grade's ceiling of 150 mW
+# The expected power of the plan, 139.8 mW (physical datasheet, section
+# 12.4), with 2% margin, which is below the grade's ceiling of 150 mW
 [[goal]]
 figure = "power_mw"
-max    = 143.0
+max    = 142.6
