@@ -402,6 +402,13 @@ Both resets together                        As for each alone. A transfer
                                             rises.
 ==========================================  ==================================
 
+The pclk edges of the table hold for every ``core_clk`` period up to a
+quarter of the ``pclk`` period (1.0 ns at 250 MHz), as derived in section
+5 of the specification, and are tested from 0.5 to 1.0 ns. Revisions 1.0
+to 1.4 meet the row of both resets only when ``presetn`` rises at least
+8 ns before ``core_rst_n`` or at least 12 ns after it, because their APB
+reset shortens the window. Revision 2.0 meets it at any spacing.
+
 An APB reset leaves every core register, count and snapshot as it was, the
 held word of ``ERR_THRESH`` included. A core reset returns them to their
 reset values but keeps the histogram SRAM contents. A core reset between the

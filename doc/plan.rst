@@ -521,6 +521,34 @@ transfer whose acknowledge had reached the APB side before the core reset
 was seen there completes normally, and a read returns the value it read.
 The core-side read-data register is loaded only by a completed access and
 is not cleared by the core reset.
+
+The window is formed on the APB side. The core side's reset flag falls at
+the third ``core_clk`` edge after the rise, or the fourth where the first
+stage of the core reset synchronizer resolves late, so within 4 core
+periods. Its pclk synchronizer passes the fall at the second pclk edge
+after it, and a count of two pclk cycles then keeps the window open. If the
+fall comes before the m-th pclk edge after the rise, transfers sampled at
+edges 1 to m + 3 end with ``apb_pslverr`` and those from edge m + 4 on
+complete. The fall comes after the rise, so m is at least 1 and the fourth
+edge always fails. The sixth completes when m is at most 2, that is when
+the fall comes before the second pclk edge, which lies at least one pclk
+period after the rise. The window therefore holds for every core period up
+to a quarter of the pclk period, 1.0 ns at 250 MHz, and has no lower bound
+of its own. It is tested from 0.5 to 1.0 ns, which covers the 709 ps macro
+and the 666 ps grade.
+
+The count is not cleared by the APB reset (revision 2.0). In revisions 1.0
+to 1.4 the APB reset clears it, so when ``presetn`` rises close to
+``core_rst_n`` the window can close at the flag alone, two edges early, and
+a transfer held through both resets can complete at the third or fourth
+edge (a write then takes effect). The reset-window test shows this from
+``presetn`` rising 2.75 ns before ``core_rst_n`` to 7.75 ns after it at
+every tested core period. A chip that uses a 1.x macro avoids it by
+releasing ``presetn`` at least 2 pclk periods (8 ns) before ``core_rst_n``,
+so that the APB side has left reset when the core reset ends, or at least
+3 pclk periods (12 ns) after it, so that the APB side first samples a
+transfer after the sixth edge, or by issuing no transfer before the sixth
+pclk edge after the later of the two releases.
 Every other transfer that meets a core reset ends with ``apb_pslverr``, and
 a write in it may or may not have taken effect. The core side accepts a new
 transfer only after it has seen the APB request low, and the APB side
