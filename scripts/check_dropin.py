@@ -15,6 +15,7 @@ from decimal import Decimal, InvalidOperation
 STRAP_LAYER = "M9"
 STRAP_VIA_LAYERS = ("M8", "M9")
 OBS_LAYER = "M7"
+OTHER_OBS_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M8"]
 SUPPLY_USES = ("POWER", "GROUND")
 SUPPLY_NETS = ("VDD", "VSS")
 EDGES = ("W", "E", "S", "N")
@@ -933,6 +934,22 @@ def compare(reference_lef, reference_def, candidate_lef, candidate_def):
     obs = sum(first.values())
     report.group("%s obstructions" % OBS_LAYER, obs + 1, before, "%d reference and %d candidate shapes, rule %s"
                  % (obs, sum(second.values()), rules[0]))
+
+    # The other metal obstructions of the abstract, which the chip routes
+    # around as well
+    before = report.differences
+    others = 0
+    for layer in OTHER_OBS_LAYERS:
+        first = Counter(reference_lef.obs.get(layer, []))
+        second = Counter(candidate_lef.obs.get(layer, []))
+        if not first:
+            raise CannotRun("the reference abstract has no %s obstruction" % layer)
+        report.shapes("lef.obs", layer, first, second)
+        rules = [" ".join(sorted(view.obs_rules.get(layer, []))) or "none" for view in (reference_lef, candidate_lef)]
+        report.same("lef.obsrule", layer, rules[0], rules[1])
+        others += sum(first.values()) + 1
+    report.group("other obstructions", others, before, "%s" % ", ".join(
+        "%s %d" % (layer, len(reference_lef.obs.get(layer, []))) for layer in OTHER_OBS_LAYERS))
 
     counts["straps"] = straps
     counts["vias"] = vias
