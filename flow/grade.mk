@@ -175,7 +175,7 @@ grade-sram-clock: $(GRADE_DESIGN)
 grade-sram-clock-netlists: grade-layout grade-synth
 	$(GRADE_CLOCK_MAKE) gates-sram-clock-netlists
 
-grade-own-checks: grade-layout grade-synth $(GRADE_SPARE_START)
+grade-own-checks: grade-layout grade-synth gates-views $(GRADE_SPARE_START)
 	status=0; \
 	$(GRADE_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' SPARE_START=$(GRADE_SPARE_START) || status=1; \
 	$(MAKE) --no-print-directory grade-sram-clock grade-sram-clock-netlists || status=1; \
@@ -195,7 +195,9 @@ grade-signoff-function: $(GRADE_DESIGN)
 grade-mutants-apb: $(GRADE_DESIGN)
 	signoff run signoff/$(GRADE_NAME)-apb.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(GRADE_NAME)-apb
 
-grade-signoff: grade-views grade-route-gate grade-equiv grade-bump-sources-check
+# The frozen table and the drop-in check read the rebuilt 1.4 final DEF and
+# abstract
+grade-signoff: gates-layout gates-views grade-views grade-route-gate grade-equiv grade-bump-sources-check
 	status=0; \
 	signoff run $(GRADE_CONFIG) --out $(SIGNOFF_OUT)/$(GRADE_NAME) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
