@@ -619,7 +619,169 @@ following table.
        patterns. Section 11.5 lists the same.
      - Sign-off of ``mim_top-eco4`` (frozen check).
 
-6. Status of the cover
+6. Revision 2.0
+===============
+
+The plan of the 1.5 GHz grade was first reviewed against its limits and
+the run records of 1.4, which gave findings S1 to S3. The plan section of
+the grade (physical datasheet, section 12), the specification and the 2.0
+RTL patch were then given to one reviewer with no part in them, who worked
+the period budget at SS and FF, each path class of the trial, the loops,
+the port budgets, the core-reset window at core periods of 0.5, 0.666,
+0.709 and 1.0 ns with both resets released together at every phase and a
+reset in each cycle of a transfer, the SLVT share, power and drop, scan at
+200 MHz, the histogram SRAM port clock gates and the drop-in rule, and gave
+findings T1 to T11. The window cases were simulated on the 2.0 and 1.4 APB
+slaves with the unchanged bridge and synchronizers: on 2.0 no transfer
+completed at the fourth edge or earlier and none failed at the sixth or
+later, and the 1.4 fault and the 1.x workaround held as the specification
+states. The findings, and what was done for each, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The APB reset clears the count that extends the core-reset window.
+       Both resets released together at 709 ps, first ``pclk`` edge 2.5 ns
+       later: the core flag falls at about 2.1 ns, both synchronizers change
+       at edge 2 while the APB side is still in reset, and a read held
+       through the resets completes OKAY at edge 3, where the interface
+       datasheet (section 5.5) requires ``apb_pslverr`` through edge 4; a
+       write takes effect. The bench's ``reset_both`` releases ``presetn``
+       2.4 to 7.1 ns first at 709 ps and 1.1 to 5.7 ns at 666 ps, hence its
+       failure at cycle 2939 at the grade's period.
+     - high
+     - The 2.0 patch no longer clears the count on the APB reset. The 1.x
+       releases keep the fault, and the specification and integration
+       datasheet give the chip's workaround.
+     - ``reset-window`` (18,720 cases a period, none failing on 2.0) and
+       ``reset-window-1.4`` (3,505 to 4,319 failing, a listed miss of 1.x);
+       the bench's ``reset_core``, ``reset_apb`` and ``reset_both`` at 0.5,
+       0.666, 0.709 and 1.0 ns from three random starts
+       (``reset-window-bench``); the sign-off's crossing check and the
+       four-state reset simulation of ``mim_top-1500``.
+   * - S2
+     - No fixed ``pclk`` count after the core flag holds the window from
+       0.5 to 2.5 ns. At 0.5 ns the APB side sees the flag at edge 2 and
+       needs two more edges; at 2.5 ns it sees it at edge 4 and may add at
+       most one, or the read at edge 6 fails.
+     - medium
+     - The specification derives the supported range, core periods up to
+       1.3 ns at 250 MHz, which covers both grades; each reset still drives
+       only its own synchronizer.
+     - ``reset-window`` and ``reset-window-bench`` at 0.5, 0.666, 0.709
+       and 1.0 ns.
+   * - S3
+     - The drop rises with the power while M9 is kept and M8 runs east-west,
+       so the grid below M9 wins little on the south-edge strip. The chip's
+       4.1 mV share of VSS at 130.4 mW falls to about 2.8 mV at 139.8 mW.
+     - medium
+     - Power goal at the plan's figure with 2%, under 150 mW; the
+       integration datasheet states each rail's drop and the chip's share
+       for the grade beside those of 1.4.
+     - Sign-off power and ir of ``mim_top-1500``; integration datasheet,
+       section 15.
+   * - T1
+     - The across-block column of the budget charged 25 ps of register skew
+       where the 1.4 tree measured 41.4 ps at SS, took the derated 420.6 ps
+       as the mean insertion (400.5 ps without derates) and the clock to
+       output without the late derate. Redone, the across-block allowance is
+       461 ps, not 473 ps.
+     - medium
+     - Section 12.1 rebuilt from section 4.2: mean 400.5 ps, skew 41.4 ps,
+       clock to output 63 ps at the late derate.
+     - Sign-off slack of ``mim_top-1500`` on the final layout.
+   * - T2
+     - The budget and trial leave out paths captured on the early SRAM
+       branch, clock-gate enables and hold at FF.
+     - low
+     - Section 12.2 gives the worst slack of those classes on the final
+       layout.
+     - Sign-off slack, and ``check-clocks`` of ``grade-own-checks``.
+   * - T3
+     - The trial's slack, logic and wire do not add up to one allowance,
+       since the logic column leaves out the launch register, and the trial
+       is of the netlist with the leak price of 0.16; with the tree charged,
+       most classes are negative before repair, so the trial alone does not
+       show that no RTL change is needed.
+     - medium
+     - Section 12.2 states what the columns hold and gives the final
+       worst slack of each class of the grade's layout, which closes with
+       no RTL change for timing.
+     - Sign-off slack of ``mim_top-1500``; the loop report at 666 ps.
+   * - T4
+     - The loops were planned at about +26 ps from the 1.4 loop report,
+       while the trial had them at +18.5 and +18.8 ps with the ideal clock,
+       about -1 ps once the tree is charged; no exception may apply.
+     - medium
+     - The loop report is made again on the final layout at 666 ps, with
+       no exception on the loops.
+     - ``grade-timing`` (``loops.rpt``); sign-off slack.
+   * - T5
+     - The 28% SLVT cap is checked by the synthesis script, and the grade's
+       limits carry no Vt figure; repair raised the share to 27.5% with the
+       leak price of 0.16.
+     - medium
+     - The leak price of 0.25 leaves the routed share at 25.4%. The
+       project's cell check, which fails above 28% on the final netlist,
+       runs in ``grade-own-checks``.
+     - ``check-cells`` of ``grade-own-checks``.
+   * - T6
+     - A chip that used its 1.4 share of 4.1 mV on VSS, raised by the same
+       709/666, reaches 22.6 mV (3.2%) with the grade; other bump offsets
+       are unsolved.
+     - medium
+     - None in the macro, as the plan states (S3). The integration
+       datasheet makes the grade's smaller share a condition of the
+       drop-in. The other offsets stay unsolved, as in 1.4, and are listed.
+     - Integration datasheet, section 15; Known weaknesses.
+   * - T7
+     - The 2.0 count has no reset, so with ``pclk`` stopped during a core
+       reset and an APB reset after it, the count stays unknown in
+       simulation.
+     - low
+     - The specification requires ``pclk`` to run during a core reset,
+       which the minimum length in ``pclk`` cycles already implies.
+     - Four-state reset simulation of the grade (both clocks running).
+   * - T8
+     - The specification bounded the flag's fall by four core periods,
+       which gives 1.0 ns with no margin, while the patch's comment gives
+       three core cycles a ``pclk`` period.
+     - low
+     - The specification derives 3T + t < P (1.3 ns at 250 MHz) as the
+       supported range, and states what a late first synchronizer stage
+       adds; the comment and the specification agree.
+     - ``reset-window`` at 0.5 to 1.0 ns.
+   * - T9
+     - 2.0 changes what is seen at the ports when both resets end together,
+       yet reads the ``ID`` of 1.4.
+     - low
+     - Kept, since the register map and the function at 1.41 GHz are those
+       of 1.4 and the chip tells the grades apart by its part number; the
+       specification states it.
+     - Specification, section 4.
+   * - T10
+     - The trial's area of 25,626 um2 holds the SRAMs, which the text did
+       not say, and the netlist that the grade takes had no figures.
+     - low
+     - Section 12.2 says so and gives the figures of the 0.25 netlist.
+     - ``synth`` of the grade.
+   * - T11
+     - The drop-in check does not compare the abstract's M8 obstructions,
+       and its only bad input moves a pin.
+     - low
+     - The check now compares the M1 to M6 and M8 obstructions of the
+       abstract too. Its bad input still moves a pin only, which is listed.
+     - ``check-dropin``, ``check-dropin-bad``; Known weaknesses.
+
+7. Status of the cover
 ======================
 
 The runs named for G1 and G3 pass on the final layout of revision 1.4 (run

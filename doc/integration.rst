@@ -8,7 +8,9 @@ Jonesboro-MIM integration datasheet
 ===================================
 
 ``mim_top`` is the MI and BER monitor of one line channel, hardened as one
-flat ASAP7 macro and placed twice on the chip. It holds 91,731 standard cells
+flat ASAP7 macro and placed twice on the chip. Revision 2.0, the grade of
+the chip's faster part at 1.5 GHz, takes the place of 1.4 on the same
+outline, pins and straps, and section 15 gives what differs. It holds 91,731 standard cells
 and 16 SRAMs, runs ``core_clk`` at 1.41 GHz (709 ps) and ``pclk`` at 250 MHz,
 and takes its supply from bumps on its own M9 straps. This datasheet
 describes revision 1.4 (``ID`` reads 0x4D494D13, as in 1.3), whose layout
@@ -386,7 +388,22 @@ normally. A transfer that starts in the first cycles after ``presetn`` rises
 is held with ``apb_pready`` low until the APB side leaves reset. The
 histogram SRAMs are not cleared by either reset, so software writes
 ``HIST_CLEAR`` before their first use (the interface datasheet, sections 4
-and 5.4).
+and 5.4). ``pclk`` must run during a core reset, since the APB side forms
+the window after it. The window holds for ``core_clk`` periods up to 1.3 ns
+with ``pclk`` at 250 MHz (the specification, section 5), which covers both
+grades.
+
+In revisions 1.0 to 1.4 the APB reset shortens that window. When
+``presetn`` rises close to ``core_rst_n``, a transfer held through both
+resets can complete at the third or fourth ``pclk`` edge after
+``core_rst_n`` rises, where it should end with ``apb_pslverr``, and a write
+in it takes effect. The project's reset-window test shows this for
+``presetn`` rising from 2.75 ns before ``core_rst_n`` to 7.75 ns after it,
+at core periods of 0.5 to 1.0 ns. A chip that uses a 1.x macro releases
+``presetn`` at least 8 ns before ``core_rst_n`` or at least 12 ns after
+it, or issues no transfer before the sixth ``pclk`` edge after the later
+release. Revision 2.0 keeps the window through an APB reset and needs no
+such rule.
 
 9. Scan
 =======
@@ -626,3 +643,68 @@ lies within 0.1 ps.
   in shift. Their clock-to-output arcs carry no derate (section 1), and
   their read-back compares one point of each table, at no input slew and
   5 fF (the physical datasheet, section 7.4).
+
+15. Revision 2.0, the 1.5 GHz grade
+===================================
+
+Revision 2.0 is the macro for the chip's faster part, with ``core_clk`` at
+666 ps (1.5 GHz). It has the function, register map and ``ID``
+(0x4D494D13) of 1.4, and it is laid out anew from RTL with its own
+constraints (``constraints/1500``) and sign-off configuration
+(``signoff/mim_top-1500.toml``, run signoff-10). The chip tells the grades
+apart by its part number. What the chip sees differ between the two grades
+is given below. The outline, every signal pin (name, direction, layer,
+shape, place and order), the supply pins, the M9 straps and their vias to
+M8, and the obstructions of the abstract on M1 to M8 are those of 1.4, as
+the sign-off's frozen check and the project's drop-in check
+(``check-dropin``) show, so the chip's floorplan, bumps and routing take
+either grade in the same place.
+
+Power and current are given by region in the following table, at TT on the
+sign-off workload run at each grade's period (runs signoff-09 and
+signoff-10). The SRAM figures include the specification's access power,
+3.5 and 1.2 mW a macro for 1.4 and 3.73 and 1.28 mW for 2.0, and rest on
+the typical-only views, so every figure is an estimate.
+
+=======================================  ================  ================
+Region                                   1.4, 709 ps       2.0, 666 ps
+=======================================  ================  ================
+North band, 8 fakeregfile_128x64         11.5 mW, 16 mA    12.2 mW, 17 mA
+Lane groups, 8 fakeram7_64x256           60.0 mW, 86 mA    63.8 mW, 91 mA
+Standard cells                           58.8 mW, 84 mA    62.4 mW, 89 mA
+Whole macro, each rail                   130.4 mW, 186 mA  138.5 mW, 198 mA
+=======================================  ================  ================
+
+The drop of the macro at that power, fed at the bumps of section 5.2, and
+the share of the 3% (21 mV) that each grade leaves to the chip from its
+supply to the bumps are given in the following table.
+
+=====  ===============  ===============  ===============  ===============
+Rail   1.4 drop         2.0 drop         1.4 chip share   2.0 chip share
+=====  ===============  ===============  ===============  ===============
+VDD    14.6 mV, 2.09%   13.6 mV, 1.94%   6.4 mV           7.4 mV
+VSS    16.9 mV, 2.42%   18.9 mV, 2.70%   4.1 mV           2.1 mV
+=====  ===============  ===============  ===============  ===============
+
+The worst VSS point of both grades lies at a port buffer on the south edge.
+A chip that places the 2.0 macro must therefore hold the drop of its own
+grid and package on VSS to 2.1 mV at that corner of the macro, where 4.1 mV
+served for 1.4. The grade's grid is that of 1.4, since the M9 straps and
+the bumps are shared, and only the bump offset of section 5.2 was solved.
+
+The timing views of 2.0 are written from its own layout at 666 ps, one
+corner a session, as for 1.4 (the physical datasheet, section 7). The
+grade's tree has a register mean of 343.8 ps at SS, 255.2 ps at TT and
+204.4 ps at FF, against 390.1, 291.1 and 234.7 ps in 1.4, so the arcs at the
+ports move. Against the 1.4 views at SS, the monitor outputs' clock to
+output is 47.6 to 60.8 ps shorter, the LLR and corrected-bit inputs' setup
+arcs move by -105 to +144 ps and their hold arcs by -117 to +62 ps, and the
+APB arcs by -23 to +82 ps. The port budgets of section 7 are those of
+1.41 GHz in both grades and are met (run signoff-10), so a chip that
+closes its side to those budgets closes it for either grade; a chip timed
+against the views reads each grade's own arcs. The views of 1.4 do not
+serve for 2.0.
+
+The core-reset window of 2.0 holds for ``core_clk`` periods up to 1.3 ns
+(section 8) with the two resets released in any order and at any spacing;
+the spacing rule of section 8 applies to 1.0 to 1.4 only.

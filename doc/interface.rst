@@ -402,9 +402,9 @@ Both resets together                        As for each alone. A transfer
                                             rises.
 ==========================================  ==================================
 
-The pclk edges of the table hold for every ``core_clk`` period up to a
-quarter of the ``pclk`` period (1.0 ns at 250 MHz), as derived in section
-5 of the specification, and are tested from 0.5 to 1.0 ns. Revisions 1.0
+The pclk edges of the table hold for every ``core_clk`` period up to
+1.3 ns with ``pclk`` at 250 MHz, as derived in section 5 of the
+specification, and are tested in simulation from 0.5 to 1.0 ns. Revisions 1.0
 to 1.4 meet the row of both resets only when ``presetn`` rises at least
 8 ns before ``core_rst_n`` or at least 12 ns after it, because their APB
 reset shortens the window. Revision 2.0 meets it at any spacing.

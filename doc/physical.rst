@@ -1493,3 +1493,234 @@ hold stage left every SRAM input at +5.0 ps or more in the flow, and the
 sign-off reads the worst at +2.6 ps. Power at TT is 130.4 mW against the
 130.6 mW expected, and the drop 2.09% on VDD and 2.42% on VSS, as
 expected.
+
+12. Revision 2.0, the 1.5 GHz grade
+===================================
+
+Revision 2.0 is a second speed grade of the macro for the chip's faster
+part, with ``core_clk`` at 666 ps (1.5 GHz) at SS, 0.63 V, 100 C with 5%
+OCV and hold met at FF. It has the function of revision 1.4, the outline of
+246.834 by 176.31 um, every signal pin of 1.4 (name, layer, shape, place
+and order) and the M9 supply straps of 1.4, so that the chip's floorplan,
+bumps and abstract take either grade in the same place. It is laid out anew
+from RTL, not by ECO. The uncertainties, port budgets, ``pclk``, the shift
+mode, the Vt mix, the drop limit, the layers and the reserved M7 tracks are
+those of sections 1 to 7.
+
+12.1 Period budget
+------------------
+
+The budget of one ``core_clk`` cycle at SS is given in the following table
+for a path between registers of one lane group, such as the chord of a
+bit-metric unit, and for a path across the block, such as the last level
+sum. The clock-to-output is that of ``SDFHx1`` at the placement's slews with
+the late derate, and the setup that of the capture register. The uncommon
+part of the tree is the part that OCV charges, 5% late on the launch and 5%
+early on the capture: the last two stages (about 60 ps) for registers of
+one leaf cluster or its neighbour, and about 270 ps below the common
+trunk for registers in different lane groups. The 1.4 tree has a mean
+register insertion of 400.5 ps at SS without derates and a register skew
+of 41.4 ps (section 4.2, run clock-tree-02), which the across-block column
+charges in full. Times are in ps.
+
+====================================  ==============  ==============
+Item                                  Within a group  Across the block
+====================================  ==============  ==============
+Period                                666             666
+Setup uncertainty                     21              21
+Clock to output, late derate          63              63
+Setup of the capture register         30              30
+Clock OCV on the uncommon tree        6               27
+Skew at the registers                 14              41
+Data path at the late derate          532             484
+Logic and wire without the derate     507             461
+Same at 709 ps                        548             502
+====================================  ==============  ==============
+
+The grade therefore leaves about 41 ps less for logic and wire than 1.4 in
+every class. Hold is judged at FF with 8 ps of uncertainty and the 5% OCV,
+and is unchanged in kind from 1.4: the tree, the early SRAM branch and the
+hold cells at the SRAM inputs are built the same way.
+
+12.2 Trial
+----------
+
+The 1.4 RTL (the 1.0 sources with the 1.1, 1.3 and 1.4 patches) was
+synthesized and placed at 666 ps with scan flops, clock gates, OCV and
+uncertainty in, in its own folder (``make grade-place GRADE_TRIAL=1``, run
+trial-2.0), and then taken through the tree and global routing to see what
+repair recovers. Synthesis with the leak price of 1.x gave 30.0% SLVT and
+was refused by the 28% check of the synthesis script. A leak price of 0.16
+gives 84,911 cells, 25,626 um2 with the SRAMs' 14,696 um2 and 20.9% SLVT
+(against 80,446 cells, 25,215 um2 and 23.5% for 1.4 at 709 ps), and after
+scan fills the 1.4 outline to a starting utilization of 63.4%. The worst
+path of each class at placement is given in the following table, with the
+ideal clock of the placement stage. Logic is the sum of the cell delays
+after the launch register and wire that of the net delays; the launch
+register's clock to output, the capture register's setup, the derates and
+the uncertainty make up the rest of the cycle, and differ from class to
+class with the cells at the ends of the path.
+
+============================  ========  ======  =====  =====  ==========================================
+Class                         Slack ps  Levels  Logic  Wire   Fix and expected gain
+============================  ========  ======  =====  =====  ==========================================
+Bit metric (step to metric)   -38.1     16      504.6  19.0   none in RTL; one unit's two registers lay
+                                                              58 um apart, the rest of the class is at
+                                                              +10 to +17 ps; repair after the tree
+Level sums (group partial)    -5.5      12      482.7  3.8    none; repair after the tree
+Histogram fetch select        +18.5     13      533.0  12.5   none
+Accumulator loop              +18.8     16      485.5  18.1   none
+APB read multiplexer          +64.9     11      493.8  31.0   none
+============================  ========  ======  =====  =====  ==========================================
+
+Synthesis at 666 ps maps the chord of the bit metric in 16 levels, where
+at 709 ps it took 18 to 22 levels and 575 to 611 ps, so the class that
+limits 1.4 is shorter in the grade before any change. After the tree the
+trial had +3.2 ps of setup at SS and +5.1 ps of hold at FF, and after
+global routing +1.5 ps and +5.8 ps, with 3 to 7 overflowing gcell edges
+and a register mean of 381.9 ps at SS. No class needs RTL restructuring,
+floorplan change or useful skew, and none is planned. The cost is SLVT:
+repair took the share from 20.9% to 25.6% at global routing, against the
+28% cap, so the grade is closed with the 1.4 tree (skew limit 25 ps) and
+the Vt mix is the figure watched at every stage. The first complete layout
+with the leak price of 0.16 ended at 27.5% (run layout-2.0-02), and one
+with 0.25, which maps 16.9% of the 84,278 cells to SLVT (25,596 um2 with
+the SRAMs), ended at 26.9% with 3 ps more setup slack (run layout-2.0-03),
+so the grade takes 0.25. Its layout of release 2.0 ended at 25.4% of the
+standard cells, spares apart, by the project's cell check (run
+layout-2.0-04).
+
+The worst path of each class on that final layout is given in the
+following table, from the flow's timing of the routed layout at SS with
+the tree, OCV and uncertainty in, and from the sign-off where it reports
+the class (run signoff-10).
+
+====================================  ========  ======  =====  =====  ========
+Class                                 Slack ps  Levels  Logic  Wire   From
+====================================  ========  ======  =====  =====  ========
+Bit metric (step to metric)           +10.5     19      452.6  46.0   flow
+Corrected-bit input (355 ps)          +9.0      0       --     13.6   sign-off
+Level sums (group partial)            +21.2     13      443.5  57.6   flow
+Accumulator (level sum to total)      +24.2     14      446.7  37.9   flow
+Accumulator loops                     +48.7     --      --     --     flow
+Histogram loops (fetch select)        +79.5     --      --     --     flow
+Monitor outputs (320 ps)              +176.5    --      --     --     sign-off
+Hold at FF, every path                +8.7      --      --     --     sign-off
+====================================  ========  ======  =====  =====  ========
+
+Paths into the SRAMs on the early branch and the gate enables of the
+histogram SRAM port gates are inside the sign-off's slack of +9.0 ps, and
+the project's clock check judges the early branch at both corners (section
+4.2). No class needed an RTL change.
+
+12.3 Changes from 1.4
+---------------------
+
+The grade's sources are the 1.4 sources with the 2.0 RTL patch, which
+keeps the core-reset window through an APB reset (the specification,
+section 5, and the design review). The layout scripts are those of 1.x,
+copied into the grade's folder and patched there, so the scripts of the
+released layouts stay as they are. The changes are given in the following
+table.
+
+===========================  ===============================================================
+Stage                        Change in the grade
+===========================  ===============================================================
+Synthesis                    leak price 0.25 in place of 0.1
+Floorplan                    starting utilization within 2 points of 62%, for the 1.4 outline
+Pins                         every signal pin of 1.4 from a table generated from the 1.4
+                             final DEF (``flow/pins-1.4.tsv``, ``make pin-table``)
+Clock tree                   the 16 histogram SRAM port clock gates of the RTL join the
+                             early SRAM branch at their clock pins, and a BUFx12f after each
+                             drives the SRAM pin; a driver of a clock pin within 5 ps of
+                             the 60 ps limit is taken one size up
+Spare cells                  placed by a stage between the tree and global routing, with
+                             the cluster, tie-off and reach rules of 1.2 (section 9)
+Loop report                  timed over the grade's period
+===========================  ===============================================================
+
+The power grid, the macro placement, the bands and the reserved M7 tracks
+are those of 1.4. The M9 straps and their feed points are therefore those
+of 1.4.
+
+12.4 Power and drop
+-------------------
+
+Every dynamic part of the power rises with the clock, by 709/666, since
+the workload runs the same cycles at the grade's period. The limits put
+3.73 mW on each 64x256 and 1.28 mW on each 128x64 in place of 3.5 and 1.2.
+About 5.5% more cells and the higher SLVT share add about 1 mW. The
+expected power at TT on the sign-off workload is given in the following
+table, in mW, from the parts of the 1.4 sign-off (run signoff-09).
+
+========================================  ========  ============
+Load                                      1.4       2.0 expected
+========================================  ========  ============
+8 fakeregfile_128x64, view and limits     11.53     12.29
+8 fakeram7_64x256, view and limits        59.99     63.90
+Clock tree cells, gates and pin buffers   8.01      8.53
+Registers                                 26.44     28.15
+Combinational logic and hold cells        24.38     26.96
+Total                                     130.35    139.83
+========================================  ========  ============
+
+The power goal of the grade's configuration is therefore 142.6 mW, the
+expected figure with 2%, which is below the grade's ceiling of 150 mW. The
+drop scales with the power on the same grid, and the worst point of each
+rail stays on the south-edge strip, where the north-south current flows on
+M9 and M5. The expected drop is given in the following table, against the
+21 mV (3%) of each rail.
+
+=====  ===============  ===============  ==================  ==================
+Rail   1.4, sign-off    2.0 expected     Chip's share, 1.4   Chip's share, 2.0
+=====  ===============  ===============  ==================  ==================
+VDD    14.6 mV, 2.09%   15.7 mV, 2.24%   6.4 mV              5.3 mV
+VSS    16.9 mV, 2.42%   18.2 mV, 2.60%   4.1 mV              2.8 mV
+=====  ===============  ===============  ==================  ==================
+
+With M9 kept for the drop-in and M8 running east-west, the grid below M9
+can win little on that strip: M5 already carries the strip's share at a
+5.4 um pitch, and wider M5 straps would take tracks from M5, the first
+layer of the signal congestion. The grid is kept, and the integration
+datasheet states the smaller share that the grade leaves to the chip.
+
+12.5 Loops, ports and spares
+----------------------------
+
+The accumulator and histogram loops had at least +69 ps at 709 ps in 1.4
+(the loop report), so they are expected at about +26 ps at 666 ps without
+an exception, and the loop report is made again at the grade's period. On
+the final layout the worst loop has +48.7 ps (``u_total_error_acc``), the
+worst histogram loop +79.5 ps, and every loop is timed over one 666 ps
+cycle with no exception (``make grade-timing``, run layout-2.0-04).
+The port budgets are those of 1.41 GHz, so a port path loses the 43 ps of
+the period on its register side: the LLR and corrected-bit registers sit
+at the edges and keep their margin, and the two monitor outputs are
+registered at the west edge with one cell to the pin. The spare cells
+follow section 9, 1% to 2% of the cells with every register and SRAM pin
+within 25 um of a cluster.
+
+12.6 Drop-in
+------------
+
+The grade's sign-off configuration freezes the ports, pin shapes, pin
+order, outline and the M9 wires against the rebuilt 1.4 final DEF. The
+project's drop-in check (``make check-dropin``) compares the grade's
+abstract and final DEF with those of 1.4: the outline, every signal pin's
+direction, layer, shape and place in both views, the order of the pins
+along each edge, the supply pins, the M9 straps and their vias to M8, and
+the M7 obstructions of the abstract. It was seen to fail on a copy of the
+1.4 views with one pin moved by three tracks (``make check-dropin-bad``).
+
+12.7 Result
+-----------
+
+The grade signs off at 666 ps (run signoff-10): setup +9.0 ps at SS and
+hold +8.7 ps at FF in the functional mode, +101.2 ps and +8.7 ps in shift,
+no router, DRC or LVS violation, and the frozen 1.4 ports, pins, pin order,
+outline and M9 unchanged. Power at TT is 138.5 mW against the 139.8 mW
+expected, and the drop 1.94% on VDD and 2.70% on VSS, which leaves the chip
+7.4 mV and 2.1 mV of the 21 mV. VSS is 0.7 mV over the plan's scaling from
+1.4, at a port buffer on the south edge, where the plan put the worst
+point. The SLVT share is 25.4% of the routed standard cells, spares apart,
+and the spare cells are 1.28% with the worst reach 24.19 um.

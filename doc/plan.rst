@@ -402,8 +402,11 @@ force, which a write to ``ERR_THRESH_HI`` changes. ``ID`` holds 0x4D494D
 revision in bits [3:0]. ``apb_pprot`` is ignored. Revision 1.0 reads
 0x4D494D10, and revisions 1.1 and 1.2 read 0x4D494D11, since 1.2 adds spare
 cells and no function. Revisions 1.3 and 1.4 read 0x4D494D13, since 1.4
-adds clock gates and no function. Before revision 1.3, ``CTRL[5]`` is
-reserved.
+adds clock gates and no function. Revision 2.0, the 1.5 GHz grade, also
+reads 0x4D494D13: its register map and its function at 1.41 GHz are those
+of 1.4, its only change of behaviour is the core-reset window when both
+resets end close together, and the chip tells the two grades apart by its
+part number. Before revision 1.3, ``CTRL[5]`` is reserved.
 
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
@@ -451,7 +454,8 @@ read 0 until the first load.
 
 The two clocks are asynchronous. Every flip-flop resets synchronously.
 Each reset input drives only its own two-stage synchronizer, and its clock
-must run while it is asserted.
+must run while it is asserted. ``pclk`` must also run during a core reset,
+since the APB side forms the core-reset window (below).
 
 The synchronized reset is ORed into the enable of every clock gate in front
 of registers, so the registers behind a closed gate still take their reset
@@ -522,20 +526,27 @@ was seen there completes normally, and a read returns the value it read.
 The core-side read-data register is loaded only by a completed access and
 is not cleared by the core reset.
 
-The window is formed on the APB side. The core side's reset flag falls at
-the third ``core_clk`` edge after the rise, or the fourth where the first
-stage of the core reset synchronizer resolves late, so within 4 core
-periods. Its pclk synchronizer passes the fall at the second pclk edge
-after it, and a count of two pclk cycles then keeps the window open. If the
-fall comes before the m-th pclk edge after the rise, transfers sampled at
-edges 1 to m + 3 end with ``apb_pslverr`` and those from edge m + 4 on
-complete. The fall comes after the rise, so m is at least 1 and the fourth
-edge always fails. The sixth completes when m is at most 2, that is when
-the fall comes before the second pclk edge, which lies at least one pclk
-period after the rise. The window therefore holds for every core period up
-to a quarter of the pclk period, 1.0 ns at 250 MHz, and has no lower bound
-of its own. It is tested from 0.5 to 1.0 ns, which covers the 709 ps macro
-and the 666 ps grade.
+The window is formed on the APB side. The core side's reset flag falls one
+clock-to-output after the third ``core_clk`` edge after the rise, or after
+the fourth where the first stage of the core reset synchronizer samples
+the rise at its setup or hold time. Its pclk synchronizer passes the fall
+at the second pclk edge after it, and a count of two pclk cycles then keeps
+the window open. If the first pclk edge after the fall is the m-th after
+the rise, transfers sampled at edges 1 to m + 3 end with ``apb_pslverr`` and
+those from edge m + 4 on complete. The fall comes after the rise, so m is
+at least 1 and the fourth edge always fails. The sixth completes when m is
+at most 2, that is when the fall, with the setup time of the pclk
+synchronizer, comes before the second pclk edge, which lies at least one
+pclk period after the rise. With T the core period, P the pclk period and
+t the clock-to-output and setup of about 60 ps at SS, the window holds for
+3T + t < P, a core period up to 1.3 ns at 250 MHz, and it has no lower
+bound of its own. The supported range is therefore core periods up to
+1.3 ns, and it is tested in simulation from 0.5 to 1.0 ns, which covers
+the 709 ps macro and the 666 ps grade. A late first stage adds one core
+period (4T + t < P), which periods up to 0.98 ns absorb. Above 0.98 ns,
+and only when the rise also falls within about t before a pclk edge, such
+a late stage can make a transfer sampled at the sixth edge end with
+``apb_pslverr``.
 
 The count is not cleared by the APB reset (revision 2.0). In revisions 1.0
 to 1.4 the APB reset clears it, so when ``presetn`` rises close to

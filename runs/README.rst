@@ -69,6 +69,13 @@ signoff-09     sign-off      550ab95  +14.3     0         +2.6       --        0
 release-1.4    sign-off      8ccfc93  +14.3     0         +2.6       --        0    27,291
 bench-1.4.1    testbench     a290ff8  --        --        --         --        --   --
 release-1.4.1  sign-off      a290ff8  +14.3     0         +2.6       --        0    27,291
+trial-2.0      global route  0e9dedd  +1.5      0         +5.8       7         --   27,344
+layout-2.0-01  clock tree    0e9dedd  --        --        --         --        --   --
+layout-2.0-02  GDS           0e9dedd  +10.1     0         +7.2       3         0    27,604
+reset-window   testbench     cbaa194  --        --        --         --        --   --
+layout-2.0-03  GDS           ffef5f7  +13.0     0         +7.3       18        0    27,492
+layout-2.0-04  GDS           ffef5f7  +10.5     0         +8.0       4         0    27,439
+signoff-10     sign-off      ffef5f7  +9.0      0         +8.7       --        0    27,439
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -166,3 +173,19 @@ copy. Revision 1.2 changes neither RTL nor testbench. Revisions 1.3 and
 ``eco/rev-1.4-rtl.patch``, applied after those of 1.1. Release 1.4 changed
 no testbench, and release 1.4.1 adds ``eco/rev-1.4-tb.patch`` after the 1.1
 and 1.3 testbench patches, with the RTL of 1.4.
+
+Revision 2.0 is the 1.5 GHz grade, laid out anew from RTL at 666 ps. Run
+trial-2.0 synthesized and placed the 1.4 RTL at that period and took it
+through global routing before any layout of the grade (``trial-2.0.rst``),
+with its figures at global routing in the table. Runs layout-2.0-01 to
+layout-2.0-04 are the grade's layouts: the first stopped at the tree on a
+clock slew of 62 ps and placed pins away from 1.4, the second was the
+first complete one, the third raised the leak price and failed the spare
+check on a short histogram channel, and the fourth is the layout of
+release 2.0 (``layout-2.0-01.rst`` to ``layout-2.0-04.rst``). Runs 01 and
+02 used the files that commit 0e9dedd took, before its last changes to the
+tree and the pins in run 01's case. Their WNS and hold are the flow's at
+the finish stage, and their area counts the spares. Run reset-window is
+the test of the core-reset window on the 1.4 and 2.0 RTL
+(``reset-window.rst``). Run signoff-10 is the whole sign-off of the grade's
+configuration on layout-2.0-04 (``signoff-10.rst``).

@@ -10,7 +10,9 @@ bursts into flop counters and eight histogram copies, and is controlled over
 APB4. It never stalls. The macro holds about 92,000 cells after layout and
 16 SRAMs (eight fakeram7_64x256 in the line buffer, eight
 fakeregfile_128x64 in the histogram copies), and 1,190 spare cells for
-metal-only changes, ten of which revision 1.3 uses.
+metal-only changes, ten of which revision 1.3 uses. A second speed grade,
+revision 2.0, runs the core clock at 1.5 GHz (666 ps) for the chip's
+faster part, on the same outline, pins and M9 straps.
 
 ![Routed mim_top, cells and macros](runs/layout.png)
 
@@ -20,7 +22,21 @@ in two rows of four lane groups, the histogram SRAMs in four pairs along
 the north edge with their pipelines in the channels between them, and the
 LLR capture band along the south edge.
 
-**The macro is signed off and released as mim_top 1.4.1, commit a290ff8:
+**Two grades are released. Release 2.0, commit 39adac7, is the 1.5 GHz
+grade, signed off at 666 ps; release 1.4.1, commit a290ff8, stays the
+1.41 GHz macro.** Revision 2.0 is the function of 1.4 laid out anew from
+RTL at 666 ps (`doc/physical.rst`, section 12), with the 1.4 pins, outline
+and M9 straps, so the chip takes either grade in the same place
+(`doc/integration.rst`, section 15). Its only RTL change keeps the
+core-reset window open through an APB reset, which 1.0 to 1.4 close early
+when both resets end close together (`doc/plan.rst`, section 5); a
+reset-window test shows the fault on 1.4 and none on 2.0. Its whole
+sign-off ended in `SIGNOFF PASS mim_top-1500: 29 passed`, with setup +9.0
+ps at SS and hold +8.7 ps at FF, and every own check passed
+(`runs/signoff-10.rst`); the release runs are recorded in
+`runs/release-2.0.rst`, with what they covered and what they did not.
+
+**The 1.41 GHz macro is signed off and released as mim_top 1.4.1, commit a290ff8:
 the 1.4 macro, unchanged, with the tests that the held testbench of 1.4 had
 left open** (`runs/bench-1.4.1.rst`, `runs/release-1.4.1.rst`). A wrapper of
 the bench now counts the edges at every histogram register file's port
@@ -74,9 +90,51 @@ byte:
 
 Release 1.4.1 is the same macro (`make gates-layout`, `make handoff`) with
 the 1.4 testbench patch `eco/rev-1.4-tb.patch`, the port clock check and
-the tests of the survivors.
+the tests of the survivors. Release 2.0 is built by `make grade-layout`
+from the 1.4 sources with `eco/rev-2.0-rtl.patch`, the constraints of
+`constraints/1500/` and the layout scripts with `flow/rev-2.0-flow.patch`,
+and `make grade-handoff` collects its hand-off set. The 1.x releases keep
+the reset fault; the integration datasheet, section 8, gives the chip's
+workaround (`presetn` at least 8 ns before or 12 ns after `core_rst_n`).
 
-## Targets
+## Targets of release 2.0
+
+The targets of the specification are compared with the measured figures
+of revision 2.0 in the following table. The limits are those of the
+grade (`signoff/mim_top-1500.limits.toml`): every target of the
+specification with the core clock at 666 ps and the SRAM access power
+scaled to it. The figures come from the layout of run layout-2.0-04 and
+its whole sign-off signoff-10 (files of commit ffef5f7, whose build inputs
+release 2.0 keeps).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 666 ps, setup slack >= 0 | +9.0 ps sign-off (a corrected-bit input), +10.5 ps flow | signoff-10, ffef5f7 |
+| Hold at FF, routed | slack >= 0 | +8.7 ps functional and shift | signoff-10, ffef5f7 |
+| APB clock, 250 MHz | slack >= 0 | met (in the SS figure above) | signoff-10, ffef5f7 |
+| Shift mode, 200 MHz | slack >= 0 | +101.2 ps setup, +8.7 ps hold | signoff-10, ffef5f7 |
+| Loop paths (accumulators, histogram increment) | slack >= 0, no exception | +48.7 ps worst, over one 666 ps cycle | layout-2.0-04, ffef5f7 (`make grade-timing`) |
+| Cells | about 80,000 | 84,278 synthesized, 93,859 routed, spares apart | signoff-10, ffef5f7 |
+| Spare cells | 1% to 2%, placed by the flow | 1,200 spares (1.28%) in 120 clusters | layout-2.0-04, ffef5f7 (`make grade-check-spares`) |
+| Spare reach | every register and SRAM pin within 25 um of a cluster | 24.19 um worst | layout-2.0-04, ffef5f7 (`make grade-check-spares`) |
+| SLVT share | at most 28% of cells | 25.4% routed, spares apart | layout-2.0-04, ffef5f7 (`make grade-own-checks`) |
+| Outline, pins, M9 straps | those of 1.4 | 0 changes in ports, pins, pin order, outline and M9; drop-in check passes | signoff-10, ffef5f7 (`make check-dropin`) |
+| Starting utilization | 62% (1.4 outline kept) | 63.35% | layout-2.0-04, ffef5f7 |
+| Reserved M7 tracks | one in three | 1,286 of 1,286 obstructed, none used | layout-2.0-04, ffef5f7 (`make grade-own-checks`) |
+| Clock slew, every tree pin | 60 ps | 50.6 ps SS, 40.5 ps TT, 39.1 ps FF, both modes | layout-2.0-04, ffef5f7 (`make grade-own-checks`) |
+| Port registers against mean arrival | within 30 ps | +19.6 ps SS, -8.7 ps FF | layout-2.0-04, ffef5f7 (`make grade-own-checks`) |
+| Router violations, wiring faults | 0 | 0, 0 | layout-2.0-04, ffef5f7 |
+| Static IR drop, fed at the bumps | at most 3% per rail | 1.94% VDD (7.4 mV left), 2.70% VSS (2.1 mV left) at 138.5 mW (estimate) | signoff-10, ffef5f7 |
+| Power at TT on the workload | at most 142.6 mW, the plan's 139.8 mW with 2% (150 mW ceiling) | 138.5 mW (estimate) | signoff-10, ffef5f7 |
+| Throughput | 16 symbols per cycle | 16 (bench run `workload` at 0.666 ns) | signoff-10, ffef5f7 |
+| DRC and LVS | no violation | 0 violations, 7 of 7 LVS items | signoff-10, ffef5f7 |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.4% branches | signoff-10, ffef5f7 |
+| Mutants | 85% of all, 70% in control | 93.3%, 95.0%; APB slave and top alone 86.7% (26 of 30), 95.0% (19 of 20) | signoff-10, ffef5f7 (`make grade-mutants-apb`) |
+| Core-reset window | `apb_pslverr` through the 4th `pclk` edge, OKAY from the 6th, both resets at any spacing | 18,720 cases at each of 0.5, 0.666, 0.709 and 1.0 ns, none failing (1.4: 3,505 to 4,319 failing, a listed miss) | cbaa194 (`make reset-window`, `reset-window-1.4`) |
+| Histogram SRAM port clocks | one edge in each cycle with the port enabled, none without | 12 RTL runs at 0.666 ns and 3 runs of each netlist | layout-2.0-04, ffef5f7 (`make grade-sram-clock`, `grade-sram-clock-netlists`) |
+| Equivalence, final netlist to 2.0 RTL | proved | equivalent; 2.0 RTL equal to 1.4's byte for byte but the APB slave | layout-2.0-04, ffef5f7 (`make grade-equiv`, `grade-rtl-diff`) |
+
+## Targets of release 1.4.1
 
 The targets of the specification are compared with the measured figures of
 revision 1.4 in the following table. Each figure names the run and the
