@@ -54,6 +54,23 @@ the same lines as the known 1.x survivors (the bridge's ``armed`` stuck at
 inverted). The rtl check rests 73 of 46,216 compare points on random
 cycles, all in the level sums' carry-save registers.
 
+A draw of mutants in the APB slave and the top alone, every other module
+kept (``signoff/mim_top-1500-apb.toml``, ``make grade-mutants-apb``, 2
+minutes), passed its bars with 86.7% of all (26 of 30) and 95.0% in
+control (19 of 20). Its survivors and their causes are:
+
+- 15 and 26: the request fields loaded in every cycle, and bit 24 of the
+  loaded write data inverted. A master that holds its fields through the
+  access, as APB requires and the bench's master does, shows no change
+  for the first, and no bench write reads bit 24 back for the second.
+- 19: ``INTERVAL_COUNT[25]`` stuck at 0, which only the long test reaches.
+- 23: the reset constant of ``metric_valid_pipe`` inverted.
+- 106, control: the reset flag left out of ``core_blocked``, which then
+  differs only for an access sampled at the one ``pclk`` edge where the
+  flag rises, before the count is loaded.
+
+Their tests wait until the testbench's lock is lifted.
+
 What was not run here: the project's own checks, which ``make
 grade-own-checks`` runs beside this record, and any bump offset other
 than that of the integration datasheet, section 5.2.

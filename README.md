@@ -173,6 +173,39 @@ every sign-off figure of signoff-09.
 
 ## Known weaknesses
 
+Of release 2.0:
+
+- The grade leaves the chip 2.1 mV of the 3% on VSS, against 4.1 mV for
+  1.4, at a port buffer on the south edge; only the bump offset of the
+  integration datasheet, section 5.2, was solved (`doc/integration.rst`,
+  section 15). Power and drop rest on the typical-only SRAM views and add
+  the specification's access power to them, so they are estimates.
+- The reset-window test runs with ideal flip-flops, so a synchronizer stage
+  that resolves late is covered by the specification's derivation, not by
+  simulation. `make reset-window-1.4` fails, as it should: it is the listed
+  miss of the 1.x releases, which keep the fault and its workaround.
+- The 2.0 count of the core-reset window has no reset, so `pclk` must run
+  during a core reset (the specification, section 5); with `pclk` stopped
+  then, the count is unknown in simulation until the next core reset.
+- The mutant draw in the APB slave and the top scores 86.7% of all, near
+  the 85% bar. Its survivors wait for the testbench's lock to be lifted:
+  the request fields loaded in every cycle (15) or with bit 24 of the
+  write data inverted (26), which a master that holds its fields through
+  the access, as APB requires, and the bench's writes do not show;
+  `INTERVAL_COUNT[25]` stuck at 0 (19), which only the long test reaches;
+  an inverted reset constant of `metric_valid_pipe` (23); and the reset
+  flag left out of `core_blocked` (106, control), which differs only for
+  an access sampled at the one `pclk` edge where the flag rises.
+- The spare reach is 24.19 um against 25 um, with 0.81 um of margin.
+- The drop-in check was seen to fail on a moved pin only; its comparisons
+  of the outline, order, M9 straps and obstructions have no bad input of
+  their own. The sign-off's frozen table holds M9 alone, and the project's
+  check stands in for M8's vias and obstructions.
+- The release runs of 2.0 are recorded in `runs/release-2.0.rst` with what
+  each covered.
+
+Of release 1.4.1:
+
 - The sign-off's mutant draw cannot reach the 1.4 port clock gates, since
   it boxes the SRAM wrapper as a macro, and its bench may not reach inside
   the design. The edge check is therefore a wrapper of the bench, run by
@@ -251,12 +284,20 @@ and the floorplan and scan check, then each revision on the database
 before it through detailed routing: the 1.1 ECO, the 1.2 spares, the 1.3
 metal-only change and the 1.4 clock gates, each with its gate, its proof
 against its patched RTL and its shift simulation or spare check. No check
-leaves CI for 1.4. The layout stages are make targets of their own (`make
+leaves CI for 1.4. CI also takes revision 2.0: its function checks
+(`make grade-signoff-function`), its mutant draw in the APB slave (`make
+grade-mutants-apb`), its SRAM port clock check on the RTL, the
+reset-window test and the bench's reset runs at four core periods on the
+function side, and on the layout side its layout at full size through
+detailed routing with its gate, proof, shift simulation, floorplan, spare
+and drop-in checks, the pin table check and its early sign-off. The layout stages are make targets of their own (`make
 place`, `make backend`, `make eco-layout`, `make spares-layout`, `make
 metal-layout`, `make gates-layout`); `make signoff` rebuilds the 1.0 macro
-to GDS and its hand-off views, runs the whole sign-off and the project's
-own checks (`make own-checks`) on it, then does the same for each later
-revision on the database before it: the ECO of revision 1.1
+to GDS and its hand-off views, then the 1.5 GHz grade from RTL
+(`signoff/mim_top-1500.toml`, `make grade-signoff`, which runs the whole
+sign-off and `make grade-own-checks`), then runs the whole sign-off and the
+project's own checks (`make own-checks`) on 1.0, then does the same for
+each later revision on the database before it: the ECO of revision 1.1
 (`signoff/mim_top-eco1.toml`, `make eco-own-checks`), the spares of 1.2
 (`signoff/mim_top-eco2.toml`, `make spares-own-checks`), the metal-only
 change of 1.3 (`signoff/mim_top-eco3.toml`, `make metal-own-checks`) and
@@ -264,7 +305,9 @@ the clock gates of 1.4 (`signoff/mim_top-eco4.toml`, `make
 gates-own-checks`, which also runs the port clock check on the 1.4
 synthesized and final netlists), and ends with the long test of
 `INTERVAL_COUNT` on the 1.0 and 1.4 RTL (`make long-tests`, about two
-minutes a design), which CI does not run. `make handoff` collects the revision 1.4 macro's
+minutes a design), which CI does not run. `make grade-handoff` collects the 2.0 set in
+`build/mim_top-1500/handoff/` with a manifest naming revision 2.0, and
+`make handoff` collects the revision 1.4 macro's
 layout, abstract, timing views of both modes, netlist, parasitics,
 constraints, loop report and spare list in `build/mim_top-eco4/handoff/`
 with a manifest, and `make handoff-1.3`, `make handoff-1.2`, `make
@@ -297,7 +340,8 @@ applies.
 | `doc/interface.rst` | What is seen at the ports and registers |
 | `doc/physical.rst` | Floorplan, grid, clocking, scan and hand-off views of the layout |
 | `doc/integration.rst` | Views, outline, pins, power, clocks, budgets, resets and scan for the chip |
-| `doc/design_review.rst` | Review findings of the design, of revision 1.1, of the spare-cell plan and of revisions 1.3 and 1.4, and their covering runs |
-| `eco/` | Revisions 1.1, 1.3 and 1.4: RTL and testbench patches and the layout scripts of each change; revision 1.2: the spare-cell scripts |
+| `doc/design_review.rst` | Review findings of the design, of revision 1.1, of the spare-cell plan and of revisions 1.3, 1.4 and 2.0, and their covering runs |
+| `eco/` | Revisions 1.1, 1.3 and 1.4: RTL and testbench patches and the layout scripts of each change; revision 1.2: the spare-cell scripts; revision 2.0: its RTL patch |
+| `flow/grade.mk`, `flow/rev-2.0-flow.patch`, `constraints/1500/` | Revision 2.0, the 1.5 GHz grade: its make, its changes to a copy of the layout scripts and its constraints by mode |
 | `tests/` | Reference model tests, unit benches, the long test, the lockstep runs of mutant survivors and the project's bad inputs (`tests/cases/`) |
 | `runs/README.rst` | Table of the implementation runs, with a record of each |
