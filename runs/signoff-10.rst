@@ -64,7 +64,8 @@ control (19 of 20). Its survivors and their causes are:
   access, as APB requires and the bench's master does, shows no change
   for the first, and no bench write reads bit 24 back for the second.
 - 19: ``INTERVAL_COUNT[25]`` stuck at 0, which only the long test reaches.
-- 23: the reset constant of ``metric_valid_pipe`` inverted.
+- 23: the reset constant of ``metric_valid_pipe`` inverted, whose cause was
+  not worked out in this release.
 - 106, control: the reset flag left out of ``core_blocked``, which then
   differs only for an access sampled at the one ``pclk`` edge where the
   flag rises, before the count is loaded.

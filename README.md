@@ -193,7 +193,8 @@ Of release 2.0:
   write data inverted (26), which a master that holds its fields through
   the access, as APB requires, and the bench's writes do not show;
   `INTERVAL_COUNT[25]` stuck at 0 (19), which only the long test reaches;
-  an inverted reset constant of `metric_valid_pipe` (23); and the reset
+  an inverted reset constant of `metric_valid_pipe` (23), whose cause was
+  not worked out; and the reset
   flag left out of `core_blocked` (106, control), which differs only for
   an access sampled at the one `pclk` edge where the flag rises.
 - The spare reach is 24.19 um against 25 um, with 0.81 um of margin.
