@@ -784,6 +784,20 @@ following table.
 7. Status of the cover
 ======================
 
+The runs named for S1 to S3 and T1 to T11 pass on the layout of revision
+2.0 (run layout-2.0-04, commit ffef5f7, and its whole sign-off signoff-10):
+the reset-window test passes 18,720 cases at each of the four core periods
+on the 2.0 RTL and fails 3,505 to 4,319 on the 1.4 RTL, as S1 states; the
+bench's reset runs pass 36 of 36 from random starts at those periods; the
+sign-off's crossing check and the four-state reset simulations of the RTL
+and the final netlist pass; setup is +9.0 ps at SS and hold +8.7 ps at FF
+at 666 ps, and the worst loop +48.7 ps over one cycle; power is 138.5 mW
+against the goal of 142.6 mW, with the drop of 1.94% on VDD and 2.70% on
+VSS that section 15 of the integration datasheet gives beside 1.4's; the
+cell check reads 25.4% SLVT, and the drop-in check passes with the M1 to
+M8 obstructions compared. T6 and T11 stay open in part, as their rows
+say.
+
 The runs named for G1 and G3 pass on the final layout of revision 1.4 (run
 eco-04 and its whole sign-off signoff-09): the clock check judges the 16
 gated pins at their gates (least lead 40.1 ps at SS and 23.1 ps at FF over
