@@ -120,7 +120,7 @@ CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
   metal-route-gate metal-equiv metal-check metal-scan-shift \
   gates-route-gate gates-equiv gates-check gates-scan-shift \
   grade-route-gate grade-equiv grade-check-floorplan grade-check-spares grade-scan-shift \
-  gates-views grade-views check-dropin check-dropin-bad pin-table-check
+  gates-views grade-views check-dropin check-dropin-bad check-dropin-bad-strap pin-table-check
 CI_FUNCTION_CPUS ?= 8-14
 CI_LAYOUT_CPUS   ?= 0-7
 

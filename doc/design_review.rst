@@ -778,8 +778,10 @@ following table.
        and its only bad input moves a pin.
      - low
      - The check now compares the M1 to M6 and M8 obstructions of the
-       abstract too. Its bad input still moves a pin only, which is listed.
-     - ``check-dropin``, ``check-dropin-bad``; Known weaknesses.
+       abstract too, and a second bad copy moves one M9 strap. The outline
+       and obstruction comparisons have no bad input, which is listed.
+     - ``check-dropin``, ``check-dropin-bad``, ``check-dropin-bad-strap``;
+       Known weaknesses.
 
 7. Status of the cover
 ======================

@@ -1710,7 +1710,10 @@ abstract and final DEF with those of 1.4: the outline, every signal pin's
 direction, layer, shape and place in both views, the order of the pins
 along each edge, the supply pins, the M9 straps and their vias to M8, and
 the M7 obstructions of the abstract. It was seen to fail on a copy of the
-1.4 views with one pin moved by three tracks (``make check-dropin-bad``).
+1.4 views with one pin moved by three tracks (``make check-dropin-bad``)
+and on a copy of the 1.4 DEF with one VDD strap of M9 moved by 4 um
+(``make check-dropin-bad-strap``), each with only the expected
+differences.
 
 12.7 Result
 -----------

@@ -143,3 +143,23 @@ check-dropin-bad: check-dropin-self
 	  || { cat $(DROPIN_BAD_DIR)/moved_pin.rpt; echo "check-dropin-bad: expected first difference: $(DROPIN_BAD_FIRST)"; exit 1; }; \
 	grep -E '^(DIFF|FAIL)|^check_dropin' $(DROPIN_BAD_DIR)/moved_pin.rpt; \
 	echo "check-dropin-bad: the moved pin failed as expected"
+
+# A second bad copy moves one VDD strap of M9 by 4 um, with the pins and
+# the abstract as they are, and must fail on the strap alone
+DROPIN_STRAP_MOVER := tests/cases/gen_moved_strap.py
+DROPIN_STRAP_FIRST := DIFF def.strap VDD reference M9 ( 230280 1071 ) ( 231880 175239 ) candidate M9 ( 234280 1071 ) ( 235880 175239 )
+
+.PHONY: check-dropin-bad-strap
+check-dropin-bad-strap: check-dropin-self
+	@mkdir -p $(DROPIN_BAD_DIR)/strap
+	@rm -f $(DROPIN_BAD_DIR)/strap/$(TOP).def $(DROPIN_BAD_DIR)/strap/moved_strap.rpt
+	@$(FLOW_PIN) python3 $(DROPIN_STRAP_MOVER) --def $(DROPIN_REFERENCE).def --x 231080 --by 4000 \
+	  --out $(DROPIN_BAD_DIR)/strap/$(TOP).def
+	@cp $(DROPIN_REFERENCE).lef $(DROPIN_BAD_DIR)/strap/$(TOP).lef
+	@$(call dropin_check,$(DROPIN_BAD_DIR)/strap/$(TOP),$(DROPIN_BAD_DIR)/strap/moved_strap.rpt) > /dev/null \
+	  && { cat $(DROPIN_BAD_DIR)/strap/moved_strap.rpt; echo "check-dropin-bad-strap: the moved strap passed the check"; exit 1; } || true
+	@first=$$(grep -m 1 '^DIFF' $(DROPIN_BAD_DIR)/strap/moved_strap.rpt | tr -s ' '); \
+	[ "$$(grep -c '^DIFF' $(DROPIN_BAD_DIR)/strap/moved_strap.rpt)" = 1 ] && [ "$$first" = '$(DROPIN_STRAP_FIRST)' ] \
+	  || { cat $(DROPIN_BAD_DIR)/strap/moved_strap.rpt; echo "check-dropin-bad-strap: expected one difference: $(DROPIN_STRAP_FIRST)"; exit 1; }; \
+	grep -E '^(DIFF|FAIL)|^check_dropin' $(DROPIN_BAD_DIR)/strap/moved_strap.rpt; \
+	echo "check-dropin-bad-strap: the moved strap failed as expected"

@@ -198,10 +198,10 @@ Of release 2.0:
   flag left out of `core_blocked` (106, control), which differs only for
   an access sampled at the one `pclk` edge where the flag rises.
 - The spare reach is 24.19 um against 25 um, with 0.81 um of margin.
-- The drop-in check was seen to fail on a moved pin only; its comparisons
-  of the outline, order, M9 straps and obstructions have no bad input of
-  their own. The sign-off's frozen table holds M9 alone, and the project's
-  check stands in for M8's vias and obstructions.
+- The drop-in check was seen to fail on a moved pin and on a moved M9
+  strap; its comparisons of the outline and the obstructions have no bad
+  input of their own. The sign-off's frozen table holds M9 alone, and the
+  project's check stands in for M8's vias and obstructions.
 - The release runs of 2.0 are recorded in `runs/release-2.0.rst` with what
   each covered.
 
