@@ -104,8 +104,9 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # 2.0 adds its function checks, its mutant draw in the APB slave, its SRAM
 # port clock check and the reset-window test to the function side, and its
 # layout at full size through detailed routing with its gate, proof, shift
-# simulation, floorplan, spare and drop-in checks and its early sign-off to
-# the layout side. The sources of the ECOs and of 2.0 are patched first, so
+# simulation, floorplan, spare and drop-in checks to the layout side, with
+# its early sign-off beside them. The drop-in check reads the abstracts
+# alone, and the timing views of 2.0 are left to make signoff. The sources of the ECOs and of 2.0 are patched first, so
 # that neither side rewrites a stamp of the other.
 CI_SOURCES  := eco-src metal-src gates-src grade-src
 CI_HELD     := $(addprefix -o ,$(ECO_BLOCK)/src.sha256 $(METAL_BLOCK)/src.sha256 $(GATES_BLOCK)/src.sha256 \
@@ -120,7 +121,7 @@ CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
   metal-route-gate metal-equiv metal-check metal-scan-shift \
   gates-route-gate gates-equiv gates-check gates-scan-shift \
   grade-route-gate grade-equiv grade-check-floorplan grade-check-spares grade-scan-shift \
-  gates-views grade-views check-dropin check-dropin-bad check-dropin-bad-strap pin-table-check
+  grade-abstracts check-dropin check-dropin-bad check-dropin-bad-strap pin-table-check
 CI_FUNCTION_CPUS ?= 8-14
 CI_LAYOUT_CPUS   ?= 0-7
 
@@ -152,14 +153,15 @@ ci-function: $(CI_FUNCTION)
 
 # The early sign-off reads only the placed DEF, so it runs beside the rest
 ci-layout:
-	$(MAKE) --no-print-directory reset-x place
+	$(MAKE) --no-print-directory reset-x place grade-place
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early \
 	  > $(BUILD)/ci/early.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory grade-early > $(BUILD)/ci/grade_early.log 2>&1 & grade_early=$$!; \
 	$(MAKE) --no-print-directory $(CI_LAYOUT) || status=1; \
-	$(MAKE) --no-print-directory grade-early || status=1; \
 	wait $$early || { status=1; echo "ci: early sign-off failed"; }; \
-	cat $(BUILD)/ci/early.log; \
+	wait $$grade_early || { status=1; echo "ci: early sign-off of 2.0 failed"; }; \
+	cat $(BUILD)/ci/early.log $(BUILD)/ci/grade_early.log; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

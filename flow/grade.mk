@@ -96,7 +96,7 @@ grade-layout: $(GRADE_DESIGN)
 GRADE_FINAL_DB := $(GRADE_BLOCK)/layout/11_finish.odb
 GRADE_PLACED   := $(GRADE_BLOCK)/layout/6_place.def
 
-.PHONY: grade-timing grade-route-gate grade-equiv grade-views grade-early
+.PHONY: grade-timing grade-route-gate grade-equiv grade-views grade-abstracts grade-early
 grade-timing: grade-layout
 	$(GRADE_MAKE) final-timing loops
 
@@ -109,6 +109,11 @@ grade-equiv: grade-layout
 
 grade-views: grade-layout
 	$(GRADE_MAKE) views
+
+# The abstracts of 2.0 and 1.4 alone, which the drop-in check reads
+grade-abstracts: grade-layout gates-layout
+	$(GRADE_MAKE) abstract
+	$(GATES_MAKE) abstract
 
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) --out $(SIGNOFF_OUT)/$(GRADE_NAME)-early

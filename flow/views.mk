@@ -115,6 +115,10 @@ $(FINAL_REPORTS)/views_lib.rpt: $(VIEW_REPORTS)
 .PHONY: views views-compare views-trial
 views-compare: $(FINAL_REPORTS)/views_lib.rpt
 
+# The abstract alone, with its read-back, for the drop-in check
+.PHONY: abstract
+abstract: $(VIEW_LEF) $(FINAL_REPORTS)/views_lef.rpt
+
 views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_MODE_SDC) $(FINAL_REPORTS)/views_lef.rpt $(FINAL_REPORTS)/views_lib.rpt
 	@cat $(FINAL_REPORTS)/views_lef.rpt $(FINAL_REPORTS)/views_lib.rpt
 

@@ -291,7 +291,10 @@ grade-mutants-apb`), its SRAM port clock check on the RTL, the
 reset-window test and the bench's reset runs at four core periods on the
 function side, and on the layout side its layout at full size through
 detailed routing with its gate, proof, shift simulation, floorplan, spare
-and drop-in checks, the pin table check and its early sign-off. The layout stages are make targets of their own (`make
+and drop-in checks, the pin table check and its early sign-off. The
+drop-in check reads the 2.0 and 1.4 abstracts alone; the timing views of
+2.0 are built and read back by `make signoff`, to keep CI near 30
+minutes. The layout stages are make targets of their own (`make
 place`, `make backend`, `make eco-layout`, `make spares-layout`, `make
 metal-layout`, `make gates-layout`); `make signoff` rebuilds the 1.0 macro
 to GDS and its hand-off views, then the 1.5 GHz grade from RTL
