@@ -188,4 +188,5 @@ tree and the pins in run 01's case. Their WNS and hold are the flow's at
 the finish stage, and their area counts the spares. Run reset-window is
 the test of the core-reset window on the 1.4 and 2.0 RTL
 (``reset-window.rst``). Run signoff-10 is the whole sign-off of the grade's
-configuration on layout-2.0-04 (``signoff-10.rst``).
+configuration on layout-2.0-04 (``signoff-10.rst``), and ``loops-2.0.rst``
+holds its loop report at 666 ps.
