@@ -121,6 +121,15 @@ define equiv_final_job
 	@grep -h 'Verdict' $(1)/run.log
 endef
 
+# $(call synth_reference,OUT,LIBERTY_LIST,BOXED_MODULES,RTL_FILES) writes the
+# flat word-level reference of the RTL with the named modules as black
+# boxes, as the equivalence check reads it. Two revisions whose references
+# are the same file agree in every module but the boxed ones. The checker
+# takes only a netlist as its second design, so two references are
+# compared as files.
+synth_reference = $(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(2)) $(addprefix --blackbox ,$(3)) \
+  -o $(1) $(4) > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
+
 EQUIV_FINAL_DIR := $(BLOCK)/equiv_final
 FINAL_NETLIST   := $(BLOCK)/final/$(TOP).v
 
