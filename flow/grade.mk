@@ -151,8 +151,10 @@ grade-bump-sources-check: grade-layout
 	$(GRADE_MAKE) bump-sources-check
 
 # The 2.0 RTL keeps every module of 1.4 but those that its patch names, so
-# every other file must equal its 1.4 copy byte for byte
+# every other file must equal its 1.4 copy byte for byte, and the flat
+# references of both, with those modules boxed, must be the same
 GRADE_CHANGED_RTL := $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(wildcard eco/rev-2.0-*.patch)))
+GRADE_CHANGED_MODULES := $(basename $(notdir $(GRADE_CHANGED_RTL)))
 
 .PHONY: grade-rtl-diff
 grade-rtl-diff: $(GRADE_DESIGN) $(GATES_DESIGN)
@@ -168,6 +170,12 @@ grade-rtl-diff: $(GRADE_DESIGN) $(GATES_DESIGN)
 	done; \
 	[ -n "$(GRADE_CHANGED_RTL)" ] || { echo "grade-rtl-diff: no RTL file in the 2.0 patches"; status=1; }; \
 	exit $$status
+	@mkdir -p $(GRADE_BLOCK)/rtl_diff
+	$(call synth_reference,$(GRADE_BLOCK)/rtl_diff/ref-1.4.v,$(GRADE_BLOCK)/synth/liberty.txt,$(GRADE_CHANGED_MODULES),$(GATES_RTL_FILES))
+	$(call synth_reference,$(GRADE_BLOCK)/rtl_diff/ref-2.0.v,$(GRADE_BLOCK)/synth/liberty.txt,$(GRADE_CHANGED_MODULES),$(GRADE_RTL_FILES))
+	@cmp $(GRADE_BLOCK)/rtl_diff/ref-1.4.v $(GRADE_BLOCK)/rtl_diff/ref-2.0.v \
+	  && echo "grade-rtl-diff: the references of 1.4 and 2.0 with $(GRADE_CHANGED_MODULES) boxed are the same" \
+	  || { echo "grade-rtl-diff: the references of 1.4 and 2.0 differ outside $(GRADE_CHANGED_MODULES)"; exit 1; }
 
 # The port clock check of the histogram SRAMs, on the 2.0 RTL and both
 # netlists, with the runs of the grade's bench at its period

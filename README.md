@@ -132,7 +132,8 @@ release 2.0 keeps).
 | Mutants | 85% of all, 70% in control | 93.3%, 95.0%; APB slave and top alone 86.7% (26 of 30), 95.0% (19 of 20) | signoff-10, ffef5f7 (`make grade-mutants-apb`) |
 | Core-reset window | `apb_pslverr` through the 4th `pclk` edge, OKAY from the 6th, both resets at any spacing | 18,720 cases at each of 0.5, 0.666, 0.709 and 1.0 ns, none failing (1.4: 3,505 to 4,319 failing, a listed miss) | cbaa194 (`make reset-window`, `reset-window-1.4`) |
 | Histogram SRAM port clocks | one edge in each cycle with the port enabled, none without | 12 RTL runs at 0.666 ns and 3 runs of each netlist | layout-2.0-04, ffef5f7 (`make grade-sram-clock`, `grade-sram-clock-netlists`) |
-| Equivalence, final netlist to 2.0 RTL | proved | equivalent; 2.0 RTL equal to 1.4's byte for byte but the APB slave | layout-2.0-04, ffef5f7 (`make grade-equiv`, `grade-rtl-diff`) |
+| Equivalence, final netlist to 2.0 RTL | proved | equivalent | layout-2.0-04, ffef5f7 (`make grade-equiv`) |
+| 2.0 RTL against the 1.4 RTL | equal in every module but the APB slave | every other file the same byte for byte, and the flat references of both with the APB slave boxed the same file; the checker takes no reference as its second design, so no proof was run between the two | `make grade-rtl-diff` |
 
 ## Targets of release 1.4.1
 
@@ -202,6 +203,11 @@ Of release 2.0:
   strap; its comparisons of the outline and the obstructions have no bad
   input of their own. The sign-off's frozen table holds M9 alone, and the
   project's check stands in for M8's vias and obstructions.
+- The 2.0 RTL is held to the 1.4 RTL outside the APB slave by comparing
+  files and the flat references of both with the slave boxed, not by a
+  proof: the equivalence checker refused a second reference as its
+  candidate (`REJECTED (exit 3): candidate-unparsable ... parameters on an
+  instance`). Without the box the references differ, as the check shows.
 - The release runs of 2.0 are recorded in `runs/release-2.0.rst` with what
   each covered.
 
