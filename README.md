@@ -205,9 +205,9 @@ Of release 2.0:
   project's check stands in for M8's vias and obstructions.
 - The 2.0 RTL is held to the 1.4 RTL outside the APB slave by comparing
   files and the flat references of both with the slave boxed, not by a
-  proof: the equivalence checker refused a second reference as its
-  candidate (`REJECTED (exit 3): candidate-unparsable ... parameters on an
-  instance`). Without the box the references differ, as the check shows.
+  proof, since the equivalence checker takes no reference as its second
+  design (`tools/README.rst`). Without the box the references differ, as
+  the check shows.
 - The release runs of 2.0 are recorded in `runs/release-2.0.rst` with what
   each covered.
 
