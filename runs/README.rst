@@ -76,6 +76,7 @@ reset-window   testbench     cbaa194  --        --        --         --        -
 layout-2.0-03  GDS           ffef5f7  +13.0     0         +7.3       18        0    27,492
 layout-2.0-04  GDS           ffef5f7  +10.5     0         +8.0       4         0    27,439
 signoff-10     sign-off      ffef5f7  +9.0      0         +8.7       --        0    27,439
+release-2.0    sign-off      39adac7  +9.0      0         +8.7       --        0    27,439
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -189,4 +190,8 @@ the finish stage, and their area counts the spares. Run reset-window is
 the test of the core-reset window on the 1.4 and 2.0 RTL
 (``reset-window.rst``). Run signoff-10 is the whole sign-off of the grade's
 configuration on layout-2.0-04 (``signoff-10.rst``), and ``loops-2.0.rst``
-holds its loop report at 666 ps.
+holds its loop report at 666 ps. Run release-2.0 is release 2.0, whose
+build inputs are those of commit 39adac7: ``make signoff`` from a fresh
+clone, signing off 2.0 and then 1.0 to 1.4 with their own checks, and
+``signoff run --release`` of the grade's configuration, all passing
+(``release-2.0.rst``).

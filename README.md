@@ -33,8 +33,13 @@ when both resets end close together (`doc/plan.rst`, section 5); a
 reset-window test shows the fault on 1.4 and none on 2.0. Its whole
 sign-off ended in `SIGNOFF PASS mim_top-1500: 29 passed`, with setup +9.0
 ps at SS and hold +8.7 ps at FF, and every own check passed
-(`runs/signoff-10.rst`); the release runs are recorded in
-`runs/release-2.0.rst`, with what they covered and what they did not.
+(`runs/signoff-10.rst`). On commit 39adac7 `make signoff` from a fresh
+clone, with an empty build folder and home folder, rebuilt the 1.0 to 1.4
+layouts byte for byte and the 2.0 layout as signed off, and passed all six
+configurations with their own checks in 257 minutes, and `signoff run
+signoff/mim_top-1500.toml --release` in the checkout ended in `SIGNOFF PASS
+mim_top-1500: 30 passed` against the locked limits and the frozen 1.4 pins,
+outline and M9 (`runs/release-2.0.rst`).
 
 **The 1.41 GHz macro is signed off and released as mim_top 1.4.1, commit a290ff8:
 the 1.4 macro, unchanged, with the tests that the held testbench of 1.4 had
