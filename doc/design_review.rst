@@ -673,9 +673,9 @@ following table.
        needs two more edges; at 2.5 ns it sees it at edge 4 and may add at
        most one, or the read at edge 6 fails.
      - medium
-     - The specification derives the supported range, core periods up to
-       1.3 ns at 250 MHz, which covers both grades; each reset still drives
-       only its own synchronizer.
+     - The specification derives the range in which every case holds, core
+       periods up to 0.98 ns at 250 MHz, which covers both grades; each
+       reset still drives only its own synchronizer.
      - ``reset-window`` and ``reset-window-bench`` at 0.5, 0.666, 0.709
        and 1.0 ns.
    * - S3
@@ -755,9 +755,9 @@ following table.
        which gives 1.0 ns with no margin, while the patch's comment gives
        three core cycles a ``pclk`` period.
      - low
-     - The specification derives 3T + t < P (1.3 ns at 250 MHz) as the
-       supported range, and states what a late first synchronizer stage
-       adds; the comment and the specification agree.
+     - The specification derives 3T + t < P (1.3 ns at 250 MHz) and, with a
+       late first synchronizer stage, 4T + t < P (0.98 ns), the range in
+       which every case holds; the comment and the specification agree.
      - ``reset-window`` at 0.5 to 1.0 ns.
    * - T9
      - 2.0 changes what is seen at the ports when both resets end together,

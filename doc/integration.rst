@@ -389,9 +389,9 @@ is held with ``apb_pready`` low until the APB side leaves reset. The
 histogram SRAMs are not cleared by either reset, so software writes
 ``HIST_CLEAR`` before their first use (the interface datasheet, sections 4
 and 5.4). ``pclk`` must run during a core reset, since the APB side forms
-the window after it. The window holds for ``core_clk`` periods up to 1.3 ns
-with ``pclk`` at 250 MHz (the specification, section 5), which covers both
-grades.
+the window after it. The window holds for ``core_clk`` periods up to
+0.98 ns with ``pclk`` at 250 MHz (the specification, section 5), which
+covers both grades.
 
 In revisions 1.0 to 1.4 the APB reset shortens that window. When
 ``presetn`` rises close to ``core_rst_n``, a transfer held through both
@@ -705,6 +705,6 @@ closes its side to those budgets closes it for either grade; a chip timed
 against the views reads each grade's own arcs. The views of 1.4 do not
 serve for 2.0.
 
-The core-reset window of 2.0 holds for ``core_clk`` periods up to 1.3 ns
+The core-reset window of 2.0 holds for ``core_clk`` periods up to 0.98 ns
 (section 8) with the two resets released in any order and at any spacing;
 the spacing rule of section 8 applies to 1.0 to 1.4 only.

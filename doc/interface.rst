@@ -87,18 +87,18 @@ Output                 Behaviour
                        ends that find the snapshot bank held. Low in reset.
 ``mon_alarm``          OR of the two ``ALARM`` bits while
                        ``CTRL.ALARM_MASK`` is 0, and 0 while it is 1. Rises
-                       a few cycles after the event that sets a bit, or
-                       with the write that clears the mask while a bit is
+                       with the bit that an event sets (below), or with
+                       the write that clears the mask while a bit is
                        set, and falls after the write that clears the last
                        set bit or sets the mask. Low in reset from the
                        second core cycle after the register file sees it
                        (specification section 3.9).
 =====================  =======================================================
 
-The delay from an alarm event to ``mon_alarm`` is not given by the
-specification. It is expected to be about two cycles after the accumulator
-cycle of the event and is to be confirmed against the RTL, so a testbench
-allows a window of a few cycles.
+An ``ALARM`` bit and ``mon_alarm`` rise two cycles after the accumulator
+cycle of the event: for the error alarm the cycle of the interval end, and
+for the burst alarm the cycle of the beat whose correct symbol ends the run
+(specification section 3.9).
 
 3. Register access
 ==================
@@ -141,7 +141,8 @@ table, and changes nothing except where noted.
 =========================================  ===================================
 Case                                       Note
 =========================================  ===================================
-Address not in the register map            Specification section 4
+Address not in the register map, or        Specification section 4
+``apb_paddr[1:0]`` not 0
 Histogram read or ``HIST_CLEAR`` while     Specification section 3.8
 ``STATUS.HIST_IDLE`` is 0
 Core domain in reset, or within 4 pclk     A write that met the start of
@@ -149,9 +150,9 @@ cycles after ``core_rst_n`` rises          the reset may have taken effect
                                            (section 5.5)
 =========================================  ===================================
 
-The specification does not yet say how a read of a write-only register, a
-write to a read-only register, or an address with ``apb_paddr[1:0]`` not 0 is
-answered. Until it does, a testbench must not depend on these cases.
+Reads of ``SNAP_RELEASE`` and ``HIST_CLEAR`` return 0, and writes to
+read-only registers, ``HIST`` included at any time, are ignored. Both end
+with OKAY.
 
 3.3 Register map
 ----------------
@@ -264,9 +265,12 @@ outcomes at an interval end are given in the following table.
 ============================================  ================================
 Case                                          Outcome
 ============================================  ================================
-``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT``     Takes effect from the next
-written in the cycle of an interval end       interval, which starts in that
-                                              cycle.
+``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT``     Applied after that cycle, so
+written in the cycle of an interval end       a new ``INTERVAL``,
+                                              ``CYCLE_LIMIT`` or
+                                              ``FRAME_MODE`` first governs
+                                              the interval after the one
+                                              that starts there.
 ``INTERVAL`` or ``CYCLE_LIMIT`` written       Takes effect from the next
 during an interval                            interval.
 ``CTRL.ACC_EN`` cleared near an end           Order free. The end is taken
@@ -292,15 +296,13 @@ end                                           the held word changes.
                                               counts it.
 Snapshot read across an interval end          The bank does not change until
                                               released, so no read tears.
-``OVERRUN`` written in the cycle of an        Not yet specified. A testbench
-overrun                                       accepts 0 or 1.
-``ALARM`` cleared in the cycle of a new       Not yet specified. A testbench
-alarm event                                   accepts the bit set or clear.
+``OVERRUN`` written in the cycle of an        ``OVERRUN`` reads 1.
+overrun
+``ALARM`` cleared in the cycle of a new       The set wins, and the bit
+alarm event                                   stays 1.
 ============================================  ================================
 
-The specification states the sampling at the interval start for
-``INTERVAL`` only, and ``CYCLE_LIMIT`` is expected to follow it. At the
-ports, a write to ``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT`` near an interval
+At the ports, a write to ``CTRL``, ``INTERVAL`` or ``CYCLE_LIMIT`` near an interval
 end therefore applies to the interval that starts there or to the one after
 it. A testbench checks that each interval used one value throughout.
 
@@ -318,9 +320,8 @@ are counted as usual. For the next 136 cycles every pair is forced invalid,
 so no pair with a stale or repeated LLR is counted. During the refill,
 cycle-mode intervals keep counting cycles, frame starts are lost, and runs
 of errored symbols are neither extended nor ended. A run open before the
-change therefore continues after it. Whether a write of the current value
-also starts a refill is not yet settled, so a testbench does not rewrite
-``DELAY`` with its current value while it checks exact sums.
+change therefore continues after it. A write of the current value starts
+no refill.
 
 5.4 Alarm mask
 --------------
@@ -403,7 +404,7 @@ Both resets together                        As for each alone. A transfer
 ==========================================  ==================================
 
 The pclk edges of the table hold for every ``core_clk`` period up to
-1.3 ns with ``pclk`` at 250 MHz, as derived in section 5 of the
+0.98 ns with ``pclk`` at 250 MHz, as derived in section 5 of the
 specification, and are tested in simulation from 0.5 to 1.0 ns. Revisions 1.0
 to 1.4 meet the row of both resets only when ``presetn`` rises at least
 8 ns before ``core_rst_n`` or at least 12 ns after it, because their APB

@@ -183,6 +183,7 @@ sampled at the start of each interval, and ``ACC_EN`` acts at once.
 - Both modes: an interval also ends after ``CYCLE_LIMIT`` accumulator cycles
   (reset value 2^28), and ``STATUS.SNAP_BY_LIMIT`` then marks the snapshot.
   It is 1 only when the ordinary end was not reached in the same cycle.
+  It keeps its value until the next load.
   This bounds the largest accumulator value to 2^28 x 16 x 65535, below
   2^48.
 - A frame start on the first beat of an interval is never counted, whatever
@@ -192,8 +193,10 @@ When ``CTRL.ACC_EN`` rises, the accumulators and all interval counters
 start from zero in the next accumulator cycle, and the first interval
 starts there. In frame mode the first interval starts at the first frame
 start after that. Before it, beats are not counted and the cycle limit does
-not apply, so with no frame marker no interval ever ends. When ``ACC_EN``
-falls, counting stops and the partial interval is discarded.
+not apply, so with no frame marker no interval ever ends. If ``FRAME_MODE``
+is cleared while the first interval waits for its frame start, a cycle-mode
+interval starts in the next accumulator cycle. When ``ACC_EN`` falls,
+counting stops and the partial interval is discarded.
 
 At an interval end, every accumulator restarts with the current beat's term,
 so no beat is lost and the beat belongs to the new interval.
@@ -236,7 +239,8 @@ symbol's beat. Runs are tracked while ``CTRL.ACC_EN`` or ``CTRL.HIST_EN`` is
   that end in one beat are at least five symbols apart, so each copy gets at
   most one update per cycle.
 - A long run whose bin exceeds ``BURST_THRESH`` raises the burst alarm while
-  ``CTRL.BURST_ALARM_EN`` is 1.
+  ``CTRL.BURST_ALARM_EN`` is 1. A tracked long run raises the burst alarm
+  whether or not the histogram takes it.
 
 3.7 Histogram copies
 --------------------
@@ -269,12 +273,14 @@ bits and saturated at 2^32 - 1. ``HIST_CLEAR`` writes zero to every word of
 every copy in 128 cycles. Readout and clear are accepted only while
 ``STATUS.HIST_IDLE`` is 1, which needs ``CTRL.HIST_EN = 0``, no update in
 flight and no clear running. A readout or clear at another time ends with
-``apb_pslverr`` and changes nothing. While a clear runs, the copies take no
-update, so a long run that ends then is not counted even if ``HIST_EN`` has
-been set again. The burst units see ``HIST_EN`` as 0 during a clear, so
-with ``ACC_EN`` at 0 an open run is dropped. Histogram contents are
-undefined after power-up, and software writes ``HIST_CLEAR`` before first
-use.
+``apb_pslverr`` and changes nothing. For a ``HIST_CLEAR`` write that
+reaches the register file in cycle C, ``STATUS.CLEAR_BUSY`` is 1 and
+``HIST_IDLE`` is 0 in cycles C + 2 to C + 129. While a clear runs, the
+copies take no update, so a long run that ends then is not counted even if
+``HIST_EN`` has been set again. The burst units see ``HIST_EN`` as 0 during
+a clear, so with ``ACC_EN`` at 0 an open run is dropped. Histogram contents
+are undefined after power-up, and software writes ``HIST_CLEAR`` before
+first use.
 
 3.9 Alarm
 ---------
@@ -283,7 +289,8 @@ use.
 1 to them. An alarm set in the cycle of its clear wins. The error alarm is
 judged at every interval end, also one skipped by an overrun, and the
 ``ALARM`` bit and ``mon_alarm`` rise two cycles after the accumulator cycle
-of the end. The burst alarm rises one cycle after the run is seen.
+of the end. The burst alarm bit and ``mon_alarm`` rise two cycles after the
+accumulator cycle of the beat whose correct symbol ends the run.
 The 48-bit ``ERR_THRESH`` is changed as one value in two writes, described
 below.
 
@@ -455,7 +462,8 @@ read 0 until the first load.
 The two clocks are asynchronous. Every flip-flop resets synchronously.
 Each reset input drives only its own two-stage synchronizer, and its clock
 must run while it is asserted. ``pclk`` must also run during a core reset,
-since the APB side forms the core-reset window (below).
+since the APB side forms the core-reset window (below). ``pclk`` may stop
+while no transfer is in progress and neither reset is asserted.
 
 The synchronized reset is ORed into the enable of every clock gate in front
 of registers, so the registers behind a closed gate still take their reset
@@ -539,14 +547,13 @@ at most 2, that is when the fall, with the setup time of the pclk
 synchronizer, comes before the second pclk edge, which lies at least one
 pclk period after the rise. With T the core period, P the pclk period and
 t the clock-to-output and setup of about 60 ps at SS, the window holds for
-3T + t < P, a core period up to 1.3 ns at 250 MHz, and it has no lower
-bound of its own. The supported range is therefore core periods up to
-1.3 ns, and it is tested in simulation from 0.5 to 1.0 ns, which covers
-the 709 ps macro and the 666 ps grade. A late first stage adds one core
-period (4T + t < P), which periods up to 0.98 ns absorb. Above 0.98 ns,
-and only when the rise also falls within about t before a pclk edge, such
-a late stage can make a transfer sampled at the sixth edge end with
-``apb_pslverr``.
+3T + t < P, a core period up to 1.3 ns at 250 MHz. A late first stage adds
+one core period (4T + t < P), so above 0.98 ns, when the rise also falls
+within about t before a pclk edge, a transfer sampled at the sixth edge can
+end with ``apb_pslverr``. The window therefore holds in every case for core
+periods up to 0.98 ns at 250 MHz, and it has no lower bound of its own. It
+is tested in simulation from 0.5 to 1.0 ns, which covers the 709 ps macro
+and the 666 ps grade.
 
 The count is not cleared by the APB reset (revision 2.0). In revisions 1.0
 to 1.4 the APB reset clears it, so when ``presetn`` rises close to
