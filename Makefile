@@ -38,11 +38,13 @@ include flow/flow.mk
 # patches, constraints and a patched copy of the layout scripts
 -include flow/grade.mk
 
-# Tests outside the bench: the long test of INTERVAL_COUNT and the lockstep
-# runs of the mutant survivors
+# Tests outside the bench: the long test of INTERVAL_COUNT, the lockstep
+# runs of the mutant survivors, the core-reset window and the short runs of
+# the first interval
 -include tests/tests.mk
 -include tests/lockstep.mk
 -include tests/reset_window.mk
+-include tests/burst_start.mk
 
 .PHONY: clean
 clean:

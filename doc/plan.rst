@@ -226,7 +226,10 @@ A symbol of one polarization is errored when any of its four bit errors is
 are skipped and neither extend nor end a run. A run of errored symbols is
 ended by the next correct symbol, and is attributed to the interval of that
 symbol's beat. Runs are tracked while ``CTRL.ACC_EN`` or ``CTRL.HIST_EN`` is
-1, and the open run is discarded when both are 0.
+1, and the open run is discarded when both are 0. When ``ACC_EN`` rises with
+``HIST_EN`` at 0, tracking starts with the first beat of the first interval
+(in frame mode, with the beat of the next accumulator cycle). A run open
+before the first tracked beat is counted from that beat on.
 
 - Runs of 1, 2 and 3 symbols are counted in six 32-bit short-run counters
   per interval (per polarization and length). Each counter adds the number

@@ -88,6 +88,48 @@ class ShortRunTest(unittest.TestCase):
         self.assertEqual(self.snapshot(beats).short_runs, [0, 0, 5, 0, 0, 0])
 
 
+class FirstIntervalTest(unittest.TestCase):
+
+    # Steady traffic with the same lanes errored in every beat, and ACC_EN
+    # seen from the cycle of beat 50, so the first interval holds beats 50
+    # to 89 and ends at cycle START + 40
+    START = first_cycle(2) + 50
+
+    def snapshot(self, lanes, hist_first=False):
+        llr, cb = paired([llr_beat(lanes, lanes)] * 120)
+        writes = {self.START: {"acc_en": 1}}
+        if hist_first:
+            writes[self.START - 20] = {"hist_en": 1}
+        result = MimModel(llr, cb, Settings(delay=2, interval=40), Software(writes=writes)).run()
+        snap = result.snapshots[0]
+        self.assertEqual(snap.end_cycle, self.START + 40)
+        self.assertEqual(snap.beats, 40)
+        return snap
+
+    def test_single_errors(self):
+        # 40 runs at lane 3, and 39 from lane 15 to lane 0 of the next beat.
+        # The lane-15 run of beat 49 lies wholly before tracking starts.
+        snap = self.snapshot([3, 15])
+        self.assertEqual(snap.short_runs, [79, 0, 0, 79, 0, 0])
+        self.assertEqual(snap.errors, [80, 0, 0, 0, 80, 0, 0, 0])
+        self.assertEqual(snap.total_errors, 160)
+
+    def test_single_errors_tracked_before(self):
+        # HIST_EN tracks the lane-15 run of beat 49, which ends in beat 50
+        self.assertEqual(self.snapshot([3, 15], hist_first=True).short_runs, [80, 0, 0, 80, 0, 0])
+
+    def test_runs_of_three(self):
+        # Lanes 14 and 15 and lane 0 of the next beat: 39 runs of 3 end at
+        # lane 1 of beats 51 to 89, and of the run ending in beat 50 only its
+        # lane-0 symbol is tracked, so it counts as a run of 1
+        snap = self.snapshot([0, 14, 15])
+        self.assertEqual(snap.short_runs, [1, 0, 39, 1, 0, 39])
+        self.assertEqual(snap.total_errors, 240)
+
+    def test_runs_of_three_tracked_before(self):
+        self.assertEqual(self.snapshot([0, 14, 15], hist_first=True).short_runs, [0, 0, 40, 0, 0, 40])
+
+
 class LongRunTest(unittest.TestCase):
 
     def long_run(self, length):

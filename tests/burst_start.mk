@@ -1,0 +1,62 @@
+# =============================================================================
+# burst_start.mk
+# Short-run counts of the first interval, by core period
+# =============================================================================
+
+BURST_START_TB      := tests/burst_start/burst_start_tb.sv
+BURST_START_TOP     := burst_start_tb
+BURST_START_PERIODS := 0.5 0.666 0.709 1.0 1.3
+BURST_START_MODELS  := $(ICG_MODEL) $(SRAM_MODELS)
+BURST_START_DIR     := $(GRADE_BLOCK)/burst_start
+BURST_START_14_DIR  := $(GRADE_BLOCK)/burst_start_1.4
+
+# Each period runs every case at four DELAY settings, with this many draws
+# of the pclk phase and of the ACC_EN write from the seed
+BURST_START_SEED    ?= $(SIM_SEED)
+BURST_START_DRAWS   ?= 3
+
+# Built from the 1.0 block's make only, beside the grade's sources
+ifeq ($(BLOCK),$(BUILD)/$(TOP))
+
+.PHONY: burst-start burst-start-1.4
+
+# -----------------------------------------------------------------------------
+# Cases at each core period
+# -----------------------------------------------------------------------------
+
+# A period passes only with a zero exit, its summary line, PASS as the last
+# line and no FAIL line. The summary holds one line a period.
+# $(1) folder, $(2) RTL files, $(3) target name
+define burst_start_sweep
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) $(BURST_START_MODELS) $(BURST_START_TB) > $(1)/files.f
+	@start=$$(date +%s.%N); status=0; : > $(1)/summary.txt; \
+	for period in $(BURST_START_PERIODS); do \
+	  log=$(1)/period_$$period.log; \
+	  args="+core_period_ns=$$period +seed=$(BURST_START_SEED) +draws=$(BURST_START_DRAWS)"; \
+	  $(call sim_rtl_run,$(1)/files.f,$(BURST_START_TOP),$(BURST_START_SEED),$$args,$$log) < /dev/null; \
+	  run_status=$$?; \
+	  summary=$$(grep -E '^period [0-9.]+ ns: [0-9]+ cases, [0-9]+ failures$$' $$log | tail -n 1); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$run_status -eq 0 ] && [ -n "$$summary" ] && [ "$$last" = PASS ] && ! grep -q '^FAIL' $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; status=1; \
+	    grep -m 5 '^FAIL period' $$log; \
+	  fi; \
+	  echo "$$verdict  $${summary:-period $$period ns: no summary line, exit $$run_status}" | tee -a $(1)/summary.txt; \
+	done; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "$(3): %.1f s\n", end - start }'; \
+	exit $$status
+endef
+
+burst-start: $(GRADE_DESIGN)
+	$(call burst_start_sweep,$(BURST_START_DIR),$(GRADE_RTL_FILES),$@)
+
+# Revision 1.4 carries the burst unit of every release up to 2.0, which
+# does not start tracking with the first beat of the first interval when
+# ACC_EN rises alone. This target is expected to fail.
+burst-start-1.4: $(GATES_DESIGN)
+	$(call burst_start_sweep,$(BURST_START_14_DIR),$(GATES_RTL_FILES),$@)
+
+endif
