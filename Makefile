@@ -34,7 +34,7 @@ include flow/flow.mk
 -include eco/metal.mk
 -include eco/sram_gates.mk
 
-# Revision 2.0, the 1.5 GHz grade, built anew from the 1.4 RTL with its own
+# Revision 2.1, the 1.5 GHz grade, built anew from the 1.4 RTL with its own
 # patches, constraints and a patched copy of the layout scripts
 -include flow/grade.mk
 
@@ -71,7 +71,7 @@ signoff-early: place
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views,
 # the sign-off command, then the project's own checks, first for revision
-# 2.0, the 1.5 GHz grade built anew from RTL, then for release 1.0,
+# 2.1, the 1.5 GHz grade built anew from RTL, then for release 1.0,
 # then for the revision 1.1 ECO on its database, for the revision 1.2
 # spare cells on the 1.1 database, for the revision 1.3 metal-only change
 # on the 1.2 database and for the revision 1.4 clock gates on the 1.3
@@ -103,20 +103,23 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # sign-off of the placed design beside the later stages, and the floorplan
 # and scan check, then each ECO on the database before it through detailed
 # routing with its gate, proof and shift simulation or spare check. Revision
-# 2.0 adds its function checks, its mutant draw in the APB slave, its SRAM
-# port clock check and the reset-window test to the function side, and its
+# 2.1 adds its function checks, its mutant draws in the APB slave and the
+# burst unit, its SRAM port clock check, the reset-window test and the
+# burst-start test to the function side, and its
 # layout at full size through detailed routing with its gate, proof, shift
 # simulation, floorplan, spare and drop-in checks to the layout side, with
 # its early sign-off beside them. The drop-in check reads the abstracts
-# alone, and the timing views of 2.0 are left to make signoff. The sources of the ECOs and of 2.0 are patched first, so
-# that neither side rewrites a stamp of the other.
+# alone, and the timing views of 2.1 are left to make signoff. The sources
+# of the ECOs and of 2.1 are patched first, so that neither side rewrites a
+# stamp of the other.
 CI_SOURCES  := eco-src metal-src gates-src grade-src
 CI_HELD     := $(addprefix -o ,$(ECO_BLOCK)/src.sha256 $(METAL_BLOCK)/src.sha256 $(GATES_BLOCK)/src.sha256 \
   $(GRADE_BLOCK)/src.sha256)
 CI_FUNCTION := model-tests signoff-function eco-signoff-function eco-mutants-registers \
   metal-signoff-function metal-mutants-registers gates-signoff-function gates-mutants-sram \
   gates-sram-clock-cases lockstep lockstep-bad \
-  grade-signoff-function grade-mutants-apb grade-sram-clock reset-window reset-window-bench
+  grade-signoff-function grade-mutants-apb grade-mutants-burst grade-sram-clock \
+  reset-window reset-window-bench burst-start
 CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
   eco-route-gate eco-equiv eco-scan-shift \
   spares-route-gate spares-equiv spares-check \
@@ -162,7 +165,7 @@ ci-layout:
 	$(MAKE) --no-print-directory grade-early > $(BUILD)/ci/grade_early.log 2>&1 & grade_early=$$!; \
 	$(MAKE) --no-print-directory $(CI_LAYOUT) || status=1; \
 	wait $$early || { status=1; echo "ci: early sign-off failed"; }; \
-	wait $$grade_early || { status=1; echo "ci: early sign-off of 2.0 failed"; }; \
+	wait $$grade_early || { status=1; echo "ci: early sign-off of the grade failed"; }; \
 	cat $(BUILD)/ci/early.log $(BUILD)/ci/grade_early.log; \
 	exit $$status
 

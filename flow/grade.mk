@@ -1,6 +1,6 @@
 # =============================================================================
 # grade.mk
-# Revision 2.0, the 1.5 GHz grade, built anew from RTL
+# Revision 2.1, the 1.5 GHz grade, built anew from RTL
 # =============================================================================
 
 GRADE_NAME     := $(TOP)-1500
@@ -17,7 +17,8 @@ GRADE_TRIAL    ?=
 GRADE_VARIANT  ?=
 GRADE_BLOCK    := $(BUILD)/$(GRADE_NAME)$(if $(GRADE_TRIAL),-trial)$(GRADE_VARIANT)
 GRADE_SRC      := $(GRADE_BLOCK)/src
-GRADE_RTL_PATCHES := $(GATES_PATCHES) $(if $(GRADE_TRIAL),,$(sort $(wildcard eco/rev-2.0-*.patch)))
+GRADE_PATCH_GLOB  := eco/rev-2.0-*.patch eco/rev-2.1-*.patch
+GRADE_RTL_PATCHES := $(GATES_PATCHES) $(if $(GRADE_TRIAL),,$(foreach glob,$(GRADE_PATCH_GLOB),$(sort $(wildcard $(glob)))))
 GRADE_FLOW_PATCH  := flow/rev-2.0-flow.patch
 GRADE_COPIED   := $(ECO_COPIED) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*.tcl))
 GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
@@ -34,8 +35,7 @@ GRADE_SYNTH_FIGURES ?= leak_price 0.25 derate 0.05 pin_trees 8
 # pin-table-check fails when the two part.
 GRADE_PIN_TABLE := flow/pins-1.4.tsv
 
-# Revision 2.0 keeps the ID of 1.4, since the register map and the function
-# at 1.41 GHz are unchanged
+# The grade keeps the ID of 1.4, since the register map is unchanged
 GRADE_ID       := $(GATES_ID)
 
 # The grade is built from the 1.0 block's make only
@@ -45,8 +45,9 @@ ifeq ($(BLOCK),$(BUILD)/$(TOP))
 # Sources and flow scripts
 # -----------------------------------------------------------------------------
 
-# The 1.0 sources take the 1.1, 1.3 and 1.4 patches and then those of 2.0.
-# The layout scripts are copied beside them and take the 2.0 flow patch, so
+# The 1.0 sources take the 1.1, 1.3 and 1.4 patches and then those of 2.0
+# and 2.1. The layout scripts are copied beside them and take the grade's
+# flow patch, so
 # the scripts of the released layouts stay as they are.
 $(GRADE_BLOCK)/src.sha256: content-check
 	$(call content_stamp,$@,$(GRADE_COPIED) $(GRADE_RTL_PATCHES) $(GRADE_FLOW_PATCH),$(GRADE_SRC) $(GRADE_RTL_PATCHES))
@@ -103,14 +104,14 @@ grade-timing: grade-layout
 grade-route-gate: grade-timing
 	$(GRADE_MAKE) route-gate
 
-# The final netlist against the 2.0 RTL and its synthesis
+# The final netlist against the 2.1 RTL and its synthesis
 grade-equiv: grade-layout
 	$(GRADE_MAKE) equiv-final
 
 grade-views: grade-layout
 	$(GRADE_MAKE) views
 
-# The abstracts of 2.0 and 1.4 alone, which the drop-in check reads
+# The abstracts of 2.1 and 1.4 alone, which the drop-in check reads
 grade-abstracts: grade-layout gates-layout
 	$(GRADE_MAKE) abstract
 	$(GATES_MAKE) abstract
@@ -150,10 +151,10 @@ grade-check-spares: $(GRADE_SPARE_START)
 grade-bump-sources-check: grade-layout
 	$(GRADE_MAKE) bump-sources-check
 
-# The 2.0 RTL keeps every module of 1.4 but those that its patch names, so
+# The 2.1 RTL keeps every module of 1.4 but those that its patches name, so
 # every other file must equal its 1.4 copy byte for byte, and the flat
 # references of both, with those modules boxed, must be the same
-GRADE_CHANGED_RTL := $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(wildcard eco/rev-2.0-*.patch)))
+GRADE_CHANGED_RTL := $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(wildcard $(GRADE_PATCH_GLOB))))
 GRADE_CHANGED_MODULES := $(basename $(notdir $(GRADE_CHANGED_RTL)))
 
 .PHONY: grade-rtl-diff
@@ -165,19 +166,19 @@ grade-rtl-diff: $(GRADE_DESIGN) $(GATES_DESIGN)
 	  elif echo ' $(GRADE_CHANGED_RTL) ' | grep -q " $$file "; then \
 	    echo "patched  $$file"; \
 	  else \
-	    echo "CHANGED  $$file, which no 2.0 patch names"; status=1; \
+	    echo "CHANGED  $$file, which no 2.x patch names"; status=1; \
 	  fi; \
 	done; \
-	[ -n "$(GRADE_CHANGED_RTL)" ] || { echo "grade-rtl-diff: no RTL file in the 2.0 patches"; status=1; }; \
+	[ -n "$(GRADE_CHANGED_RTL)" ] || { echo "grade-rtl-diff: no RTL file in the 2.x patches"; status=1; }; \
 	exit $$status
 	@mkdir -p $(GRADE_BLOCK)/rtl_diff
 	$(call synth_reference,$(GRADE_BLOCK)/rtl_diff/ref-1.4.v,$(GRADE_BLOCK)/synth/liberty.txt,$(GRADE_CHANGED_MODULES),$(GATES_RTL_FILES))
-	$(call synth_reference,$(GRADE_BLOCK)/rtl_diff/ref-2.0.v,$(GRADE_BLOCK)/synth/liberty.txt,$(GRADE_CHANGED_MODULES),$(GRADE_RTL_FILES))
-	@cmp $(GRADE_BLOCK)/rtl_diff/ref-1.4.v $(GRADE_BLOCK)/rtl_diff/ref-2.0.v \
-	  && echo "grade-rtl-diff: the references of 1.4 and 2.0 with $(GRADE_CHANGED_MODULES) boxed are the same" \
-	  || { echo "grade-rtl-diff: the references of 1.4 and 2.0 differ outside $(GRADE_CHANGED_MODULES)"; exit 1; }
+	$(call synth_reference,$(GRADE_BLOCK)/rtl_diff/ref-2.1.v,$(GRADE_BLOCK)/synth/liberty.txt,$(GRADE_CHANGED_MODULES),$(GRADE_RTL_FILES))
+	@cmp $(GRADE_BLOCK)/rtl_diff/ref-1.4.v $(GRADE_BLOCK)/rtl_diff/ref-2.1.v \
+	  && echo "grade-rtl-diff: the references of 1.4 and 2.1 with $(GRADE_CHANGED_MODULES) boxed are the same" \
+	  || { echo "grade-rtl-diff: the references of 1.4 and 2.1 differ outside $(GRADE_CHANGED_MODULES)"; exit 1; }
 
-# The port clock check of the histogram SRAMs, on the 2.0 RTL and both
+# The port clock check of the histogram SRAMs, on the 2.1 RTL and both
 # netlists, with the runs of the grade's bench at its period
 GRADE_CLOCK_MAKE = $(MAKE) --no-print-directory -o $(GRADE_DESIGN) GATES_BLOCK=$(GRADE_BLOCK) \
   GATES_SRC=$(GRADE_SRC) GATES_DESIGN=$(GRADE_DESIGN) GATES_RTL_FILES='$(GRADE_RTL_FILES)'
@@ -193,20 +194,21 @@ grade-own-checks: grade-layout grade-synth gates-views $(GRADE_SPARE_START)
 	$(GRADE_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' SPARE_START=$(GRADE_SPARE_START) || status=1; \
 	$(MAKE) --no-print-directory grade-sram-clock grade-sram-clock-netlists || status=1; \
 	$(MAKE) --no-print-directory check-dropin pin-table-check grade-rtl-diff || status=1; \
-	$(MAKE) --no-print-directory reset-window reset-window-bench || status=1; \
+	$(MAKE) --no-print-directory reset-window reset-window-bench burst-start || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: grade-signoff grade-signoff-function grade-mutants-apb
+.PHONY: grade-signoff grade-signoff-function grade-mutants-apb grade-mutants-burst
 grade-signoff-function: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE_NAME)-function
 
-# A draw of mutants in the APB slave, the module that 2.0 changes
-grade-mutants-apb: $(GRADE_DESIGN)
-	signoff run signoff/$(GRADE_NAME)-apb.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(GRADE_NAME)-apb
+# Draws of mutants in the APB slave and the burst unit, the modules that 2.0
+# and 2.1 change
+grade-mutants-apb grade-mutants-burst: grade-mutants-%: $(GRADE_DESIGN)
+	signoff run signoff/$(GRADE_NAME)-$*.toml --only lock,mutants --out $(SIGNOFF_OUT)/$(GRADE_NAME)-$*
 
 # The frozen table and the drop-in check read the rebuilt 1.4 final DEF and
 # abstract
@@ -222,7 +224,7 @@ grade-signoff: gates-layout gates-views grade-views grade-route-gate grade-equiv
 
 .PHONY: grade-handoff
 grade-handoff: grade-views grade-timing
-	$(GRADE_MAKE) block-handoff HANDOFF_REVISION=2.0 HANDOFF_RUN=release-2.0 \
+	$(GRADE_MAKE) block-handoff HANDOFF_REVISION=2.1 HANDOFF_RUN=release-2.1 \
 	  HANDOFF_EXTRA=$(GRADE_BLOCK)/final/$(SPARE_LIST)
 
 # -----------------------------------------------------------------------------

@@ -1,13 +1,13 @@
 # -----------------------------------------------------------------------------
 # mim_top-1500.toml
-# Sign-off of revision 2.0, the 1.5 GHz grade
+# Sign-off of revision 2.1, the 1.5 GHz grade
 # -----------------------------------------------------------------------------
 
 # The second file feeds the drop at the chip's bumps, as the physical
 # datasheet assumes. The grade keeps the M9 straps of 1.4, so its feed
 # points are those of 1.4, which bump-sources-check holds to the layout.
 include  = ["signoff/mim_top-1500.limits.toml", "signoff/mim_top.bumps.toml"]
-# The 1.0 sources with the 1.1, 1.3, 1.4 and 2.0 patches, and the bench
+# The 1.0 sources with the 1.1, 1.3, 1.4, 2.0 and 2.1 patches, and the bench
 # at the grade's period
 design   = "build/mim_top-1500/design.json"
 patience = 3
@@ -98,7 +98,7 @@ reason = "response fields are loaded before the acknowledge rises and held until
 start  = "build/mim_top-eco4/final/mim_top.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "revision 2.0 is a second speed grade that the chip's floorplan, bumps and abstract take in the place of 1.4"
+reason = "revision 2.1 is a second speed grade that the chip's floorplan, bumps and abstract take in the place of 1.4"
 
 # -----------------------------------------------------------------------------
 # Goals

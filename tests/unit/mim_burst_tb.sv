@@ -197,7 +197,8 @@ module mim_burst_tb;
     end
 
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
-      tracking = stim_acc[cycle+1] | stim_hist[cycle+1];
+      // Tracked when the copies take the beat in stage 1 or the counters in stage 2
+      tracking = stim_acc[cycle+2] | stim_hist[cycle+1];
       for (length = 1; length <= 3; length = length + 1) ends[length] = 0;
       long_end = '0;
       run_bins     = '0;
