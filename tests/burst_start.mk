@@ -10,6 +10,11 @@ BURST_START_MODELS  := $(ICG_MODEL) $(SRAM_MODELS)
 BURST_START_DIR     := $(GRADE_BLOCK)/burst_start
 BURST_START_14_DIR  := $(GRADE_BLOCK)/burst_start_1.4
 
+# Survivor 13 of the burst unit's mutant draw uses the open run whether or
+# not the beat that left it was tracked
+BURST_START_MUTANT     := tests/cases/mutant-2.1-13.patch
+BURST_START_MUTANT_DIR := $(GRADE_BLOCK)/burst_start_mutant
+
 # Each period runs every case at four DELAY settings, with this many draws
 # of the pclk phase and of the ACC_EN write from the seed
 BURST_START_SEED    ?= $(SIM_SEED)
@@ -18,7 +23,7 @@ BURST_START_DRAWS   ?= 3
 # Built from the 1.0 block's make only, beside the grade's sources
 ifeq ($(BLOCK),$(BUILD)/$(TOP))
 
-.PHONY: burst-start burst-start-1.4
+.PHONY: burst-start burst-start-1.4 burst-start-mutant
 
 # -----------------------------------------------------------------------------
 # Cases at each core period
@@ -58,5 +63,24 @@ burst-start: $(GRADE_DESIGN)
 # ACC_EN rises alone. This target is expected to fail.
 burst-start-1.4: $(GATES_DESIGN)
 	$(call burst_start_sweep,$(BURST_START_14_DIR),$(GATES_RTL_FILES),$@)
+
+# The sign-off bench lets survivor 13 pass, and this test must catch it:
+# the target passes only when the sweep on the mutated copy fails on a
+# short-run count
+burst-start-mutant: $(GRADE_DESIGN) $(BURST_START_MUTANT)
+	rm -rf $(BURST_START_MUTANT_DIR)
+	mkdir -p $(BURST_START_MUTANT_DIR)/src
+	cp -r $(GRADE_SRC)/rtl $(BURST_START_MUTANT_DIR)/src/
+	patch -d $(BURST_START_MUTANT_DIR)/src -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(BURST_START_MUTANT)
+	! find $(BURST_START_MUTANT_DIR)/src -name '*.rej' | grep .
+	@if $(MAKE) --no-print-directory burst-start BURST_START_DIR=$(BURST_START_MUTANT_DIR)/run \
+	  GRADE_RTL_FILES='$(subst $(GRADE_SRC)/,$(BURST_START_MUTANT_DIR)/src/,$(GRADE_RTL_FILES))' \
+	  > $(BURST_START_MUTANT_DIR)/run.log 2>&1; then \
+	  cat $(BURST_START_MUTANT_DIR)/run.log; echo "burst-start-mutant: survivor 13 passed the test"; exit 1; \
+	fi
+	@grep -q '^FAIL period .*SNAP_SHORT' $(BURST_START_MUTANT_DIR)/run/period_*.log \
+	  || { cat $(BURST_START_MUTANT_DIR)/run.log; echo "burst-start-mutant: the sweep failed without a short-run count"; exit 1; }
+	@grep -m 2 '^FAIL period' $(BURST_START_MUTANT_DIR)/run/period_*.log
+	@echo "burst-start-mutant: survivor 13 fails the test, as it must"
 
 endif
