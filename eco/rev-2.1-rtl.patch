@@ -1,6 +1,6 @@
 --- a/rtl/mim_burst.v
 +++ b/rtl/mim_burst.v
-@@ -42,14 +42,20 @@
+@@ -42,14 +42,22 @@
      errors <= symbol_error;
    end
  
@@ -12,20 +12,22 @@
  
 -  // Open run carried in from earlier beats, saturating at 255
 -  reg [7:0] carry;
-+  // Open run carried in from earlier beats, saturating at 255. A beat is
-+  // tracked when the histogram takes it here or the counters take it in
-+  // the next cycle, so the open run is kept on every beat and used only
-+  // once acc_en or the last hist_en shows that its beat was tracked.
++  // Open run carried in from earlier beats, saturating at 255. The
++  // histogram takes a beat in this stage and the counters in the next, so
++  // the run is kept on every beat and used only when the stage before was
++  // tracked. A write that clears ACC_EN and sets HIST_EN leaves one stage
++  // to neither, and the handover term keeps the run through it.
 +  reg  [7:0] carry_open;
 +  reg        carry_kept;
++  reg        acc_en_last;
 +  reg        hist_en_last;
-+  wire       slot_tracked = acc_en | hist_en_last;
++  wire       slot_tracked = acc_en | hist_en_last | (acc_en_last & hist_en);
 +  wire       carry_live   = carry_kept & slot_tracked;
 +  wire [7:0] carry        = carry_live ? carry_open : 8'd0;
  
    // Index LANES stands for the first lane of the next beat, so its length
    // is the run left open at the end of this beat.
-@@ -120,10 +126,18 @@
+@@ -120,10 +128,20 @@
    end
  
    always @(posedge clk) begin
@@ -34,9 +36,11 @@
 -    end else if (stage1_valid) begin
 -      carry <= open_length;
 +    if (rst) begin
++      acc_en_last  <= 1'b0;
 +      hist_en_last <= 1'b0;
 +      carry_kept   <= 1'b0;
 +    end else begin
++      acc_en_last  <= acc_en;
 +      hist_en_last <= hist_en;
 +      carry_kept   <= stage1_valid | carry_live;
 +    end
@@ -48,7 +52,7 @@
      end
    end
  
-@@ -217,15 +231,15 @@
+@@ -217,15 +235,15 @@
      end
    end
  
@@ -67,20 +71,17 @@
      end
    end
  
-@@ -237,11 +251,15 @@
+@@ -237,11 +255,12 @@
    // Burst alarm
    // --------------------------------------------------------------------------
  
-+  // A long run is tracked when the histogram took it or the counters take
-+  // its beat in this, the accumulator cycle
-+  reg [GROUPS-1:0] long_tracked;
++  // Judged in the accumulator cycle by the same tracking as the carry
    reg [GROUPS-1:0] over_threshold;
  
    always @(*) begin
      for (group = 0; group < GROUPS; group = group + 1) begin
 -      over_threshold[group] = long_valid[group] & (hist_bin[8*group +: 8] > burst_threshold);
-+      long_tracked[group]   = hist_valid[group] | (long_seen[group] & acc_en);
-+      over_threshold[group] = long_tracked[group] & (hist_bin[8*group +: 8] > burst_threshold);
++      over_threshold[group] = long_seen[group] & slot_tracked & (hist_bin[8*group +: 8] > burst_threshold);
      end
    end
  

@@ -1,6 +1,6 @@
 # =============================================================================
 # burst_start.mk
-# Short-run counts of the first interval, by core period
+# Run tracking at the first interval and handover, by core period
 # =============================================================================
 
 BURST_START_TB      := tests/burst_start/burst_start_tb.sv
@@ -10,9 +10,9 @@ BURST_START_MODELS  := $(ICG_MODEL) $(SRAM_MODELS)
 BURST_START_DIR     := $(GRADE_BLOCK)/burst_start
 BURST_START_14_DIR  := $(GRADE_BLOCK)/burst_start_1.4
 
-# Survivor 13 of the burst unit's mutant draw uses the open run whether or
+# Survivor 14 of the burst unit's mutant draw uses the open run whether or
 # not the beat that left it was tracked
-BURST_START_MUTANT     := tests/cases/mutant-2.1-13.patch
+BURST_START_MUTANT     := tests/cases/mutant-2.1-14.patch
 BURST_START_MUTANT_DIR := $(GRADE_BLOCK)/burst_start_mutant
 
 # Each period runs every case at four DELAY settings, with this many draws
@@ -64,7 +64,7 @@ burst-start: $(GRADE_DESIGN)
 burst-start-1.4: $(GATES_DESIGN)
 	$(call burst_start_sweep,$(BURST_START_14_DIR),$(GATES_RTL_FILES),$@)
 
-# The sign-off bench lets survivor 13 pass, and this test must catch it:
+# The sign-off bench lets survivor 14 pass, and this test must catch it:
 # the target passes only when the sweep on the mutated copy fails on a
 # short-run count
 burst-start-mutant: $(GRADE_DESIGN) $(BURST_START_MUTANT)
@@ -76,11 +76,11 @@ burst-start-mutant: $(GRADE_DESIGN) $(BURST_START_MUTANT)
 	@if $(MAKE) --no-print-directory burst-start BURST_START_DIR=$(BURST_START_MUTANT_DIR)/run \
 	  GRADE_RTL_FILES='$(subst $(GRADE_SRC)/,$(BURST_START_MUTANT_DIR)/src/,$(GRADE_RTL_FILES))' \
 	  > $(BURST_START_MUTANT_DIR)/run.log 2>&1; then \
-	  cat $(BURST_START_MUTANT_DIR)/run.log; echo "burst-start-mutant: survivor 13 passed the test"; exit 1; \
+	  cat $(BURST_START_MUTANT_DIR)/run.log; echo "burst-start-mutant: survivor 14 passed the test"; exit 1; \
 	fi
 	@grep -q '^FAIL period .*SNAP_SHORT' $(BURST_START_MUTANT_DIR)/run/period_*.log \
 	  || { cat $(BURST_START_MUTANT_DIR)/run.log; echo "burst-start-mutant: the sweep failed without a short-run count"; exit 1; }
 	@grep -m 2 '^FAIL period' $(BURST_START_MUTANT_DIR)/run/period_*.log
-	@echo "burst-start-mutant: survivor 13 fails the test, as it must"
+	@echo "burst-start-mutant: survivor 14 fails the test, as it must"
 
 endif

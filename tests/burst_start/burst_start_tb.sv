@@ -1,6 +1,6 @@
 // ============================================================================
 // burst_start_tb.sv
-// Short runs at the start of the first interval
+// Run tracking at the first interval and the HIST_EN handover
 // ============================================================================
 
 module burst_start_tb;
@@ -17,20 +17,26 @@ module burst_start_tb;
   localparam logic [11:0] A_INTERVAL       = 12'h00C;
   localparam logic [11:0] A_STATUS         = 12'h014;
   localparam logic [11:0] A_OVERRUN        = 12'h01C;
+  localparam logic [11:0] A_HIST_CLEAR     = 12'h030;
   localparam logic [11:0] A_INTERVAL_COUNT = 12'h034;
   localparam logic [11:0] A_SNAP_METRIC    = 12'h100;
   localparam logic [11:0] A_SNAP_ERRORS    = 12'h140;
   localparam logic [11:0] A_SNAP_BEATS     = 12'h180;
   localparam logic [11:0] A_SNAP_TOTAL     = 12'h188;
   localparam logic [11:0] A_SNAP_SHORT     = 12'h190;
+  localparam logic [11:0] A_HIST_X         = 12'h800;
+  localparam logic [11:0] A_HIST_Y         = 12'hC00;
 
   localparam logic [31:0] ACC_EN     = 32'h1;
   localparam logic [31:0] HIST_EN    = 32'h4;
   localparam logic [31:0] SNAP_VALID = 32'h1;
   localparam logic [31:0] BY_LIMIT   = 32'h2;
+  localparam logic [31:0] HIST_IDLE  = 32'h4;
+  localparam logic [31:0] CLEAR_BUSY = 32'h8;
 
   localparam int LANES         = 16;
   localparam int LEVELS        = 8;
+  localparam int BINS          = 256;
   localparam int INTERVAL      = 40;
   localparam int DELAY_RESET   = 128;
   localparam int SETTLE_CYCLES = 200;
@@ -49,6 +55,7 @@ module burst_start_tb;
   localparam longint PCLK_PS       = 4000;
   localparam longint PCLK_FIRST    = 1000;
   localparam int     TIMEOUT_EDGES = 64;
+  localparam int     IDLE_READS    = 64;
 
   // --------------------------------------------------------------------------
   // Cases
@@ -68,6 +75,14 @@ module burst_start_tb;
   //    boundary and ends at lane 1. Beats 1 to 39 end 39 of them, and in
   //    beat 0 only the lane-0 symbol is tracked, so that run counts as 1.
   // 4: as 3 with HIST_EN already set, so 40 runs of 3.
+  //
+  // 5: runs of 150 errored symbols, each ended by one correct symbol, on
+  //    both polarizations and across beats, so the runs end at changing
+  //    lanes. CTRL is written 0, ACC_EN, HIST_EN, then 0. The write from
+  //    ACC_EN to HIST_EN never leaves both enables at 0, and the run open
+  //    across it is kept. Every run that the histogram takes lands whole
+  //    in bin 150, and every other bin reads 0. A run cut at the handover
+  //    would show up in a lower bin.
   localparam int CASES = 4;
   localparam logic [LANES-1:0] CASE_LANES [CASES] = '{16'h8008, 16'h8008, 16'hC001, 16'hC001};
   localparam bit CASE_HIST_FIRST [CASES] = '{1'b0, 1'b1, 1'b0, 1'b1};
@@ -77,6 +92,11 @@ module burst_start_tb;
     '{1, 0, 39, 1, 0, 39},
     '{0, 0, 40, 0, 0, 40}
   };
+
+  localparam int HANDOVER_CASE  = CASES;
+  localparam int RUN_LENGTH     = 150;
+  localparam int ACC_CYCLES     = 100;
+  localparam int HIST_CYCLES    = 300;
 
   // Errored bit of a symbol: level lane % 4 on X, level 4 + lane / 4 on Y
   function automatic int error_level(int lane, int pol);
@@ -206,9 +226,12 @@ module burst_start_tb;
   // Corrected bits are drawn per port cycle from the case key. The LLR beat
   // of cycle t carries the bits of cycle t + D with the case's errors, so a
   // beat paired at any other distance shows about half of its bits wrong.
+  // A nonzero stream_run replaces the fixed lanes by runs of that many
+  // errored symbols, counted over lanes and beats from symbol 0 of cycle 0.
   logic [63:0]      stream_key = '0;
   int               stream_delay = DELAY_RESET;
   logic [LANES-1:0] stream_lanes = '0;
+  int               stream_run = 0;
   longint           core_cycle = 0;
   longint           done_cycles [$];
 
@@ -216,13 +239,28 @@ module burst_start_tb;
     return {mix64(stream_key ^ 64'(2 * cycle + 1)), mix64(stream_key ^ 64'(2 * cycle))};
   endfunction
 
-  function automatic logic [1023:0] llr_beat(logic [127:0] bits);
-    logic [1023:0] word;
-    logic          bit_value;
+  function automatic logic [LANES-1:0] errored_lanes(longint cycle);
+    logic [LANES-1:0] lanes;
+    if (stream_run == 0) begin
+      return stream_lanes;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[lane] = (cycle * LANES + lane) % (stream_run + 1) != stream_run;
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [1023:0] llr_beat(longint cycle);
+    logic [127:0]     bits;
+    logic [LANES-1:0] lanes;
+    logic [1023:0]    word;
+    logic             bit_value;
+    bits = corrected_bits(cycle);
+    lanes = errored_lanes(cycle);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int level = 0; level < LEVELS; level++) begin
         bit_value = bits[8 * lane + level];
-        if (stream_lanes[lane] && error_level(lane, level / 4) == level) begin
+        if (lanes[lane] && error_level(lane, level / 4) == level) begin
           bit_value = !bit_value;
         end
         word[64 * lane + 8 * level +: 8] = bit_value ? LLR_ONE : LLR_ZERO;
@@ -241,7 +279,7 @@ module burst_start_tb;
   // Both beats are valid in every cycle, driven for the next rising edge
   always @(negedge core_clk) begin
     cb_data = corrected_bits(core_cycle + 1);
-    llr_data = llr_beat(corrected_bits(core_cycle + 1 + stream_delay));
+    llr_data = llr_beat(core_cycle + 1 + stream_delay);
   end
 
   // --------------------------------------------------------------------------
@@ -333,32 +371,24 @@ module burst_start_tb;
   int case_runs [CASES];
   int short_seen [CASES][string];
 
+  int handover_runs = 0;
+  int handover_clean = 0;
+  int handover_lowest = 0;
+  int handover_highest = 0;
+
   // --------------------------------------------------------------------------
-  // One case
+  // Core reset and stream
   // --------------------------------------------------------------------------
 
-  task automatic run_case(input int delay, input int case_index, input int draw_index);
-    longint      reset_ps;
-    longint      ready_cycle;
-    longint      ctrl_cycle;
-    longint      written_cycle;
-    longint      waited;
-    int          errors [LEVELS];
-    longint      total;
-    logic [31:0] value;
-    logic [31:0] status;
-    logic [31:0] interval_count;
-    logic [31:0] overrun;
-    string       counts;
+  // Core reset with a new stream, and a drawn core phase against pclk
+  task automatic restart_core(input int delay, input logic [LANES-1:0] lanes, input int run);
+    longint reset_ps;
 
-    seen = "";
-    draw_state = mix64({32'(seed), 8'(delay), 8'(case_index), 16'(draw_index)});
-
-    // Core reset with a new stream, and a drawn core phase against pclk
     @(posedge core_clk);
     core_rst_n = 1'b0;
     stream_key = mix64(draw_state ^ 64'h5EED);
-    stream_lanes = CASE_LANES[case_index];
+    stream_lanes = lanes;
+    stream_run = run;
     stream_delay = DELAY_RESET;
     core_stretch_ps = draw(core_period_ps);
     reset_ps = 34 * core_period_ps;
@@ -377,6 +407,30 @@ module burst_start_tb;
       stream_delay = delay;
       write_register(A_DELAY, delay);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One case
+  // --------------------------------------------------------------------------
+
+  task automatic run_case(input int delay, input int case_index, input int draw_index);
+    longint      ready_cycle;
+    longint      ctrl_cycle;
+    longint      written_cycle;
+    longint      waited;
+    int          errors [LEVELS];
+    longint      total;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] interval_count;
+    logic [31:0] overrun;
+    string       counts;
+
+    seen = "";
+    draw_state = mix64({32'(seed), 8'(delay), 8'(case_index), 16'(draw_index)});
+
+    restart_core(delay, CASE_LANES[case_index], 0);
+
     // Refill over before ACC_EN
     ready_cycle = core_cycle + SETTLE_CYCLES + draw(64);
     write_register(A_INTERVAL, INTERVAL);
@@ -474,11 +528,132 @@ module burst_start_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Handover from ACC_EN to HIST_EN
+  // --------------------------------------------------------------------------
+
+  task automatic wait_hist_idle(input string after);
+    logic [31:0] status;
+    int          reads;
+
+    reads = 0;
+    do begin
+      transfer(1'b0, A_STATUS, 32'h0, status);
+      reads++;
+    end while ((status & (HIST_IDLE | CLEAR_BUSY)) !== HIST_IDLE && reads < IDLE_READS);
+    if ((status & (HIST_IDLE | CLEAR_BUSY)) !== HIST_IDLE) begin
+      seen = {seen, $sformatf(" STATUS 0x%08h after %0d reads following %s;", status, reads, after)};
+    end
+  endtask
+
+  task automatic handover_case(input int delay, input int draw_index);
+    longint      ready_cycle;
+    longint      handover_cycle;
+    longint      handed_cycle;
+    longint      stop_cycle;
+    longint      stopped_cycle;
+    longint      fewest_beats;
+    longint      most_beats;
+    longint      lowest;
+    longint      highest;
+    logic [31:0] value;
+    int          listed;
+    int          others;
+    bit          clean;
+
+    seen = "";
+    draw_state = mix64({32'(seed), 8'(delay), 8'(HANDOVER_CASE), 16'(draw_index)});
+    restart_core(delay, '0, RUN_LENGTH);
+
+    // Empty histogram
+    write_register(A_HIST_CLEAR, 32'h0);
+    wait_hist_idle("HIST_CLEAR");
+
+    // Refill over before ACC_EN
+    ready_cycle = core_cycle + SETTLE_CYCLES + draw(64);
+    while (core_cycle < ready_cycle) begin
+      @(posedge core_clk);
+    end
+    repeat (draw(8)) @(posedge pclk);
+
+    // The first run after ACC_EN rises is counted from the first tracked
+    // beat only, so ACC_EN is held alone until well past its end
+    write_register(A_CTRL, ACC_EN);
+    repeat (ACC_CYCLES + draw(RUN_LENGTH)) @(posedge core_clk);
+    repeat (draw(8)) @(posedge pclk);
+
+    // Handover
+    handover_cycle = core_cycle;
+    write_register(A_CTRL, HIST_EN);
+    handed_cycle = core_cycle;
+    repeat (HIST_CYCLES + draw(64)) @(posedge core_clk);
+    repeat (draw(8)) @(posedge pclk);
+
+    stop_cycle = core_cycle;
+    write_register(A_CTRL, 32'h0);
+    stopped_cycle = core_cycle;
+    wait_hist_idle("CTRL 0");
+
+    // Each enable write takes effect within its own transfer, which bounds
+    // the beats with HIST_EN at 1. B beats end floor(16 B / 151) to
+    // ceil(16 B / 151) runs, and two beats are allowed at each side for the
+    // sampling of core_cycle here.
+    fewest_beats = stop_cycle - handed_cycle - 2;
+    most_beats = stopped_cycle - handover_cycle + 2;
+    lowest = LANES * fewest_beats / (RUN_LENGTH + 1);
+    highest = (LANES * most_beats + RUN_LENGTH) / (RUN_LENGTH + 1);
+    if (lowest < 1) begin
+      lowest = 1;
+    end
+
+    // Bins of both polarizations
+    clean = 1'b1;
+    for (int pol = 0; pol < 2; pol++) begin
+      listed = 0;
+      others = 0;
+      for (int bin = 0; bin < BINS; bin++) begin
+        transfer(1'b0, (pol == 0 ? A_HIST_X : A_HIST_Y) + 12'(4 * bin), 32'h0, value);
+        if (bin == RUN_LENGTH) begin
+          if ($isunknown(value) || value < lowest || value > highest) begin
+            seen = {seen, $sformatf(" HIST_%s[%0d] %0d, expected %0d to %0d;", pol == 0 ? "X" : "Y", bin, value,
+                                    lowest, highest)};
+          end
+          if (handover_runs == 0 || value < handover_lowest) begin
+            handover_lowest = value;
+          end
+          if (handover_runs == 0 || value > handover_highest) begin
+            handover_highest = value;
+          end
+        end else if (value !== 32'h0) begin
+          clean = 1'b0;
+          if (listed < 4) begin
+            seen = {seen, $sformatf(" HIST_%s[%0d] %0d, expected 0;", pol == 0 ? "X" : "Y", bin, value)};
+            listed++;
+          end else begin
+            others++;
+          end
+        end
+      end
+      if (others != 0) begin
+        seen = {seen, $sformatf(" %0d more nonzero bins of HIST_%s;", others, pol == 0 ? "X" : "Y")};
+      end
+    end
+    handover_runs++;
+    handover_clean += clean;
+
+    cases++;
+    if (seen != "") begin
+      failures++;
+      $display("FAIL period %0.3f delay %0d case %0d draw %0d (HIST_EN written from core cycle %0d):%s",
+               core_period_ns, delay, HANDOVER_CASE + 1, draw_index, handover_cycle, seen.substr(0, seen.len() - 2));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
-  // The histogram is never cleared. No run here reaches 4 symbols, so the
-  // copies are neither read nor written.
+  // Only the handover case reaches 4 symbols, and it clears the histogram
+  // first, since the copies keep their contents through a core reset.
   initial begin
     int draws;
 
@@ -499,12 +674,17 @@ module burst_start_tb;
           run_case(DELAYS[delay_index], case_index, draw_index);
         end
       end
+      for (int draw_index = 0; draw_index < draws; draw_index++) begin
+        handover_case(DELAYS[delay_index], draw_index);
+      end
     end
 
     foreach (short_seen[case_index, counts]) begin
       $display("INFO case %0d: SNAP_SHORT%s in %0d of %0d runs", case_index + 1, counts, short_seen[case_index][counts],
                case_runs[case_index]);
     end
+    $display("INFO case %0d: bin %0d read %0d to %0d, other bins 0 in %0d of %0d runs", HANDOVER_CASE + 1, RUN_LENGTH,
+             handover_lowest, handover_highest, handover_clean, handover_runs);
     $display("period %0.3f ns: %0d cases, %0d failures", core_period_ns, cases, failures);
     if (failures == 0) begin
       $display("PASS");
@@ -515,7 +695,8 @@ module burst_start_tb;
     $finish;
   end
 
-  // Each draw adds 25 to 32 us of simulated time
+  // A draw of cases 1 to 4 takes about 2 us and one of case 5, with its 512
+  // histogram reads, about 20 us, so a period ends near 0.3 ms
   initial begin
     #2ms;
     $display("FAIL watchdog at 2 ms after %0d cases", cases);

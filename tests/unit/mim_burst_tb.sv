@@ -145,7 +145,8 @@ module mim_burst_tb;
       end
       count = (cycle / 97) % 11;
       stim_acc[cycle]     = (count != 3) && (count != 7);
-      stim_hist[cycle]    = (count != 5) && (count != 7);
+      // Step 2 to 3 hands over from ACC_EN to HIST_EN in one cycle
+      stim_hist[cycle]    = (count != 2) && (count != 5) && (count != 7);
       stim_restart[cycle] = (stim_acc[cycle] && !previous_acc) || (($urandom % 60) == 0);
       previous_acc        = stim_acc[cycle];
       if (cycle % 150 == 0) begin
@@ -197,8 +198,9 @@ module mim_burst_tb;
     end
 
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
-      // Tracked when the copies take the beat in stage 1 or the counters in stage 2
-      tracking = stim_acc[cycle+2] | stim_hist[cycle+1];
+      // Tracked when the copies take the beat in stage 1 or the counters in
+      // stage 2, or when ACC_EN hands over to HIST_EN between the two
+      tracking = stim_acc[cycle+2] | stim_hist[cycle+1] | (stim_acc[cycle+1] & stim_hist[cycle+2]);
       for (length = 1; length <= 3; length = length + 1) ends[length] = 0;
       long_end = '0;
       run_bins     = '0;
