@@ -19,7 +19,7 @@ GRADE_BLOCK    := $(BUILD)/$(GRADE_NAME)$(if $(GRADE_TRIAL),-trial)$(GRADE_VARIA
 GRADE_SRC      := $(GRADE_BLOCK)/src
 GRADE_PATCH_GLOB  := eco/rev-2.0-*.patch eco/rev-2.1-*.patch
 GRADE_RTL_PATCHES := $(GATES_PATCHES) $(if $(GRADE_TRIAL),,$(foreach glob,$(GRADE_PATCH_GLOB),$(sort $(wildcard $(glob)))))
-GRADE_FLOW_PATCH  := flow/rev-2.0-flow.patch
+GRADE_FLOW_PATCH  := flow/rev-2.0-flow.patch flow/rev-2.1-flow.patch
 GRADE_COPIED   := $(ECO_COPIED) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*.tcl))
 GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_DESIGN   := $(GRADE_BLOCK)/design.json
@@ -47,8 +47,7 @@ ifeq ($(BLOCK),$(BUILD)/$(TOP))
 
 # The 1.0 sources take the 1.1, 1.3 and 1.4 patches and then those of 2.0
 # and 2.1. The layout scripts are copied beside them and take the grade's
-# flow patch, so
-# the scripts of the released layouts stay as they are.
+# flow patches, so the scripts of the released layouts stay as they are.
 $(GRADE_BLOCK)/src.sha256: content-check
 	$(call content_stamp,$@,$(GRADE_COPIED) $(GRADE_RTL_PATCHES) $(GRADE_FLOW_PATCH),$(GRADE_SRC) $(GRADE_RTL_PATCHES))
 
@@ -226,6 +225,20 @@ grade-signoff: gates-layout gates-views grade-views grade-route-gate grade-equiv
 grade-handoff: grade-views grade-timing
 	$(GRADE_MAKE) block-handoff HANDOFF_REVISION=2.1 HANDOFF_RUN=release-2.1 \
 	  HANDOFF_EXTRA=$(GRADE_BLOCK)/final/$(SPARE_LIST)
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The routed layout before fill, cells and macros only
+GRADE_PICTURE := runs/layout-2.1.png
+
+.PHONY: grade-picture
+grade-picture: grade-layout
+	@mkdir -p $(GRADE_BLOCK)/reports $(GRADE_BLOCK)/logs
+	PICTURE_DEF=$(GRADE_BLOCK)/layout/10_eco.def PICTURE_PNG=$(GRADE_BLOCK)/reports/layout_wide.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(GRADE_BLOCK)/logs/picture.log 2>&1
+	magick $(GRADE_BLOCK)/reports/layout_wide.png -resize 640x -colors 16 $(GRADE_PICTURE)
 
 # -----------------------------------------------------------------------------
 # Pin table of 1.4
