@@ -104,9 +104,9 @@ signoff: backend views route-gate equiv-final bump-sources-check
 # and scan check, then each ECO on the database before it through detailed
 # routing with its gate, proof and shift simulation or spare check. Revision
 # 2.1 adds its function checks, its mutant draws in the APB slave and the
-# burst unit, its SRAM port clock check, the reset-window test, and the
+# burst unit, its SRAM port clock check, the reset-window test, the
 # burst-start test with the run of the burst unit's survivor that it
-# catches to the function side, and its
+# catches, and the burst unit's own bench to the function side, and its
 # layout at full size through detailed routing with its gate, proof, shift
 # simulation, floorplan, spare and drop-in checks to the layout side, with
 # its early sign-off beside them. The drop-in check reads the abstracts
@@ -120,7 +120,7 @@ CI_FUNCTION := model-tests signoff-function eco-signoff-function eco-mutants-reg
   metal-signoff-function metal-mutants-registers gates-signoff-function gates-mutants-sram \
   gates-sram-clock-cases lockstep lockstep-bad \
   grade-signoff-function grade-mutants-apb grade-mutants-burst grade-sram-clock \
-  reset-window reset-window-bench burst-start burst-start-mutant
+  reset-window reset-window-bench burst-start burst-start-mutant burst-unit
 CI_LAYOUT   := backend route-gate equiv-final scan-shift-final check-floorplan \
   eco-route-gate eco-equiv eco-scan-shift \
   spares-route-gate spares-equiv spares-check \

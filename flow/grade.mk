@@ -193,7 +193,7 @@ grade-own-checks: grade-layout grade-synth gates-views $(GRADE_SPARE_START)
 	$(GRADE_MAKE) own-checks OWN_CHECKS='$(OWN_CHECKS) check-spares' SPARE_START=$(GRADE_SPARE_START) || status=1; \
 	$(MAKE) --no-print-directory grade-sram-clock grade-sram-clock-netlists || status=1; \
 	$(MAKE) --no-print-directory check-dropin pin-table-check grade-rtl-diff || status=1; \
-	$(MAKE) --no-print-directory reset-window reset-window-bench burst-start burst-start-mutant || status=1; \
+	$(MAKE) --no-print-directory reset-window reset-window-bench burst-start burst-start-mutant burst-unit || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ BURST_START_DRAWS   ?= 3
 # Built from the 1.0 block's make only, beside the grade's sources
 ifeq ($(BLOCK),$(BUILD)/$(TOP))
 
-.PHONY: burst-start burst-start-1.4 burst-start-mutant
+.PHONY: burst-start burst-start-1.4 burst-start-mutant burst-unit
 
 # -----------------------------------------------------------------------------
 # Cases at each core period
@@ -82,5 +82,29 @@ burst-start-mutant: $(GRADE_DESIGN) $(BURST_START_MUTANT)
 	  || { cat $(BURST_START_MUTANT_DIR)/run.log; echo "burst-start-mutant: the sweep failed without a short-run count"; exit 1; }
 	@grep -m 2 '^FAIL period' $(BURST_START_MUTANT_DIR)/run/period_*.log
 	@echo "burst-start-mutant: survivor 14 fails the test, as it must"
+
+# -----------------------------------------------------------------------------
+# Unit bench of the 2.1 burst unit
+# -----------------------------------------------------------------------------
+
+# Each seed passes only with a zero exit and its PASS line last
+BURST_UNIT_DIR   := $(GRADE_BLOCK)/burst_unit
+BURST_UNIT_SEEDS ?= 1 2 3 4 5
+
+burst-unit: $(GRADE_DESIGN)
+	@mkdir -p $(BURST_UNIT_DIR)
+	@printf '%s\n' $(GRADE_SRC)/rtl/mim_burst.v tests/unit/mim_burst_tb.sv > $(BURST_UNIT_DIR)/files.f
+	@status=0; \
+	for seed in $(BURST_UNIT_SEEDS); do \
+	  log=$(BURST_UNIT_DIR)/seed$$seed.log; \
+	  $(call sim_rtl_run,$(BURST_UNIT_DIR)/files.f,mim_burst_tb,$$seed,+seed=$$seed,$$log) < /dev/null; \
+	  run_status=$$?; \
+	  last=$$(grep -v '^- ' $$log | grep -E '^(PASS|FAIL) mim_burst_tb' | tail -n 1); \
+	  case "$$run_status $$last" in \
+	    "0 PASS mim_burst_tb"*) echo "PASS  seed $$seed: $${last#PASS mim_burst_tb: }" ;; \
+	    *) echo "FAIL  seed $$seed: exit $$run_status, $${last:-no result line}"; status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
 
 endif
