@@ -14,19 +14,19 @@ mim_top,synth_cells,78989
 mim_top,timed_endpoints,62410
 mim_top,wire_length_um,566338
 mim_top-1500,bench_symbols_per_cycle,16
-mim_top-1500,cell_area_um2,12742.9
+mim_top-1500,cell_area_um2,12954.5
 mim_top-1500,core_area_um2,42610
 mim_top-1500,die_area_um2,43519.3
 mim_top-1500,excepted_endpoints,2286
 mim_top-1500,exceptions,14
-mim_top-1500,hold_slack_ns,0.00866
+mim_top-1500,hold_slack_ns,0.004787
 mim_top-1500,max_delays_ns,0.666
 mim_top-1500,period_ns,0.666
-mim_top-1500,power_mw,138.46
-mim_top-1500,setup_slack_ns,0.00902
-mim_top-1500,synth_cells,84278
-mim_top-1500,timed_endpoints,60910
-mim_top-1500,wire_length_um,585884
+mim_top-1500,power_mw,141.121
+mim_top-1500,setup_slack_ns,0.008706
+mim_top-1500,synth_cells,84219
+mim_top-1500,timed_endpoints,60934
+mim_top-1500,wire_length_um,606941
 mim_top-eco1,bench_symbols_per_cycle,16
 mim_top-eco1,cell_area_um2,12390.5
 mim_top-eco1,core_area_um2,42610
