@@ -783,8 +783,78 @@ following table.
      - ``check-dropin``, ``check-dropin-bad``, ``check-dropin-bad-strap``;
        Known weaknesses.
 
-7. Status of the cover
+7. Revision 2.1
+===============
+
+The change of the burst unit (specification, section 3.6) was given with
+the specification, the interface datasheet and the 2.0 unit to one
+reviewer with no part in it, who worked ``ACC_EN`` rising and falling with
+``HIST_EN`` at 0 and at 1, ``HIST_EN`` rising and falling alone, both
+falling together, a histogram clear running with ``ACC_EN`` at 0 and at 1,
+invalid beats beside every enable change, a ``DELAY`` refill, interval
+restarts, frame mode waiting for its frame start, the burst alarm's cycle,
+saturation at 255, the core reset in four-state simulation, scan, and the
+timing of the new logic at 666 ps. A slot-by-slot model of the
+specification's rule was run against the 2.0 unit, the first 2.1 unit and
+two repairs, over 8 directed cases and 240 random runs of 4,000 cycles.
+The first 2.1 unit departed from the model only in the case of B1, and
+2.0 in 20,654 cycles, at the rise and fall of ``ACC_EN``. The findings,
+and what was done for each, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 7 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - One ``CTRL`` write clears ``ACC_EN`` and sets ``HIST_EN``, so both
+       enables are never 0 and the open run must continue. The beat in the
+       first stage at that write is taken by neither the counters
+       (``acc_en`` is 0 in its accumulator cycle) nor the histogram
+       (``hist_en`` was 0 in its first stage), and the first 2.1 patch
+       dropped the run there: a run of 22 symbols across the write was
+       taken as a run of 2, so the histogram got no update, and a run
+       across a ``DELAY`` refill landed in bin 6 in place of 14, each
+       without the burst alarm. The same
+       holds for a clear that ends in the cycle in which ``ACC_EN`` falls.
+       2.0 kept the run.
+     - medium
+     - A handover term (``acc_en`` of the last cycle and ``hist_en`` of
+       this one) keeps the run through that stage, in the one definition of
+       a tracked stage that the carry and the burst alarm share.
+     - ``burst-start`` case 5 (a run cut there lands in a lower bin; it
+       failed 59 of 60 runs on a copy without the term); the unit bench,
+       whose stimulus hands over in one cycle.
+   * - B2
+     - ``CTRL.ACC_EN`` now reaches the carry adder in the same cycle,
+       through the gate of the carried run, so a late ``acc_en`` from the
+       register file across the block lies in front of the adder, the
+       run-length select, the group bins and the pair counts. A block-level
+       synthesis of the unit at 666 ps with ``acc_en`` arriving 190 ps
+       after the clock gave -65 ps for 2.1 against -59 ps for 2.0, with 29
+       failing ends from ``acc_en`` against 12.
+     - medium (risk)
+     - None in the RTL. The layout times the path in full. Exporting the
+       next value of ``ACC_EN`` from the register file would put a register
+       in front of the adder, but it changes two more modules.
+     - Sign-off slack of ``mim_top-1500``; the worst path from
+       ``u_regs.ctrl[0]`` through the burst units (section 8).
+
+8. Status of the cover
 ======================
+
+The runs named for B1 and B2 pass on the final layout of revision 2.1
+(database d13ab20af453, commit 2868d6e, and its sign-off signoff-13): the
+burst-start test passes 60 cases at each of five core periods on the 2.1
+RTL, its handover case among them, and failed 59 of 60 runs on a copy
+without the handover term; the burst unit's bench passes with five seeds
+and fails on the first 2.1 patch; and the worst path from
+``u_regs.ctrl[0]`` into the burst units has +52.1 ps at SS on the
+sign-off's parasitics, against +8.7 ps for the block's worst setup path.
 
 The runs named for S1 to S3 and T1 to T11 pass on the layout of revision
 2.0 (run layout-2.0-04, commit ffef5f7, and its whole sign-off signoff-10):

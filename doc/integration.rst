@@ -8,9 +8,10 @@ Jonesboro-MIM integration datasheet
 ===================================
 
 ``mim_top`` is the MI and BER monitor of one line channel, hardened as one
-flat ASAP7 macro and placed twice on the chip. Revision 2.0, the grade of
+flat ASAP7 macro and placed twice on the chip. Revision 2.1, the grade of
 the chip's faster part at 1.5 GHz, takes the place of 1.4 on the same
-outline, pins and straps, and section 15 gives what differs. It holds 91,731 standard cells
+outline, pins and straps, and section 15 gives what differs. The faults
+that released revisions keep are listed in section 16. It holds 91,731 standard cells
 and 16 SRAMs, runs ``core_clk`` at 1.41 GHz (709 ps) and ``pclk`` at 250 MHz,
 and takes its supply from bumps on its own M9 straps. This datasheet
 describes revision 1.4 (``ID`` reads 0x4D494D13, as in 1.3), whose layout
@@ -393,17 +394,8 @@ the window after it. The window holds for ``core_clk`` periods up to
 0.98 ns with ``pclk`` at 250 MHz (the specification, section 5), which
 covers both grades.
 
-In revisions 1.0 to 1.4 the APB reset shortens that window. When
-``presetn`` rises close to ``core_rst_n``, a transfer held through both
-resets can complete at the third or fourth ``pclk`` edge after
-``core_rst_n`` rises, where it should end with ``apb_pslverr``, and a write
-in it takes effect. The project's reset-window test shows this for
-``presetn`` rising from 2.75 ns before ``core_rst_n`` to 7.75 ns after it,
-at core periods of 0.5 to 1.0 ns. A chip that uses a 1.x macro releases
-``presetn`` at least 8 ns before ``core_rst_n`` or at least 12 ns after
-it, or issues no transfer before the sixth ``pclk`` edge after the later
-release. Revision 2.0 keeps the window through an APB reset and needs no
-such rule.
+In revisions 1.0 to 1.4 the APB reset shortens that window, and the chip
+then keeps a spacing between the two releases (section 16, erratum 1).
 
 9. Scan
 =======
@@ -644,14 +636,17 @@ lies within 0.1 ps.
   their read-back compares one point of each table, at no input slew and
   5 fF (the physical datasheet, section 7.4).
 
-15. Revision 2.0, the 1.5 GHz grade
+15. Revision 2.1, the 1.5 GHz grade
 ===================================
 
-Revision 2.0 is the macro for the chip's faster part, with ``core_clk`` at
-666 ps (1.5 GHz). It has the function, register map and ``ID``
-(0x4D494D13) of 1.4, and it is laid out anew from RTL with its own
+Revision 2.1 is the macro for the chip's faster part, with ``core_clk`` at
+666 ps (1.5 GHz). It has the register map and ``ID`` (0x4D494D13) of 1.4,
+and the function of 1.4 with two faults mended: the core-reset window is
+kept through an APB reset (from 2.0), and run tracking starts with the
+first beat of the first interval when ``ACC_EN`` rises (2.1, the
+specification, section 3.6). It is laid out anew from RTL with its own
 constraints (``constraints/1500``) and sign-off configuration
-(``signoff/mim_top-1500.toml``, run signoff-10). The chip tells the grades
+(``signoff/mim_top-1500.toml``, run signoff-13). The chip tells the grades
 apart by its part number. What the chip sees differ between the two grades
 is given below. The outline, every signal pin (name, direction, layer,
 shape, place and order), the supply pins, the M9 straps and their vias to
@@ -662,17 +657,17 @@ either grade in the same place.
 
 Power and current are given by region in the following table, at TT on the
 sign-off workload run at each grade's period (runs signoff-09 and
-signoff-10). The SRAM figures include the specification's access power,
-3.5 and 1.2 mW a macro for 1.4 and 3.73 and 1.28 mW for 2.0, and rest on
+signoff-13). The SRAM figures include the specification's access power,
+3.5 and 1.2 mW a macro for 1.4 and 3.73 and 1.28 mW for 2.1, and rest on
 the typical-only views, so every figure is an estimate.
 
 =======================================  ================  ================
-Region                                   1.4, 709 ps       2.0, 666 ps
+Region                                   1.4, 709 ps       2.1, 666 ps
 =======================================  ================  ================
 North band, 8 fakeregfile_128x64         11.5 mW, 16 mA    12.2 mW, 17 mA
 Lane groups, 8 fakeram7_64x256           60.0 mW, 86 mA    63.8 mW, 91 mA
-Standard cells                           58.8 mW, 84 mA    62.4 mW, 89 mA
-Whole macro, each rail                   130.4 mW, 186 mA  138.5 mW, 198 mA
+Standard cells                           58.8 mW, 84 mA    65.1 mW, 93 mA
+Whole macro, each rail                   130.4 mW, 186 mA  141.1 mW, 202 mA
 =======================================  ================  ================
 
 The drop of the macro at that power, fed at the bumps of section 5.2, and
@@ -680,31 +675,77 @@ the share of the 3% (21 mV) that each grade leaves to the chip from its
 supply to the bumps are given in the following table.
 
 =====  ===============  ===============  ===============  ===============
-Rail   1.4 drop         2.0 drop         1.4 chip share   2.0 chip share
+Rail   1.4 drop         2.1 drop         1.4 chip share   2.1 chip share
 =====  ===============  ===============  ===============  ===============
-VDD    14.6 mV, 2.09%   13.6 mV, 1.94%   6.4 mV           7.4 mV
-VSS    16.9 mV, 2.42%   18.9 mV, 2.70%   4.1 mV           2.1 mV
+VDD    14.6 mV, 2.09%   15.8 mV, 2.26%   6.4 mV           5.2 mV
+VSS    16.9 mV, 2.42%   20.1 mV, 2.87%   4.1 mV           0.9 mV
 =====  ===============  ===============  ===============  ===============
 
-The worst VSS point of both grades lies at a port buffer on the south edge.
-A chip that places the 2.0 macro must therefore hold the drop of its own
-grid and package on VSS to 2.1 mV at that corner of the macro, where 4.1 mV
-served for 1.4. The grade's grid is that of 1.4, since the M9 straps and
-the bumps are shared, and only the bump offset of section 5.2 was solved.
+The worst point of both rails in 2.1 lies at an LLR port buffer on the
+south edge (VSS at 101.7, 1.6 um, VDD at 113.8, 1.4 um). A chip that
+places the 2.1 macro must therefore hold the drop of its own grid and
+package on VSS to 0.9 mV at that edge of the macro, where 4.1 mV served for
+1.4 and 2.1 mV for 2.0, which a chip can hardly meet. The grade's grid is
+that of 1.4, since the M9 straps and the bumps are shared, and only the
+bump offset of section 5.2 was solved. The chip's share on VSS therefore
+stays open for the grade.
 
-The timing views of 2.0 are written from its own layout at 666 ps, one
+The timing views of 2.1 are written from its own layout at 666 ps, one
 corner a session, as for 1.4 (the physical datasheet, section 7). The
-grade's tree has a register mean of 343.8 ps at SS, 255.2 ps at TT and
-204.4 ps at FF, against 390.1, 291.1 and 234.7 ps in 1.4, so the arcs at the
-ports move. Against the 1.4 views at SS, the monitor outputs' clock to
-output is 47.6 to 60.8 ps shorter, the LLR and corrected-bit inputs' setup
-arcs move by -105 to +144 ps and their hold arcs by -117 to +62 ps, and the
-APB arcs by -23 to +82 ps. The port budgets of section 7 are those of
-1.41 GHz in both grades and are met (run signoff-10), so a chip that
+grade's tree has a register mean of 372.4 ps at SS and 193.2 ps at FF in
+the project's clock check (run signoff-13), so the arcs at the ports
+differ from those of 1.4 and of 2.0; the arcs of 2.1 were not compared
+one by one with either. The port budgets of section 7 are those of
+1.41 GHz in both grades and are met (run signoff-13), so a chip that
 closes its side to those budgets closes it for either grade; a chip timed
-against the views reads each grade's own arcs. The views of 1.4 do not
-serve for 2.0.
+against the views reads each grade's own arcs. The views of 1.4 and 2.0
+do not serve for 2.1.
 
-The core-reset window of 2.0 holds for ``core_clk`` periods up to 0.98 ns
+The core-reset window of 2.1 holds for ``core_clk`` periods up to 0.98 ns
 (section 8) with the two resets released in any order and at any spacing;
-the spacing rule of section 8 applies to 1.0 to 1.4 only.
+the spacing rule of erratum 1 applies to 1.0 to 1.4 only.
+
+16. Errata
+==========
+
+The faults that released revisions keep are given in the following table,
+with the revisions that have them and what the chip or its software does
+about them. Each is found by a test of the project that fails on the
+faulty revisions and passes on 2.1: the reset-window test (``make
+reset-window-1.4``) for the first and the burst-start test (``make
+burst-start-1.4``) for the second.
+
+==  ===========  ============================  ================================
+No  Revisions    Fault                         Workaround
+==  ===========  ============================  ================================
+1   1.0 to 1.4   The APB reset clears the      Release ``presetn`` at least
+                 count that holds the          8 ns before ``core_rst_n`` or
+                 core-reset window open. When  at least 12 ns after it, or
+                 ``presetn`` rises from 2.75   issue no transfer before the
+                 ns before ``core_rst_n`` to   sixth ``pclk`` edge after the
+                 7.75 ns after it, a transfer  later release.
+                 held through both resets can
+                 complete at the third or
+                 fourth ``pclk`` edge after
+                 ``core_rst_n`` rises, where
+                 it should end with
+                 ``apb_pslverr``, and a write
+                 in it takes effect.
+2   1.0 to 2.0   When ``ACC_EN`` rises with    Set ``HIST_EN`` before
+                 ``HIST_EN`` at 0, the run     ``ACC_EN`` and keep it set
+                 left open by the first        while ``ACC_EN`` is 1, so that
+                 interval's first beat is      runs are tracked without a
+                 dropped. A run from that      gap, or discard the
+                 beat into the next is lost    ``SNAP_SHORT`` counts of the
+                 or counted short, so a        first interval after each rise
+                 ``SNAP_SHORT`` count of that  of ``ACC_EN`` and allow a burst
+                 interval can be off by one    alarm to be missed or raised
+                 and a long run can miss the   for a run that ends within one
+                 burst alarm. The alarm is     beat of a rise or fall of
+                 also judged one beat early:   ``ACC_EN``.
+                 a long run that ends in the
+                 first beat raises none, and
+                 one that ends in the beat
+                 after the last counted one
+                 can raise it.
+==  ===========  ============================  ================================

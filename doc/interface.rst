@@ -16,11 +16,14 @@ Jonesboro-MIM monitor specification (sections 2, 4 and 5). The reference
 model (``model/mim_model.py``) computes every result named here, cycle by
 cycle.
 
-Revision 1.4 gates the clocks of the histogram SRAMs' ports by their own
-enables (specification section 5) and changes nothing that is seen at the
-ports or registers. Every statement of this datasheet holds for 1.3 and 1.4
-alike, and software cannot tell them apart, since both read the same
-``ID``.
+This datasheet describes revision 2.1. Revision 1.4 gates the clocks of
+the histogram SRAMs' ports by their own enables (specification section 5)
+and changes nothing that is seen at the ports or registers, so 1.3 and 1.4
+behave alike. Revision 2.0 keeps the core-reset window through an APB reset
+(section 5.5), and revision 2.1 starts run tracking with the first beat of
+the first interval when ``ACC_EN`` rises (specification section 3.6).
+Revisions 1.3 to 2.1 read the same ``ID``. The faults that earlier
+revisions keep are listed as errata in the integration datasheet.
 
 1. Streaming inputs
 ===================
@@ -158,7 +161,7 @@ with OKAY.
 ----------------
 
 The register map, fields, reset values and clamps are given in section 4 of
-the specification, for revisions 1.3 and 1.4 (``ID`` reads 0x4D494D13, and
+the specification, for revisions 1.3 to 2.1 (``ID`` reads 0x4D494D13, and
 ``CTRL[5]`` is ``ALARM_MASK``). A written
 ``DELAY`` or ``CYCLE_LIMIT`` is clamped as a whole word, so 0x101 written to
 ``DELAY`` gives 128. ``ERR_THRESH`` is changed as one 48-bit value by a write
@@ -408,7 +411,7 @@ The pclk edges of the table hold for every ``core_clk`` period up to
 specification, and are tested in simulation from 0.5 to 1.0 ns. Revisions 1.0
 to 1.4 meet the row of both resets only when ``presetn`` rises at least
 8 ns before ``core_rst_n`` or at least 12 ns after it, because their APB
-reset shortens the window. Revision 2.0 meets it at any spacing.
+reset shortens the window. Revisions 2.0 and 2.1 meet it at any spacing.
 
 An APB reset leaves every core register, count and snapshot as it was, the
 held word of ``ERR_THRESH`` included. A core reset returns them to their

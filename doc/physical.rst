@@ -1727,3 +1727,52 @@ expected, and the drop 1.94% on VDD and 2.70% on VSS, which leaves the chip
 1.4, at a port buffer on the south edge, where the plan put the worst
 point. The SLVT share is 25.4% of the routed standard cells, spares apart,
 and the spare cells are 1.28% with the worst reach 24.19 um.
+
+13. Revision 2.1
+================
+
+Revision 2.1 is the grade with one RTL change in the burst unit: the run
+left open by a beat is used only when that beat is tracked, so that
+tracking starts with the first beat of the first interval when ``ACC_EN``
+rises (the specification, section 3.6). It adds three registers a
+polarization (``acc_en_last``, ``hist_en_last``, ``carry_kept``) and a
+gate in front of the carried run, and the burst alarm takes a long run by
+the same rule. The period budget, floorplan, pins, grid, tree, spare stage
+and constraints are those of section 12. It is laid out anew, from RTL, by
+the grade's flow with two changes in ``flow/rev-2.1-flow.patch``, given in
+the following table.
+
+==================  ===========================================================
+Stage               Change in 2.1
+==================  ===========================================================
+Global route        setup repair sizes and buffers but swaps no threshold
+                    voltage
+Routed ECO          20% of the slew limit kept in hand, in place of 10%
+==================  ===========================================================
+
+The global-route repair sizes every cell again when any endpoint misses,
+for slack and area together. For a miss of 3.3 ps at one endpoint it moved
+9,252 cells to another threshold and the SLVT share from 25.2% to 28.5%
+(run layout-2.1-02), and without threshold swaps it met that endpoint by
+sizing and buffering, at 24.4% (run layout-2.1-03). The sign-off's
+extraction read 17% more slew than the flow's on a 107 um net from an LLR
+port buffer to its capture register (324.7 ps against the 320 ps limit,
+run signoff-12), so the routed ECO keeps 20% of the slew limit.
+
+The new gate puts ``CTRL.ACC_EN``, from the register file, in front of
+the carried run's adder in the same cycle. On the final layout the worst
+path from ``u_regs.ctrl[0]`` into the burst units has +52.1 ps at SS, to
+``short2_beat``, on the sign-off's parasitics (run signoff-13), and no path
+of the units is among the block's worst.
+
+The grade signs off at 666 ps (run signoff-13): setup +8.7 ps at SS (the
+corrected-bit input ``cb_data[88]`` at its 355 ps budget) and hold +4.8 ps
+at FF (a histogram SRAM input) in the functional mode, +94.5 ps and
++7.3 ps in shift, no router, DRC or LVS violation, and the frozen 1.4
+ports, pins, pin order, outline and M9 unchanged. Power at TT is 141.1 mW
+against the goal of 142.6 mW, 2.6 mW above 2.0, and the drop is 2.26% on
+VDD and 2.87% on VSS, which leaves the chip 5.2 mV and 0.9 mV of the 21 mV,
+both at LLR port buffers on the south edge. The SLVT share is 24.5% of the
+routed standard cells, spares apart, the spare cells are 1.28% (1,210 in
+121 clusters) with the worst reach 23.43 um, and the worst loop has
++69.3 ps over one cycle.

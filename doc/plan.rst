@@ -412,11 +412,12 @@ force, which a write to ``ERR_THRESH_HI`` changes. ``ID`` holds 0x4D494D
 revision in bits [3:0]. ``apb_pprot`` is ignored. Revision 1.0 reads
 0x4D494D10, and revisions 1.1 and 1.2 read 0x4D494D11, since 1.2 adds spare
 cells and no function. Revisions 1.3 and 1.4 read 0x4D494D13, since 1.4
-adds clock gates and no function. Revision 2.0, the 1.5 GHz grade, also
-reads 0x4D494D13: its register map and its function at 1.41 GHz are those
-of 1.4, its only change of behaviour is the core-reset window when both
-resets end close together, and the chip tells the two grades apart by its
-part number. Before revision 1.3, ``CTRL[5]`` is reserved.
+adds clock gates and no function. Revisions 2.0 and 2.1, the 1.5 GHz grade,
+also read 0x4D494D13: their register map is that of 1.4, 2.0 changes only
+the core-reset window when both resets end close together, and 2.1 only
+the start of run tracking when ``ACC_EN`` rises (section 3.6). The chip
+tells the grades apart by its part number, and software cannot tell 2.1
+from 2.0. Before revision 1.3, ``CTRL[5]`` is reserved.
 
 ==========  =================  ====  ===========  ==============================
 Address     Name               Type  Reset        Fields
@@ -558,8 +559,8 @@ periods up to 0.98 ns at 250 MHz, and it has no lower bound of its own. It
 is tested in simulation from 0.5 to 1.0 ns, which covers the 709 ps macro
 and the 666 ps grade.
 
-The count is not cleared by the APB reset (revision 2.0). In revisions 1.0
-to 1.4 the APB reset clears it, so when ``presetn`` rises close to
+From revision 2.0 the count is not cleared by the APB reset. In revisions
+1.0 to 1.4 the APB reset clears it, so when ``presetn`` rises close to
 ``core_rst_n`` the window can close at the flag alone, two edges early, and
 a transfer held through both resets can complete at the third or fourth
 edge (a write then takes effect). The reset-window test shows this from

@@ -77,6 +77,13 @@ layout-2.0-03  GDS           ffef5f7  +13.0     0         +7.3       18        0
 layout-2.0-04  GDS           ffef5f7  +10.5     0         +8.0       4         0    27,439
 signoff-10     sign-off      ffef5f7  +9.0      0         +8.7       --        0    27,439
 release-2.0    sign-off      39adac7  +9.0      0         +8.7       --        0    27,439
+burst-start    testbench     24a44d5  --        --        --         --        --   --
+layout-2.1-01  GDS           84e5c5f  +9.9      0         +7.9       1         0    27,599
+layout-2.1-02  GDS           c13e2d5  +11.6     0         +8.1       3         0    27,568
+layout-2.1-03  GDS           0f05c04  +17.6     0         +7.4       4         0    27,650
+signoff-12     sign-off      0f05c04  +8.2      0         +4.8       --        0    27,650
+signoff-13     sign-off      3113050  +8.7      0         +4.8       --        0    27,651
+release-2.1    sign-off      3113050  +8.7      0         +4.8       --        0    27,651
 =============  ============  =======  ========  ========  =========  ========  ===  ==========
 
 Run route-01 took the RTL of commit 65ad14a and the layout scripts and
@@ -195,3 +202,19 @@ build inputs are those of commit 39adac7: ``make signoff`` from a fresh
 clone, signing off 2.0 and then 1.0 to 1.4 with their own checks, and
 ``signoff run --release`` of the grade's configuration, all passing
 (``release-2.0.rst``).
+
+Revision 2.1 mends the burst unit's tracking at the first interval. Run
+burst-start is the test that shows the fault on 1.4 and none on 2.1
+(``burst-start.rst``). Runs layout-2.1-01 to layout-2.1-03 are the grade's
+layouts of 2.1: the first with the first RTL patch, whose sign-off
+(signoff-11) was stopped when the review found the handover fault, the
+second with the final RTL, which ended at 28.3% SLVT, and the third with
+the global-route repair kept from threshold swaps (``layout-2.1-01.rst``
+to ``layout-2.1-03.rst``). Run signoff-12 is the whole sign-off of
+layout-2.1-03, which failed on one slew and on the record of 2.0's
+figures (``signoff-12.rst``); the routed ECO's wider slew margin then gave
+the final layout, whose figures signoff-13 records (``signoff-13.rst``).
+Run release-2.1 is release 2.1, whose build inputs are those of commit
+3113050: ``make signoff`` from a fresh clone through the grade's sign-off
+and own checks, and ``signoff run --release`` of the grade's configuration
+in the checkout (``release-2.1.rst``).
