@@ -37,10 +37,11 @@ straps, so the chip takes either grade in the same place
 (`doc/integration.rst`, section 15). In `make signoff` from a fresh clone
 of commit 3113050, with an empty build folder and home folder, the grade's
 whole sign-off ended in `SIGNOFF PASS mim_top-1500: 29 passed`, with setup
-+8.7 ps at SS and hold +4.8 ps at FF and the record of its figures
-matched, and its own checks passed; the clone rebuilt the 1.0 to 1.4
-layouts byte for byte and was stopped before their sign-offs, which this
-release does not change (`runs/signoff-13.rst`, `runs/release-2.1.rst`).
++8.7 ps at SS, hold +4.8 ps at FF and its figures as recorded, and its own
+checks passed. The clone rebuilt the 1.0 to 1.4 layouts byte for byte and
+was stopped before their sign-offs, which this release leaves unchanged
+and which passed in release 2.0 (`runs/signoff-13.rst`,
+`runs/release-2.1.rst`).
 
 Every release up to 2.0 keeps the tracking fault, and 1.0 to 1.4 also the
 core-reset window fault that 2.0 mended. Both are errata with workarounds
