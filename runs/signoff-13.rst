@@ -68,4 +68,5 @@ bench. The proof of the final netlist against the 2.1 RTL passed
 
 A run of ``signoff run --release`` in the checkout, beside the fresh clone,
 was ended by the machine's out-of-memory killer after 45 minutes, with 17
-checks passed; it was started again alone (``release-2.1.rst``).
+checks passed. Started again alone, it ended in ``SIGNOFF PASS
+mim_top-1500: 30 passed``, the lock compared (``release-2.1.rst``).
