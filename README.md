@@ -40,8 +40,10 @@ whole sign-off ended in `SIGNOFF PASS mim_top-1500: 29 passed`, with setup
 +8.7 ps at SS, hold +4.8 ps at FF and its figures as recorded, and its own
 checks passed. The clone rebuilt the 1.0 to 1.4 layouts byte for byte and
 was stopped before their sign-offs, which this release leaves unchanged
-and which passed in release 2.0 (`runs/signoff-13.rst`,
-`runs/release-2.1.rst`).
+and which passed in release 2.0. `signoff run signoff/mim_top-1500.toml
+--release` in the checkout ended in `SIGNOFF PASS mim_top-1500: 30
+passed` against the locked limits and the frozen 1.4 pins, outline and M9
+(`runs/signoff-13.rst`, `runs/release-2.1.rst`).
 
 Every release up to 2.0 keeps the tracking fault, and 1.0 to 1.4 also the
 core-reset window fault that 2.0 mended. Both are errata with workarounds
